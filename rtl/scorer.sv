@@ -1,0 +1,355 @@
+// ============================================================================
+// scorer.sv : code input stage and cluster scoring pipeline
+// ============================================================================
+
+module scorer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Dense engine
+  input  logic [255:0] code_data,
+  input  logic [2:0]   code_layer,
+  input  logic         code_valid,
+  output logic         code_ready,
+
+  // Layer registers
+  input  logic [255:0] layer_threshold,
+  input  logic [79:0]  layer_budget,
+  input  logic [71:0]  layer_first,
+  input  logic [79:0]  layer_count,
+  input  logic [159:0] layer_base,
+
+  // Predictor SRAMs and table window
+  output logic [1:0]   pred_ce,
+  output logic         pred_we,
+  output logic [7:0]   pred_addr,
+  input  logic [255:0] pred_rdata0,
+  input  logic [255:0] pred_rdata1,
+  input  logic         table_req,
+  input  logic         table_write,
+  input  logic         table_map,
+  input  logic [8:0]   table_cluster,
+  output logic         table_grant,
+
+  // Layer context toward the selector
+  output logic         context_push,
+  output logic [31:0]  context_threshold,
+  output logic [9:0]   context_budget,
+  output logic [8:0]   context_first,
+  output logic [19:0]  context_base,
+  output logic [2:0]   context_layer,
+  input  logic         context_ready,
+
+  // Scores toward the selector
+  output logic         score_valid,
+  output logic         score_end,
+  output logic [8:0]   score_cluster,
+  output logic [20:0]  score_value,
+  input  logic [1:0]   credit_return,
+
+  output logic         scoring
+);
+
+  localparam int STAGES  = 9;
+  localparam int CREDITS = 4;
+
+  // Code register
+  logic         code_full;
+  logic         code_started;
+  logic         code_take;
+  logic         code_accept;
+  logic         code_clk;
+  logic [255:0] code_q;
+  logic [8:0]   code_first;
+  logic [9:0]   code_count;
+
+  // Issue
+  logic         layer_active;
+  logic [8:0]   cursor;
+  logic [9:0]   remaining;
+  logic         end_pending;
+  logic [1:0]   spacing;
+  logic         start_layer;
+  logic         start_cluster;
+  logic [8:0]   issue_index;
+  logic         issue_cluster;
+  logic         issue_end;
+  logic         table_slot;
+  logic [2:0]   credits;
+  logic         new_code;
+
+  // Token pipeline
+  logic [STAGES-1:0] token_valid;
+  logic [STAGES-1:0] token_end;
+  logic [1:0]        token_new;
+  logic [8:0]        token_cluster [STAGES];
+  logic [5:1]        mac;
+
+  // Datapath
+  logic         row_clk;
+  logic         row_enable;
+  logic [255:0] row_q;
+  logic         active_clk;
+  logic [255:0] active_code;
+  logic         operand_clk;
+  logic         operand_enable;
+  logic [63:0]  code_operand;
+  logic         product_clk;
+  logic         product_enable;
+  logic [15:0]  product [8];
+  logic [17:0]  partial [2];
+  logic [20:0]  accumulator;
+
+  // ------------------------------------------------------------------
+  // Code register
+  // ------------------------------------------------------------------
+
+  // The layer registers are sampled with the code, as the port requires.
+  assign code_accept = code_valid && code_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_full    <= 1'b0;
+      code_started <= 1'b0;
+      code_ready   <= 1'b0;
+    end else begin
+      code_full    <= code_accept || (code_full && !code_take);
+      code_started <= !code_take && (code_started || start_layer);
+      code_ready   <= !(code_accept || (code_full && !code_take));
+    end
+  end
+
+  clock_gate u_code_gate (
+    .clk         (clk),
+    .enable      (code_accept),
+    .test_enable (scan_en),
+    .gated_clk   (code_clk)
+  );
+
+  always_ff @(posedge code_clk) begin
+    code_q            <= code_data;
+    code_first        <= layer_first[9*code_layer +: 9];
+    code_count        <= layer_count[10*code_layer +: 10];
+    context_threshold <= layer_threshold[32*code_layer +: 32];
+    context_budget    <= layer_budget[10*code_layer +: 10];
+    context_base      <= layer_base[20*code_layer +: 20];
+    context_layer     <= code_layer;
+  end
+
+  assign context_first = code_first;
+  assign context_push  = start_layer;
+
+  // ------------------------------------------------------------------
+  // Cluster issue
+  // ------------------------------------------------------------------
+
+  // Every token, cluster or layer end, holds one credit of the selector's
+  // queue from issue until it is dropped at the compare or leaves the queue.
+  // A layer's first cluster is issued on the cycle the layer starts.
+  assign start_layer   = code_full && !code_started && !layer_active && context_ready;
+  assign start_cluster = start_layer && code_count != 10'd0 && credits != 3'd0;
+  assign issue_cluster = start_cluster
+                      || (layer_active && !end_pending && spacing == 2'd0 && credits != 3'd0);
+  assign issue_end     = layer_active && end_pending && credits != 3'd0;
+  assign issue_index   = start_layer ? code_first : cursor;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      layer_active <= 1'b0;
+      end_pending  <= 1'b0;
+      new_code     <= 1'b0;
+      cursor       <= '0;
+      remaining    <= '0;
+      spacing      <= '0;
+      credits      <= 3'(CREDITS);
+    end else begin
+      if (start_cluster) begin
+        layer_active <= 1'b1;
+        end_pending  <= code_count == 10'd1;
+        new_code     <= 1'b0;
+        cursor       <= code_first + 9'd1;
+        remaining    <= code_count - 10'd1;
+      end else if (start_layer) begin
+        layer_active <= 1'b1;
+        end_pending  <= code_count == 10'd0;
+        new_code     <= 1'b1;
+        cursor       <= code_first;
+        remaining    <= code_count;
+      end else if (issue_cluster) begin
+        end_pending  <= remaining == 10'd1;
+        new_code     <= 1'b0;
+        cursor       <= cursor + 9'd1;
+        remaining    <= remaining - 10'd1;
+      end else if (issue_end) begin
+        layer_active <= 1'b0;
+        end_pending  <= 1'b0;
+      end
+
+      if (issue_cluster) begin
+        spacing <= 2'd3;
+      end else if (spacing != 2'd0) begin
+        spacing <= spacing - 2'd1;
+      end
+
+      credits <= credits - 3'(issue_cluster || issue_end) + 3'(credit_return);
+    end
+  end
+
+  // Predictor port, shared with the table window in free cycles
+  assign table_slot = table_req && !table_map && !issue_cluster && !table_grant;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_ce     <= '0;
+      pred_we     <= 1'b0;
+      pred_addr   <= '0;
+      table_grant <= 1'b0;
+    end else if (issue_cluster) begin
+      pred_ce     <= issue_index[8] ? 2'b10 : 2'b01;
+      pred_we     <= 1'b0;
+      pred_addr   <= issue_index[7:0];
+      table_grant <= 1'b0;
+    end else if (table_slot) begin
+      pred_ce     <= table_cluster[8] ? 2'b10 : 2'b01;
+      pred_we     <= table_write;
+      pred_addr   <= table_cluster[7:0];
+      table_grant <= 1'b1;
+    end else begin
+      pred_ce     <= '0;
+      pred_we     <= 1'b0;
+      table_grant <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Token pipeline
+  // ------------------------------------------------------------------
+
+  // Stage 0 is the read request, stage 1 the SRAM cycle, stage 8 holds the
+  // finished score.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[STAGES-2:0], issue_cluster || issue_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_end        <= {token_end[STAGES-2:0], issue_end};
+    token_new        <= {token_new[0], start_cluster || (issue_cluster && new_code)};
+    token_cluster[0] <= issue_index;
+    for (int stage = 1; stage < STAGES; stage++) begin
+      token_cluster[stage] <= token_cluster[stage-1];
+    end
+  end
+
+  assign mac = token_valid[5:1] & ~token_end[5:1];
+
+  // The code moves to the active register when the layer's first row is
+  // loaded, at least one edge after the previous layer's last operand.
+  assign code_take = (mac[1] && token_new[1]) || (issue_end && new_code);
+
+  // ------------------------------------------------------------------
+  // Row and operands
+  // ------------------------------------------------------------------
+
+  // The row register shifts one 64-bit group per cycle into the multipliers.
+  assign row_enable = mac[1] || mac[2] || mac[3] || mac[4];
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (mac[1]) begin
+      row_q <= token_cluster[1][8] ? pred_rdata1 : pred_rdata0;
+    end else begin
+      row_q <= {64'b0, row_q[255:64]};
+    end
+  end
+
+  clock_gate u_active_gate (
+    .clk         (clk),
+    .enable      (code_take),
+    .test_enable (scan_en),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    active_code <= code_q;
+  end
+
+  assign operand_enable = mac[1] || mac[2] || mac[3] || mac[4];
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  // The first group of a new layer comes from the code register, on the edge
+  // that moves the code into the active register.
+  always_ff @(posedge operand_clk) begin
+    if (mac[1]) begin
+      code_operand <= token_new[1] ? code_q[63:0] : active_code[63:0];
+    end else if (mac[2]) begin
+      code_operand <= active_code[127:64];
+    end else if (mac[3]) begin
+      code_operand <= active_code[191:128];
+    end else begin
+      code_operand <= active_code[255:192];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Multiply and accumulate
+  // ------------------------------------------------------------------
+
+  assign product_enable = mac[2] || mac[3] || mac[4] || mac[5];
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      product[lane] <= 16'($signed(row_q[8*lane +: 8]) * $signed(code_operand[8*lane +: 8]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial[0] <= 18'($signed(product[0])) + 18'($signed(product[1]))
+                + 18'($signed(product[2])) + 18'($signed(product[3]));
+    partial[1] <= 18'($signed(product[4])) + 18'($signed(product[5]))
+                + 18'($signed(product[6])) + 18'($signed(product[7]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac[4]) begin
+      accumulator <= 21'($signed(partial[0])) + 21'($signed(partial[1]));
+    end else begin
+      accumulator <= accumulator + 21'($signed(partial[0])) + 21'($signed(partial[1]));
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Score out
+  // ------------------------------------------------------------------
+
+  assign score_valid   = token_valid[STAGES-1];
+  assign score_end     = token_end[STAGES-1];
+  assign score_cluster = token_cluster[STAGES-1];
+  assign score_value   = accumulator;
+
+  assign scoring = code_started || layer_active || (|token_valid);
+
+endmodule
