@@ -54,7 +54,7 @@ APB_RESET_MIN = 80000
 
 LOWEST = -(1 << 31)
 HIGHEST = (1 << 31) - 1
-TRACKER_ENTRIES = 64
+TRACKER_ENTRIES = 128
 
 
 def line(op, x=0, a=0, b=0, c=0, data=0):

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fetch_channel #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 128
 ) (
   input  logic         core_clk,
   input  logic         ch_clk,

@@ -10,7 +10,7 @@ module cfe_top_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam int TRACKER_ENTRIES = 64;
+  localparam int TRACKER_ENTRIES = 128;
 
   localparam real HI_PERIOD  = 0.9997;
   localparam real LO_PERIOD  = 1.9989;

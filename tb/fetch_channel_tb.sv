@@ -10,7 +10,7 @@ module fetch_channel_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam int TRACKER_ENTRIES = 64;
+  localparam int TRACKER_ENTRIES = 128;
 
   // Longest read latency at full rate, in channel cycles from the AR handshake
   // edge to the edge of the first beat's handshake.
