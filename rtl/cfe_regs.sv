@@ -164,7 +164,11 @@ module cfe_regs (
         default: read_value = {base[layer_sel], 12'b0};
       endcase
     end else if (is_data) begin
-      read_value = staging[32*word_sel +: 32];
+      for (int word = 0; word < 8; word++) begin
+        if (word_sel == 3'(word)) begin
+          read_value = staging[32*word +: 32];
+        end
+      end
     end else if (is_errors) begin
       read_value = {last_errors[word_sel], resp_errors[word_sel]};
     end else begin
@@ -263,7 +267,11 @@ module cfe_regs (
     if (table_capture) begin
       staging_next = table_rdata;
     end else begin
-      staging_next[32*word_sel +: 32] = cmd_wdata;
+      for (int word = 0; word < 8; word++) begin
+        if (word_sel == 3'(word)) begin
+          staging_next[32*word +: 32] = cmd_wdata;
+        end
+      end
     end
   end
 
