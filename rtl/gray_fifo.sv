@@ -101,7 +101,9 @@ module gray_fifo #(
   end
 
   // A reset of this side asks the reader for one handshake, and a request
-  // seen while the reset lasts answers it.
+  // seen while the reset lasts answers it once the reset ends. Holding the
+  // acknowledge low during the reset also gives the handshake loop a known
+  // state from power-up, which it cannot reach from unknown values alone.
   assign wr_pending_next = (wr_pending | (~wr_rst_n & ~wr_seen)) & ~request_sync;
   assign wr_hold_next    = ~wr_rst_n
                          | wr_pending_next
@@ -112,7 +114,7 @@ module gray_fifo #(
   always_ff @(posedge wr_clk) begin
     wr_pending <= wr_pending_next;
     wr_seen    <= ~wr_rst_n & (wr_seen | request_sync);
-    wr_ack     <= request_sync & wr_hold & (wr_bin == '0);
+    wr_ack     <= wr_rst_n & request_sync & wr_hold & (wr_bin == '0);
     wr_hold    <= wr_hold_next;
   end
 
