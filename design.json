@@ -27,7 +27,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -70,7 +70,7 @@
       "+test=mem_reset",
       "+test=apb_reset",
       "+test=reset_min",
-      "+test=latency"
+      "+test=latency +scan=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ OP_RESET = 11
 OP_APB_READ_ANY = 12
 OP_RESET_STEP_APB = 13
 OP_CODE_GAPS = 14
+OP_TEST_MODE = 15
 
 EXPECT_END = 0
 EXPECT_TILE = 1
@@ -72,6 +73,9 @@ def words(values):
     for index, value in enumerate(values):
         data |= (value & MASK32) << (32 * index)
     return data
+
+
+LAYER_FIELDS = (cfe.LAYER_THRESHOLD, cfe.LAYER_BUDGET, cfe.LAYER_FIRST, cfe.LAYER_COUNT, cfe.LAYER_BASE)
 
 
 def layer_address(layer, offset):
@@ -172,6 +176,27 @@ class Case:
 
     def rate(self, mask):
         self.program.append(line(OP_RATE, a=mask))
+
+    def test_mode(self, enable):
+        self.program.append(line(OP_TEST_MODE, a=1 if enable else 0))
+
+    def read_layers(self):
+        for layer in range(cfe.LAYERS):
+            for offset in LAYER_FIELDS:
+                self.read(layer_address(layer, offset))
+
+    def fill_layers(self, order):
+        """Distinct values in every field of every layer, written in the given field order."""
+        for layer in range(cfe.LAYERS):
+            values = {
+                cfe.LAYER_THRESHOLD: self.random.randrange(1 << 32),
+                cfe.LAYER_BUDGET: self.random.randrange(1, 1 << 10),
+                cfe.LAYER_FIRST: self.random.randrange(1, 1 << 9),
+                cfe.LAYER_COUNT: self.random.randrange(1, 1 << 10),
+                cfe.LAYER_BASE: self.random.randrange(1, 1 << 20) << 12,
+            }
+            for offset in order:
+                self.write(layer_address(layer, offset), values[offset])
 
     def check_counts(self):
         model = self.model
@@ -436,6 +461,23 @@ def case_core_reset():
     case.code(1)
     case.wait_events()
     case.check_counts()
+
+    # every layer register, written in two orders so that a write landing in
+    # another field shows, then cleared by a core reset
+    case.fill_layers((cfe.LAYER_THRESHOLD, cfe.LAYER_BASE, cfe.LAYER_BUDGET, cfe.LAYER_FIRST, cfe.LAYER_COUNT))
+    case.read_layers()
+    case.fill_layers(tuple(reversed(LAYER_FIELDS)))
+    case.read_layers()
+    case.write(cfe.TABLE_INDEX, 0x1005A)
+    for word in range(8):
+        case.write(cfe.TABLE_DATA + 4 * word, 0x11110000 + word)
+    case.reset(RESET_CORE)
+    case.read_layers()
+    case.read(cfe.TABLE_INDEX)
+    for word in range(8):
+        case.read(cfe.TABLE_DATA + 4 * word)
+    case.check_counts()
+    case.check_errors()
     return case
 
 
@@ -559,6 +601,19 @@ def case_latency():
             case.code(layer, probe=True)
             case.wait_events(idle=40)
     case.rate(0x00)
+    case.check_counts()
+
+    # scan_clk on every root with the functional clocks stopped, when the
+    # bench runs with +scan=1, and otherwise on the functional clocks
+    case.test_mode(True)
+    case.read(layer_address(1, cfe.LAYER_BASE))
+    case.code(0)
+    case.code(1)
+    case.wait_events()
+    case.check_counts()
+    case.test_mode(False)
+    case.code(1)
+    case.wait_events()
     case.check_counts()
     return case
 

@@ -264,7 +264,9 @@ module cfe_regs (
 
   always_comb begin
     staging_next = staging;
-    if (table_capture) begin
+    if (!rst_n) begin
+      staging_next = '0;
+    end else if (table_capture) begin
       staging_next = table_rdata;
     end else begin
       for (int word = 0; word < 8; word++) begin
@@ -275,7 +277,7 @@ module cfe_regs (
     end
   end
 
-  assign staging_load = table_capture || (execute && cmd_write && is_data);
+  assign staging_load = !rst_n || table_capture || (execute && cmd_write && is_data);
 
   clock_gate u_staging_gate (
     .clk         (clk),

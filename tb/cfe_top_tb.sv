@@ -15,6 +15,7 @@ module cfe_top_tb;
   localparam real HI_PERIOD  = 0.9997;
   localparam real LO_PERIOD  = 1.9989;
   localparam real APB_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 10.0;
   localparam real HI_PHASE   = 0.13;
   localparam real LO_PHASE   = 0.37;
   localparam real APB_PHASE  = 2.71;
@@ -52,6 +53,7 @@ module cfe_top_tb;
   localparam int OP_APB_READ_ANY   = 12;
   localparam int OP_RESET_STEP_APB = 13;
   localparam int OP_CODE_GAPS      = 14;
+  localparam int OP_TEST_MODE      = 15;
 
   localparam int EXPECT_END     = 0;
   localparam int EXPECT_TILE    = 1;
@@ -168,6 +170,7 @@ module cfe_top_tb;
 
   string  test_name = "workload";
   int     seed = 1;
+  int     scan_runs = 0;
   real    core_period = 1.0;
   int     failures = 0;
   longint core_cycle = 0;
@@ -260,17 +263,26 @@ module cfe_top_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // In test mode the functional clocks stop low and scan_clk drives every
+  // root, so the bench's own processes follow the same substitution.
+  logic functional_clocks = 1'b1;
+  logic scan_running = 1'b0;
+  wire  core_tick = test_mode ? scan_clk : core_clk;
+  wire  hi_tick = test_mode ? scan_clk : mem_hi_clk;
+  wire  lo_tick = test_mode ? 1'b0 : mem_lo_clk;
+  wire  apb_tick = test_mode ? scan_clk : apb_clk;
+
   initial begin
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = functional_clocks ? ~core_clk : 1'b0;
     end
   end
 
   initial begin
     #(HI_PHASE);
     forever begin
-      mem_hi_clk = ~mem_hi_clk;
+      mem_hi_clk = functional_clocks ? ~mem_hi_clk : 1'b0;
       #(HI_PERIOD / 2.0);
     end
   end
@@ -278,7 +290,7 @@ module cfe_top_tb;
   initial begin
     #(LO_PHASE);
     forever begin
-      mem_lo_clk = ~mem_lo_clk;
+      mem_lo_clk = functional_clocks ? ~mem_lo_clk : 1'b0;
       #(LO_PERIOD / 2.0);
     end
   end
@@ -286,8 +298,15 @@ module cfe_top_tb;
   initial begin
     #(APB_PHASE);
     forever begin
-      apb_clk = ~apb_clk;
+      apb_clk = functional_clocks ? ~apb_clk : 1'b0;
       #(APB_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = scan_running ? ~scan_clk : 1'b0;
     end
   end
 
@@ -425,11 +444,11 @@ module cfe_top_tb;
       probe_armed[ch] = 1'b0;
     end
 
-    always @(negedge mem_hi_clk)
-      if (!rate_q)
+    always @(negedge hi_tick)
+      if (!rate_q || test_mode)
         memory_tick();
 
-    always @(negedge mem_lo_clk)
+    always @(negedge lo_tick)
       if (rate_q)
         memory_tick();
 
@@ -442,7 +461,7 @@ module cfe_top_tb;
       logic [3:0]  pattern;
 
       tick_count++;
-      period = rate_q ? LO_PERIOD : HI_PERIOD;
+      period = test_mode ? SCAN_PERIOD : (rate_q ? LO_PERIOD : HI_PERIOD);
       edge_time = $realtime - period / 2.0;
 
       // reset with the channel side
@@ -643,7 +662,7 @@ module cfe_top_tb;
   int           core_reset_cycles = 0;
   real          code_handshake_time = 0.0;
 
-  always @(negedge core_clk) begin
+  always @(negedge core_tick) begin
     core_cycle++;
     if (!core_rst_n)
       core_reset_cycles++;
@@ -752,7 +771,7 @@ module cfe_top_tb;
     bound_valid = 1'b0;
   endtask
 
-  always @(negedge core_clk) begin
+  always @(negedge core_tick) begin
     logic [383:0]  entry;
     logic [1023:0] expected_row;
     logic [255:0]  expected_positions;
@@ -824,7 +843,7 @@ module cfe_top_tb;
           progress_cycle = core_cycle;
 
           // last beat to tile_first, only while no reset has changed the order
-          if (!any_reset_seen) begin
+          if (!any_reset_seen && !test_mode) begin
             last_beat = -1.0;
             last_period = HI_PERIOD;
             for (int ch = 0; ch < 8; ch++) begin
@@ -862,10 +881,12 @@ module cfe_top_tb;
                            tile_data[1023:992], expected_row[1023:992]));
           for (int word = 0; word < 32; word++)
             tile_signature = {tile_signature[30:0], tile_signature[31]} ^ tile_data[32*word +: 32];
-          if (first_row_time < 0.0)
-            first_row_time = edge_time;
-          last_row_time = edge_time;
-          rows_seen++;
+          if (!test_mode) begin
+            if (first_row_time < 0.0)
+              first_row_time = edge_time;
+            last_row_time = edge_time;
+            rows_seen++;
+          end
           if (tile_row_index == 255) begin
             in_tile = 1'b0;
             current_row = -1;
@@ -918,7 +939,7 @@ module cfe_top_tb;
 
   real apb_reset_limit = 25.0;
 
-  always @(negedge apb_clk)
+  always @(negedge apb_tick)
     if (!core_rst_n && $realtime - core_reset_start > apb_reset_limit && apb_pready && apb_psel && apb_penable)
       fail("apb_pready during core reset");
 
@@ -928,7 +949,7 @@ module cfe_top_tb;
     aborted = 1'b0;
     rdata = '0;
     slverr = 1'b0;
-    @(negedge apb_clk);
+    @(negedge apb_tick);
     if (!apb_rst_n) begin
       aborted = 1'b1;
       return;
@@ -938,11 +959,11 @@ module cfe_top_tb;
     apb_pwrite = write;
     apb_paddr = address[11:0];
     apb_pwdata = wdata;
-    @(negedge apb_clk);
+    @(negedge apb_tick);
     apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(negedge apb_clk);
+      @(negedge apb_tick);
       if (!apb_rst_n) begin
         aborted = 1'b1;
         break;
@@ -960,7 +981,7 @@ module cfe_top_tb;
       end
     end
     if (!aborted)
-      @(posedge apb_clk);
+      @(posedge apb_tick);
     #(0.5);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -1144,9 +1165,9 @@ module cfe_top_tb;
       fork
         apb_access(write, address, wdata, rdata, slverr, aborted);
         begin
-          @(negedge apb_clk);
+          @(negedge apb_tick);
           repeat (step)
-            @(negedge core_clk);
+            @(negedge core_tick);
           pulse_core_reset(length);
         end
       join
@@ -1162,6 +1183,33 @@ module cfe_top_tb;
                          check_address, value, allowed_first, allowed_second));
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test mode
+  // --------------------------------------------------------------------------
+
+  // Every clock stops low before test_mode changes, so no root sees a partial
+  // pulse. The synchronized resets stay released in test mode, so the state
+  // left by functional operation carries over. Without +scan=1 the segment
+  // runs on the functional clocks, and scan_clk stays still.
+  task automatic set_test_mode(input logic enable);
+    if (enable == test_mode)
+      return;
+    if (enable) begin
+      functional_clocks = 1'b0;
+      #(2.0 * APB_PERIOD);
+      test_mode = 1'b1;
+      #(1.0);
+      scan_running = 1'b1;
+    end else begin
+      scan_running = 1'b0;
+      #(2.0 * SCAN_PERIOD);
+      test_mode = 1'b0;
+      #(1.0);
+      functional_clocks = 1'b1;
+    end
+    $display("test mode %0d at %.3f ns", enable, $realtime);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1231,11 +1279,11 @@ module cfe_top_tb;
           target = int'(command[351:320]);
           wait (expect_pointer >= target && code_taken == code_pushed && !in_tile);
           repeat (int'(command[319:288]))
-            @(negedge core_clk);
+            @(negedge core_tick);
         end
         OP_WAIT:
           repeat (int'(command[351:320]))
-            @(negedge core_clk);
+            @(negedge core_tick);
         OP_MEMORY: begin
           memory_latency_min = int'(command[351:320]);
           memory_latency_max = int'(command[319:288]);
@@ -1261,6 +1309,9 @@ module cfe_top_tb;
           run_reset(command);
         OP_RESET_STEP_APB:
           reset_step_apb(command);
+        OP_TEST_MODE:
+          if (scan_runs)
+            set_test_mode(command[320]);
         default:
           fail($sformatf("unknown command %0d at line %0d", op, index));
       endcase
@@ -1349,6 +1400,7 @@ module cfe_top_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("scan=%d", scan_runs));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     for (int index = 0; index < CODE_DEPTH; index++)
@@ -1377,9 +1429,9 @@ module cfe_top_tb;
 
     // Polled, not waited on: a function call inside wait() breaks some Verilator builds.
     while (!(expect_kind(expect_pointer) == EXPECT_END && code_taken == code_pushed && !in_tile))
-      @(negedge core_clk);
+      @(negedge core_tick);
     repeat (200)
-      @(negedge core_clk);
+      @(negedge core_tick);
     if (expect_kind(expect_pointer) != EXPECT_END)
       fail("events after the end of the expected list");
     if (drop_window)

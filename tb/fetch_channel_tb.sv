@@ -194,6 +194,8 @@ module fetch_channel_tb;
   int          latency_min = 1;
   int          latency_max = 1;
   int          arready_gap = 0;
+  logic        arready_hold = 1'b0;
+  int          arready_grants = 0;
   int          rvalid_gap = 0;
   int          resp_period = 0;
   int          last_period = 0;
@@ -303,9 +305,14 @@ module fetch_channel_tb;
       if (prev_arvalid && !prev_arready && (!axi_arvalid || axi_araddr != prev_araddr))
         fail("AR withdrawn or changed before its handshake");
 
+      // an address still offered in a core reset completes later as stale
       if (!core_rst_n) begin
         stale_allowed = stale_allowed | stripe_open;
         stripe_open = 1'b0;
+        if (axi_arvalid) begin
+          stale_allowed = 1'b1;
+          expected_next = axi_araddr;
+        end
       end
 
       prev_arvalid = axi_arvalid;
@@ -318,7 +325,13 @@ module fetch_channel_tb;
         held_beats++;
 
       // next cycle's inputs
-      axi_arready = int'($urandom_range(99)) >= arready_gap;
+      if (arready_hold) begin
+        axi_arready = arready_grants > 0 && axi_arvalid;
+        if (axi_arready)
+          arready_grants--;
+      end else begin
+        axi_arready = int'($urandom_range(99)) >= arready_gap;
+      end
       if (!axi_rvalid && queued > 0 && queue_ready[head] <= ch_cycle
           && int'($urandom_range(99)) >= rvalid_gap) begin
         address = queue_address[head];
@@ -517,7 +530,7 @@ module fetch_channel_tb;
 
   // The top flushes the descriptor queue from a memory reset until the
   // channel reports ready again.
-  task automatic memory_reset(input real length);
+  task automatic memory_reset(input real length, input int tail);
     flushing = 1'b1;
     desc_flush = 1'b1;
     mem_rst_n = 1'b0;
@@ -525,7 +538,7 @@ module fetch_channel_tb;
     mem_rst_n = 1'b1;
     @(negedge core_clk);
     wait (stat_ch_ready);
-    repeat (4)
+    repeat (tail)
       @(negedge core_clk);
     desc_flush = 1'b0;
     @(negedge core_clk);
@@ -552,6 +565,8 @@ module fetch_channel_tb;
     real rate;
     real rate_at_bound;
     real rate_beyond;
+    int  hold_release [6] = '{1, 2, 3, 4, 24, 40};
+    int  first_beat;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -623,6 +638,26 @@ module fetch_channel_tb;
           push_clusters(2);
           wait_done();
         end
+
+        // An address offered before the reset and held by ARREADY is accepted
+        // at several points in and after the reset, and its beats are discarded.
+        foreach (hold_release[index]) begin
+          arready_hold = 1'b1;
+          arready_grants = 0;
+          push_clusters(1);
+          wait (axi_arvalid);
+          @(negedge core_clk);
+          fork
+            core_reset(20);
+            begin
+              repeat (hold_release[index])
+                @(negedge ch_clk);
+              arready_hold = 1'b0;
+            end
+          join
+          push_clusters(2);
+          wait_done();
+        end
       end
       "mem_reset": begin
         wr_ready_mode = 2;
@@ -632,11 +667,27 @@ module fetch_channel_tb;
           push_clusters(4);
           repeat (150 + 300 * round)
             @(negedge core_clk);
-          memory_reset(16.0 + 7.0 * real'(round));
+          memory_reset(16.0 + 7.0 * real'(round), 4);
           pending_taken = pending_pushed;
           push_clusters(2);
           wait_done();
         end
+
+        // A minimum reset a few beats into the beat FIFO's pointer range, with
+        // the flush ended as early as the top ends it. Beats left from before
+        // the reset would reach the tile port after the flush.
+        arready_hold = 1'b1;
+        arready_grants = 1;
+        first_beat = beats;
+        push_clusters(1);
+        wait (beats == first_beat + 4);
+        repeat (30)
+          @(negedge core_clk);
+        memory_reset(16.0, 1);
+        arready_hold = 1'b0;
+        pending_taken = pending_pushed;
+        push_clusters(2);
+        wait_done();
       end
       "flush": begin
         wr_ready_mode = 1;
