@@ -16,7 +16,7 @@ DONT_USE      = $(shell $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)
 FC_RESULTS   := build/fetch_channel/results/asap7/fetch_channel/base
 TOP_RESULTS  := build/cfe_top/results/asap7/cfe_top/base
 
-.PHONY: help ci bench mutants coverage place-fetch_channel place-cfe_top abstract top-synth early
+.PHONY: help ci bench mutants coverage place-fetch_channel place-cfe_top abstract-placed top-synth
 
 help:
 	@echo "make ci                   landing checks (the README's test command)"
@@ -24,9 +24,9 @@ help:
 	@echo "make mutants coverage     signoff mutants or coverage at both levels"
 	@echo "make model                Murphi models (outside CI)"
 	@echo "make place-fetch_channel  partition flow through detailed placement"
-	@echo "make abstract             partition LEF and timing views for the top"
+	@echo "make abstract-placed      partition LEF and timing views of the placed partition"
+	@echo "make top-synth            top synthesis against those views"
 	@echo "make place-cfe_top        top flow through detailed placement"
-	@echo "make early                signoff --early on both placed levels"
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -52,9 +52,24 @@ bench mutants coverage:
 place-fetch_channel:
 	scripts/ci_flow.sh --through detailed
 
+# Early views of the placed partition, for the top's synthesis and placement
+PLACED_VIEWS := build/fetch_channel/placed_views
+
+abstract-placed:
+	for corner in slow typical fast; do \
+	  DESIGN_NAME=fetch_channel VIEW_CORNER=$$corner VIEW_DIR=$(PLACED_VIEWS) \
+	  VIEW_ODB=$(FC_RESULTS)/3_3_place_gp.odb VIEW_SDC=constraints/fetch_channel.sdc \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit flow/common/placed_views.tcl > build/fetch_channel/placed_views_$$corner.log 2>&1 || exit 1; \
+	done
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
+
+# The top is synthesized and placed against the placed partition's views
+# until the routed partition's views replace them.
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/$(PLACED_VIEWS)
 
 include model/model.mk
 -include flow/cfe_top/top.mk

@@ -178,8 +178,20 @@ proc source_of {net} {
   return ""
 }
 
+# Registers kept off the chains: synchronizers and the clock switches
 proc is_synchronizer {inst} {
-  return [string match "sync_2ff*" [[$inst getModule] getName]]
+  set module [$inst getModule]
+  while {$module ne "NULL"} {
+    if {[string match "sync_2ff*" [$module getName]] || [string match "channel_clock_switch*" [$module getName]]} {
+      return 1
+    }
+    set parent_inst [$module getModInst]
+    if {$parent_inst eq "NULL"} {
+      return 0
+    }
+    set module [$parent_inst getParent]
+  }
+  return 0
 }
 
 proc is_register {inst} {

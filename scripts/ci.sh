@@ -65,7 +65,7 @@ grep -E "^ci_flow:" "$out/partition_flow.log" | sed 's/^/    /' || true
 placed=build/fetch_channel/results/asap7/fetch_channel/base/3_3_place_gp.odb
 step fetch_channel_early signoff_run signoff/fetch_channel.toml fetch_channel_early --early "$placed"
 step cfe_top_synthesis   make -s top-synth
-step cfe_top_early       signoff_run signoff/cfe_top.toml cfe_top_early --early build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v
+step cfe_top_early       signoff_run signoff/cfe_top.toml cfe_top_early -D partition=build/fetch_channel/placed_views --early build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v
 
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

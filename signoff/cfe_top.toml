@@ -6,6 +6,9 @@ include  = "signoff/cfe_top.limits.toml"
 design   = "design.json"
 patience = 4
 
+[vars]
+partition = "build/fetch_channel/views"
+
 [files]
 synth = "build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v"
 odb   = "build/cfe_top/results/asap7/cfe_top/base/6_final.odb"
@@ -21,9 +24,9 @@ model = ["sim/fakeram7_256x256.sv"]
 
 [[macro]]
 name = "fetch_channel"
-lef  = "build/fetch_channel/results/asap7/fetch_channel/base/fetch_channel.lef"
+lef  = "$partition/fetch_channel.lef"
 gds  = "build/fetch_channel/results/asap7/fetch_channel/base/6_final.gds"
-lib  = { slow = "build/fetch_channel/views/fetch_channel_slow.lib", fast = "build/fetch_channel/views/fetch_channel_fast.lib" }
+lib  = { slow = "$partition/fetch_channel_slow.lib", typical = "$partition/fetch_channel_typical.lib", fast = "$partition/fetch_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

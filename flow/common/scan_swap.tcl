@@ -5,7 +5,8 @@
 # scan_replace does not work on this kit, and dbInst swapMaster refuses a
 # master with more pins, so each flop is rebuilt under its own name and module.
 # Synchronizer flops (every flop inside a sync_2ff, reset synchronizers
-# included) stay plain: a scanned first stage would feed a crossing.
+# included) stay plain: a scanned first stage would feed a crossing. So do the
+# channel clock switches' registers, which gate the clocks that scan shifts on.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -28,6 +29,25 @@ if {$scan_enable eq "NULL"} {
 # Sort the registers
 # ----------------------------------------------------------------------------
 
+# True when the instance lies in a module matching one of the patterns, at
+# any depth (hierarchical synthesis uniquifies module names with a suffix)
+proc inside_module {inst patterns} {
+  set module [$inst getModule]
+  while {$module ne "NULL"} {
+    foreach pattern $patterns {
+      if {[string match $pattern [$module getName]]} {
+        return 1
+      }
+    }
+    set parent_inst [$module getModInst]
+    if {$parent_inst eq "NULL"} {
+      return 0
+    }
+    set module [$parent_inst getParent]
+  }
+  return 0
+}
+
 set to_swap      {}
 set synchronizer {}
 set unscannable  {}
@@ -36,7 +56,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(DFF|SDF|DHL|DLL|DFFASR)} $master]} {
     continue
   }
-  if {[string match "sync_2ff*" [[$inst getModule] getName]]} {
+  if {[inside_module $inst {sync_2ff* channel_clock_switch*}]} {
     lappend synchronizer $inst
   } elseif {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
     lappend to_swap [list $inst SDFHx${drive}_ASAP7_75t_$flavour]

@@ -1,0 +1,28 @@
+# ============================================================================
+# top.mk : flow targets of the cfe_top level
+# ============================================================================
+
+TOP_TIMING_LIBS = $(shell $(call FLOW_MAKE,cfe_top) -s print-SLOW_LIB_FILES | grep ': ' | sed 's/^SLOW_LIB_FILES: //')
+TOP_LEFS        = $(shell $(call FLOW_MAKE,cfe_top) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | grep ': ' | sed 's/^[A-Z_]*: //')
+
+.PHONY: top-timing top-picture
+
+top-synth: abstract-placed
+	$(call FLOW_MAKE,cfe_top) PARTITION_VIEWS=$(PARTITION_VIEWS) synth
+
+place-cfe_top: abstract-placed
+	$(call FLOW_MAKE,cfe_top) PARTITION_VIEWS=$(PARTITION_VIEWS) place
+
+# Setup timing of the placed top in each functional mode, slow corner
+top-timing: $(TOP_RESULTS)/3_place.odb
+	for mode in high low; do \
+	  SIGNOFF_MODE=$$mode TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/cfe_top.sdc \
+	  TIMING_LIBS="$(TOP_TIMING_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -exit flow/cfe_top/mode_timing.tcl | tee build/cfe_top/timing_$$mode.log; \
+	done
+
+# Picture of the placed top, coloured by unit
+top-picture: $(TOP_RESULTS)/3_place.odb
+	openroad -no_init -exit <(echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def build/cfe_top/3_place.def')
+	klayout -zz -r scripts/layout_picture.py -rd def=build/cfe_top/3_place.def \
+	  -rd png=build/cfe_top/cfe_top_placed.png -rd lefs="$(TOP_LEFS)" -rd width=1800
