@@ -31,10 +31,8 @@ module cfe_regs (
   output logic [255:0]   table_wdata,
   input  logic           pred_grant,
   input  logic           map_grant,
-  input  logic [255:0]   pred_rdata0,
-  input  logic [255:0]   pred_rdata1,
-  input  logic [255:0]   map_rdata0,
-  input  logic [255:0]   map_rdata1,
+  input  logic [255:0]   pred_rdata,
+  input  logic [255:0]   map_rdata,
 
   // Status
   input  logic           scoring,
@@ -75,6 +73,7 @@ module cfe_regs (
   logic         staging_load;
   logic         staging_clk;
   logic         table_grant;
+  logic         table_wait;
   logic         table_capture;
   logic [255:0] table_rdata;
 
@@ -227,9 +226,11 @@ module cfe_regs (
       index_map     <= 1'b0;
       table_req     <= 1'b0;
       table_write   <= 1'b0;
+      table_wait    <= 1'b0;
       table_capture <= 1'b0;
     end else begin
-      table_capture <= table_req && table_grant && !table_write;
+      table_wait    <= table_req && table_grant && !table_write;
+      table_capture <= table_wait;
       if (execute && cmd_write && cmd_addr == INDEX_WORD) begin
         index_cluster <= cmd_wdata[8:0];
         index_map     <= cmd_wdata[16];
@@ -254,13 +255,9 @@ module cfe_regs (
              || table_capture;
 
   // Staging row
-  always_comb begin
-    if (table_map) begin
-      table_rdata = table_cluster[8] ? map_rdata1 : map_rdata0;
-    end else begin
-      table_rdata = table_cluster[8] ? pred_rdata1 : pred_rdata0;
-    end
-  end
+  // A read row is registered beside its own SRAM pair first, so the capture
+  // comes two cycles after the grant.
+  assign table_rdata = table_map ? map_rdata : pred_rdata;
 
   always_comb begin
     staging_next = staging;

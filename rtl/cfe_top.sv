@@ -83,6 +83,8 @@ module cfe_top (
   logic [255:0]  table_wdata;
   logic          pred_grant;
   logic          map_grant;
+  logic [255:0]  pred_table_rdata;
+  logic [255:0]  map_table_rdata;
 
   // Scorer and selector
   logic [1:0]    pred_ce;
@@ -114,6 +116,7 @@ module cfe_top (
   logic [1:0]    map_ce;
   logic          map_we;
   logic [7:0]    map_addr;
+  logic [255:0]  map_wdata;
   logic [255:0]  map_rdata0;
   logic [255:0]  map_rdata1;
   logic [7:0]    tile_ce;
@@ -229,10 +232,8 @@ module cfe_top (
     .table_wdata     (table_wdata),
     .pred_grant      (pred_grant),
     .map_grant       (map_grant),
-    .pred_rdata0     (pred_rdata0),
-    .pred_rdata1     (pred_rdata1),
-    .map_rdata0      (map_rdata0),
-    .map_rdata1      (map_rdata1),
+    .pred_rdata      (pred_table_rdata),
+    .map_rdata       (map_table_rdata),
     .scoring         (scoring),
     .flushing        (flushing),
     .draining        (draining),
@@ -271,6 +272,7 @@ module cfe_top (
     .table_map         (table_map),
     .table_cluster     (table_cluster),
     .table_grant       (pred_grant),
+    .table_rdata       (pred_table_rdata),
     .context_push      (context_push),
     .context_threshold (context_threshold),
     .context_budget    (context_budget),
@@ -344,13 +346,16 @@ module cfe_top (
     .map_ce        (map_ce),
     .map_we        (map_we),
     .map_addr      (map_addr),
+    .map_wdata     (map_wdata),
     .map_rdata0    (map_rdata0),
     .map_rdata1    (map_rdata1),
     .table_req     (table_req),
     .table_write   (table_write),
     .table_map     (table_map),
     .table_cluster (table_cluster),
+    .table_wdata   (table_wdata),
     .map_grant     (map_grant),
+    .table_rdata   (map_table_rdata),
     .tile_data     (tile_data),
     .tile_valid    (tile_valid),
     .tile_first    (tile_first),
@@ -389,7 +394,7 @@ module cfe_top (
     .ce    (map_ce[0]),
     .we    (map_we),
     .addr  (map_addr),
-    .wdata (table_wdata),
+    .wdata (map_wdata),
     .rdata (map_rdata0)
   );
 
@@ -398,7 +403,7 @@ module cfe_top (
     .ce    (map_ce[1]),
     .we    (map_we),
     .addr  (map_addr),
-    .wdata (table_wdata),
+    .wdata (map_wdata),
     .rdata (map_rdata1)
   );
 
@@ -571,6 +576,22 @@ module cfe_top (
   );
 
   // ------------------------------------------------------------------
+  // Fixed burst fields
+  // ------------------------------------------------------------------
+
+  // Every burst is four beats of 16 bytes, 64-byte aligned. The fields are
+  // tied here rather than taken from the partitions, whose timing views give
+  // constant outputs no arc, so that each top port has a defined source.
+  logic [255:0] channel_araddr;
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_burst
+    assign axi_araddr[32*channel +: 32] = {channel_araddr[32*channel+6 +: 26], 6'b0};
+    assign axi_arlen[8*channel +: 8]    = 8'd3;
+    assign axi_arsize[3*channel +: 3]   = 3'd4;
+    assign axi_arburst[2*channel +: 2]  = 2'b01;
+  end
+
+  // ------------------------------------------------------------------
   // Fetch channels
   // ------------------------------------------------------------------
 
@@ -585,10 +606,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[1:0]),
     .axi_arvalid   (axi_arvalid[0]),
     .axi_arready   (axi_arready[0]),
-    .axi_araddr    (axi_araddr[31:0]),
-    .axi_arlen     (axi_arlen[7:0]),
-    .axi_arsize    (axi_arsize[2:0]),
-    .axi_arburst   (axi_arburst[1:0]),
+    .axi_araddr    (channel_araddr[31:0]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[0]),
     .axi_rready    (axi_rready[0]),
     .axi_rdata     (axi_rdata[127:0]),
@@ -621,10 +642,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[3:2]),
     .axi_arvalid   (axi_arvalid[1]),
     .axi_arready   (axi_arready[1]),
-    .axi_araddr    (axi_araddr[63:32]),
-    .axi_arlen     (axi_arlen[15:8]),
-    .axi_arsize    (axi_arsize[5:3]),
-    .axi_arburst   (axi_arburst[3:2]),
+    .axi_araddr    (channel_araddr[63:32]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[1]),
     .axi_rready    (axi_rready[1]),
     .axi_rdata     (axi_rdata[255:128]),
@@ -657,10 +678,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[5:4]),
     .axi_arvalid   (axi_arvalid[2]),
     .axi_arready   (axi_arready[2]),
-    .axi_araddr    (axi_araddr[95:64]),
-    .axi_arlen     (axi_arlen[23:16]),
-    .axi_arsize    (axi_arsize[8:6]),
-    .axi_arburst   (axi_arburst[5:4]),
+    .axi_araddr    (channel_araddr[95:64]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[2]),
     .axi_rready    (axi_rready[2]),
     .axi_rdata     (axi_rdata[383:256]),
@@ -693,10 +714,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[7:6]),
     .axi_arvalid   (axi_arvalid[3]),
     .axi_arready   (axi_arready[3]),
-    .axi_araddr    (axi_araddr[127:96]),
-    .axi_arlen     (axi_arlen[31:24]),
-    .axi_arsize    (axi_arsize[11:9]),
-    .axi_arburst   (axi_arburst[7:6]),
+    .axi_araddr    (channel_araddr[127:96]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[3]),
     .axi_rready    (axi_rready[3]),
     .axi_rdata     (axi_rdata[511:384]),
@@ -729,10 +750,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[9:8]),
     .axi_arvalid   (axi_arvalid[4]),
     .axi_arready   (axi_arready[4]),
-    .axi_araddr    (axi_araddr[159:128]),
-    .axi_arlen     (axi_arlen[39:32]),
-    .axi_arsize    (axi_arsize[14:12]),
-    .axi_arburst   (axi_arburst[9:8]),
+    .axi_araddr    (channel_araddr[159:128]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[4]),
     .axi_rready    (axi_rready[4]),
     .axi_rdata     (axi_rdata[639:512]),
@@ -765,10 +786,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[11:10]),
     .axi_arvalid   (axi_arvalid[5]),
     .axi_arready   (axi_arready[5]),
-    .axi_araddr    (axi_araddr[191:160]),
-    .axi_arlen     (axi_arlen[47:40]),
-    .axi_arsize    (axi_arsize[17:15]),
-    .axi_arburst   (axi_arburst[11:10]),
+    .axi_araddr    (channel_araddr[191:160]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[5]),
     .axi_rready    (axi_rready[5]),
     .axi_rdata     (axi_rdata[767:640]),
@@ -801,10 +822,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[13:12]),
     .axi_arvalid   (axi_arvalid[6]),
     .axi_arready   (axi_arready[6]),
-    .axi_araddr    (axi_araddr[223:192]),
-    .axi_arlen     (axi_arlen[55:48]),
-    .axi_arsize    (axi_arsize[20:18]),
-    .axi_arburst   (axi_arburst[13:12]),
+    .axi_araddr    (channel_araddr[223:192]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[6]),
     .axi_rready    (axi_rready[6]),
     .axi_rdata     (axi_rdata[895:768]),
@@ -837,10 +858,10 @@ module cfe_top (
     .scan_out      (channel_scan_out[15:14]),
     .axi_arvalid   (axi_arvalid[7]),
     .axi_arready   (axi_arready[7]),
-    .axi_araddr    (axi_araddr[255:224]),
-    .axi_arlen     (axi_arlen[63:56]),
-    .axi_arsize    (axi_arsize[23:21]),
-    .axi_arburst   (axi_arburst[15:14]),
+    .axi_araddr    (channel_araddr[255:224]),
+    .axi_arlen     (),
+    .axi_arsize    (),
+    .axi_arburst   (),
     .axi_rvalid    (axi_rvalid[7]),
     .axi_rready    (axi_rready[7]),
     .axi_rdata     (axi_rdata[1023:896]),

@@ -31,6 +31,7 @@ module scorer (
   input  logic         table_map,
   input  logic [8:0]   table_cluster,
   output logic         table_grant,
+  output logic [255:0] table_rdata,
 
   // Layer context toward the selector
   output logic         context_push,
@@ -61,6 +62,9 @@ module scorer (
   logic         code_accept;
   logic         code_clk;
   logic [255:0] code_q;
+  logic [2:0]   code_layer_q;
+  logic         layer_fetch;
+  logic         layer_clk;
   logic [8:0]   code_first;
   logic [9:0]   code_count;
 
@@ -76,6 +80,8 @@ module scorer (
   logic         issue_cluster;
   logic         issue_end;
   logic         table_slot;
+  logic         table_fetch;
+  logic         table_upper;
   logic [2:0]   credits;
   logic         new_code;
 
@@ -105,7 +111,6 @@ module scorer (
   // Code register
   // ------------------------------------------------------------------
 
-  // The layer registers are sampled with the code, as the port requires.
   assign code_accept = code_valid && code_ready;
 
   always_ff @(posedge clk) begin
@@ -113,7 +118,9 @@ module scorer (
       code_full    <= 1'b0;
       code_started <= 1'b0;
       code_ready   <= 1'b0;
+      layer_fetch  <= 1'b0;
     end else begin
+      layer_fetch  <= code_accept;
       code_full    <= code_accept || (code_full && !code_take);
       code_started <= !code_take && (code_started || start_layer);
       code_ready   <= !(code_accept || (code_full && !code_take));
@@ -128,13 +135,27 @@ module scorer (
   );
 
   always_ff @(posedge code_clk) begin
-    code_q            <= code_data;
-    code_first        <= layer_first[9*code_layer +: 9];
-    code_count        <= layer_count[10*code_layer +: 10];
-    context_threshold <= layer_threshold[32*code_layer +: 32];
-    context_budget    <= layer_budget[10*code_layer +: 10];
-    context_base      <= layer_base[20*code_layer +: 20];
-    context_layer     <= code_layer;
+    code_q       <= code_data;
+    code_layer_q <= code_layer;
+  end
+
+  // Layer registers
+  // The layer is selected from the registered code_layer one cycle after the
+  // handshake, because the port's input delay leaves no time for the select.
+  clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (layer_clk)
+  );
+
+  always_ff @(posedge layer_clk) begin
+    code_first        <= layer_first[9*code_layer_q +: 9];
+    code_count        <= layer_count[10*code_layer_q +: 10];
+    context_threshold <= layer_threshold[32*code_layer_q +: 32];
+    context_budget    <= layer_budget[10*code_layer_q +: 10];
+    context_base      <= layer_base[20*code_layer_q +: 20];
+    context_layer     <= code_layer_q;
   end
 
   assign context_first = code_first;
@@ -147,7 +168,7 @@ module scorer (
   // Every token, cluster or layer end, holds one credit of the selector's
   // queue from issue until it is dropped at the compare or leaves the queue.
   // A layer's first cluster is issued on the cycle the layer starts.
-  assign start_layer   = code_full && !code_started && !layer_active && context_ready;
+  assign start_layer   = code_full && !layer_fetch && !code_started && !layer_active && context_ready;
   assign start_cluster = start_layer && code_count != 10'd0 && credits != 3'd0;
   assign issue_cluster = start_cluster
                       || (layer_active && !end_pending && spacing == 2'd0 && credits != 3'd0);
@@ -221,6 +242,29 @@ module scorer (
       table_grant <= 1'b0;
     end
   end
+
+  // Table read register
+  // A table read is registered beside the predictor pair, because the
+  // staging row also takes the map pair's rows from the far end of the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_fetch <= 1'b0;
+    end else begin
+      table_fetch <= table_grant && !pred_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_upper <= pred_ce[1];
+  end
+
+  tile_bank u_table_read (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (table_fetch),
+    .d       (table_upper ? pred_rdata1 : pred_rdata0),
+    .q       (table_rdata)
+  );
 
   // ------------------------------------------------------------------
   // Token pipeline

@@ -37,13 +37,16 @@ module tile_buffer (
   output logic [1:0]    map_ce,
   output logic          map_we,
   output logic [7:0]    map_addr,
+  output logic [255:0]  map_wdata,
   input  logic [255:0]  map_rdata0,
   input  logic [255:0]  map_rdata1,
   input  logic          table_req,
   input  logic          table_write,
   input  logic          table_map,
   input  logic [8:0]    table_cluster,
+  input  logic [255:0]  table_wdata,
   output logic          map_grant,
+  output logic [255:0]  table_rdata,
 
   // Engine
   output logic [1023:0] tile_data,
@@ -86,6 +89,9 @@ module tile_buffer (
   logic [15:0]  marker_tiles;
   logic [15:0]  layer_tiles;
   logic         table_slot;
+  logic         table_load;
+  logic         table_fetch;
+  logic         table_upper;
 
   // Output pipeline
   logic         tile_stage   [1:4];
@@ -273,6 +279,41 @@ module tile_buffer (
       map_grant <= 1'b0;
     end
   end
+
+  // Table write and read registers
+  // The staging row sits with the register file at the other end of the
+  // die, so both directions take a register beside the map pair. The write
+  // register loads while the request waits for its grant, and the staging
+  // row cannot change until the request is done.
+  assign table_load = table_req && table_map;
+
+  tile_bank u_table_write (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (table_load),
+    .d       (table_wdata),
+    .q       (map_wdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_fetch <= 1'b0;
+    end else begin
+      table_fetch <= map_grant && !map_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_upper <= map_ce[1];
+  end
+
+  tile_bank u_table_read (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (table_fetch),
+    .d       (table_upper ? map_rdata1 : map_rdata0),
+    .q       (table_rdata)
+  );
 
   assign flushing = flush;
   assign draining = read_active;

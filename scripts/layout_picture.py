@@ -15,10 +15,22 @@ palette = [0x4f81bd, 0xc0504d, 0x9bbb59, 0x8064a2, 0xf79646, 0x4bacc6, 0xd99694,
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.lef_files = lefs.split()
-lefdef.produce_cell_outlines = False
+lefdef.produce_cell_outlines = True
+lefdef.cell_outline_layer = "OUTLINE (1000/0)"
 lefdef.macro_resolution_mode = 1
 lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
+
+# Macro sizes from the LEFs, for abstracts that the reader leaves empty
+sizes = {}
+for lef in lefs.split():
+    macro = None
+    for line in open(lef, errors="replace"):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
 
 source = pya.Layout()
 source.read(def_path, options)
@@ -30,18 +42,24 @@ picture.dbu = source.dbu
 canvas = picture.create_cell("picture")
 layers = {}
 die = top.bbox()
-canvas.shapes(picture.layer(0, 0)).insert(pya.Box(die))
 for inst in top.each_inst():
-    name = str(inst.property("name") or "")
+    name = inst.property("name")
+    if name is None:
+        continue
+    name = str(name)
     cell = source.cell(inst.cell_index)
     unit = name.split("/")[0].split(".")[0] if "/" in name or "." in name else "top"
     if cell.name.startswith(("fakeram", "fetch_channel")):
         unit = "macro"
-    if cell.name.startswith(("TAP", "FILL", "DECAP")):
+    if cell.name.startswith(("TAP", "FILL", "DECAP")) or name.startswith(("TAP_", "PHY_", "FILLER")):
         continue
     if unit not in layers:
         layers[unit] = picture.layer(len(layers) + 1, 0)
-    canvas.shapes(layers[unit]).insert(inst.bbox())
+    box = inst.bbox()
+    if box.empty() and cell.name in sizes:
+        width, height = sizes[cell.name]
+        box = pya.Box(0, 0, int(width / source.dbu), int(height / source.dbu)).transformed(inst.trans)
+    canvas.shapes(layers[unit]).insert(box)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -59,15 +77,10 @@ for unit, layer in layers.items():
     node.dither_pattern = 0
     node.name = unit
     view.insert_layer(view.end_layers(), node)
-outline = pya.LayerPropertiesNode()
-outline.source = "0/0"
-outline.frame_color = 0x000000
-outline.dither_pattern = 1
-outline.transparent = True
-view.insert_layer(view.end_layers(), outline)
-
 view.max_hier()
-view.zoom_fit()
+view.zoom_box(pya.DBox(die.left * source.dbu, die.bottom * source.dbu, die.right * source.dbu, die.top * source.dbu))
 height = max(1, int(size * die.height() / die.width()))
 view.save_image(png, size, height)
-print(f"layout_picture: {png} {size} x {height}, units: {' '.join(sorted(layers))}")
+print(f"layout_picture: {png} {size} x {height}")
+for unit, layer in layers.items():
+    print(f"  {unit}: layer {picture.get_info(layer).layer}, {canvas.shapes(layer).size()} cells")

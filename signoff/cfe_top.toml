@@ -46,3 +46,17 @@ vars = { SIGNOFF_MODE = "low" }
 name = "shift"
 sdc  = ["constraints/cfe_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# ----------------------------------------------------------------------------
+# Port budgets of the project's own
+# ----------------------------------------------------------------------------
+
+# Outside shift, scan_in reaches only deselected scan inputs and scan_out is
+# held at 0 by scan_en; the code port's budget stands in for them.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["high", "low"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
