@@ -12,90 +12,93 @@ switch and the SRAM placement, and the Murphi models added their own findings. T
 table below gives every finding with its failing case, its severity, the fix now in
 the design and the test or run that covers it. Rows R come from the first review,
 rows C from the second, rows M from the models and row S from writing the
-specification. The named tests are defined in the Firozabad-CFE specification,
-section 12.2.
+specification. The runs of the two testbenches are described in the
+Firozabad-CFE specification, section 12.1, and the cases taken from the models in
+section 12.2. Where a run covers a finding only in part, the rest is marked as not
+yet covered.
 
-====  ==============================================  ========  ======================================  ==========================
-Id    Finding and failing case                        Severity  Fix or reason for none                  Covered by
-====  ==============================================  ========  ======================================  ==========================
-R1    With returns reordered across clusters and a    high      One AXI ID per channel, so returns      messages model; partition
-      rule that issues cluster n only after the last            keep issue order and never interleave.  full-rate run; workload
-      beat of n - 2, a stripe restarts only every               The tracker is the only issue gate.     run (tile_rate_pct >= 95)
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+R1    With returns reordered across clusters and a    high      One AXI ID per channel, so returns keep   Murphi model messages; fetch_channel_tb
+      rule that issues cluster n only after the last            issue order and never interleave. The     run full_rate; cfe_top_tb run workload
+      beat of n - 2, a stripe restarts only every               tracker is the only issue gate.           (tile_rate_pct 99.25)
       256 + L cycles: 67% of full rate at 128
       entries and L = 512. A late burst of one
       cluster behind 41 bursts of the next idles the
       tile port for about 168 cycles.
-R2    An entry held from AR to RLAST plus a release   high      The entry is freed at the first beat    partition full-rate run at
-      cycle gives 64/260 = 98.5% at L = 256 with 64             and the R path keeps the destination    L_max and L_max + 1
-      entries.                                                  for the other three. The bound is
-                                                                derived in the specification, section
-                                                                6.1.
-R3    AXI4 lets beats of different IDs interleave,    medium    Removed by the single ID. An RLAST off  errors run; packer
-      and one holding register would pair beats of              the fourth beat is counted and          assertion in the messages
-      two bursts into one word.                                 flagged.                                model
-R4    A reset of one domain clears one side of a      high      Either domain's reset clears both       core_reset, mem_reset and
-      Gray FIFO. With both pointers at 6 in a                   sides through a handshake that holds    reset_lengths runs
-      4-entry FIFO, a read-side reset shows 6                   both until both pointers and their
+R2    An entry held from AR to RLAST plus a release   high      The entry is freed at the first beat and  fetch_channel_tb run full_rate (100% at
+      cycle gives 64/260 = 98.5% at L = 256 with 64             the R path keeps the destination for the  L_max = 511, 99.833% at 512)
+      entries.                                                  other three. The bound is derived in the
+                                                                specification, section 6.1.
+R3    AXI4 lets beats of different IDs interleave,    medium    Removed by the single ID. An RLAST off    cfe_top_tb and fetch_channel_tb runs
+      and one holding register would pair beats of              the fourth beat is counted and flagged.   errors; packer assertion in the Murphi
+      two bursts into one word.                                                                           model messages
+R4    A reset of one domain clears one side of a      high      Either domain's reset clears both sides   cfe_top_tb runs core_reset, mem_reset
+      Gray FIFO. With both pointers at 6 in a                   through a handshake that holds both       and reset_min; fetch_channel_tb runs
+      4-entry FIFO, a read-side reset shows 6                   until both pointers and their             core_reset and mem_reset
       entries and old descriptors are fetched again.            synchronized copies are zero.
-R5    A cluster dropped by mem_rst_n never frees its  high      mem_rst_n drops every undrained         mem_reset run; messages
-      slot, so the next cluster never drains,                   cluster, frees its slot, empties the    model
-      axi_rready stays low and the tile port stops.             descriptor queues and counts the
-                                                                drops.
-R6    Holding the used ICG enable at 1 in case        high      Case analysis holds only the unused     placed timing reports;
-      analysis stops OpenSTA's edge, so ch_clk                  enable at 0. The flow's SDC leaves      signoff --early at both
-      carries no clock and the AXI ports go untimed.            scan_en and test_mode free.             levels
-R7    An APB read completes with cleared data when    medium    The bridge's handshake and read-data    core_reset run (core reset
-      core_rst_n arrives after the acknowledge, or              registers are outside core_rst_n, and   in each cycle of an APB
-      the access is done twice.                                 apb_pready stays low until the core     access)
-                                                                side leaves reset.
-R8    The AXI ports meet partition pins at the die    high      A 3 um strip of rows along the south    signoff electrical at the
-      edge, so the port buffers that sign-off wants             edge holds the port buffers.            top; floorplan check
-      have no place and 1,568 nets would run up to
+R5    A cluster dropped by mem_rst_n never frees its  high      mem_rst_n drops every undrained cluster,  cfe_top_tb run mem_reset; Murphi model
+      slot, so the next cluster never drains,                   frees its slot, empties the descriptor    messages
+      axi_rready stays low and the tile port stops.             queues and counts the drops.
+R6    Holding the used ICG enable at 1 in case        high      Case analysis holds only the unused       Run fc-place-128b times the partition on
+      analysis stops OpenSTA's edge, so ch_clk                  enable at 0. The flow's SDC leaves        mem_hi_clk and mem_lo_clk. The early
+      carries no clock and the AXI ports go untimed.            scan_en and test_mode free.               sign-off check (signoff with --early)
+                                                                                                          passes on the placed partition and is
+                                                                                                          not yet passing on the top
+R7    An APB read completes with cleared data when    medium    The bridge's handshake and read-data      cfe_top_tb run core_reset (core_rst_n in
+      core_rst_n arrives after the acknowledge, or              registers are outside core_rst_n, and     each of 80 cycles of an APB write and
+      the access is done twice.                                 apb_pready stays low until the core side  read)
+                                                                leaves reset.
+R8    The AXI ports meet partition pins at the die    high      A strip of 12 rows (3.24 um) along the    Run top-place-1 (3,097 port buffers in
+      edge, so the port buffers that sign-off wants             south edge holds the port buffers.        the strip). signoff electrical at the
+      have no place and 1,568 nets would run up to                                                        top: not yet covered
       M7 and back.
-R9    Flops alone take 1,330 um2 of the partition,    high      Partition size from the first           utilization and gap
-      the partition row exceeds a 650 um die, and               synthesis, 5% margin, die about 700 um  figures after placement
-      the predictor and map pairs do not fit between            wide. The SRAM placement is now set by
-      the tile pairs.                                           C4.
-R10   Hold buffers on 3,192 SRAM inputs and the       medium    SRAM clocks hang on the register tree.  cell and hold-buffer
-      4,600-flop tile pipeline could put the top                Both levels are counted after           counts in runs/
-      near 35,000 cells against 18,000.                         synthesis and placement and the
-                                                                estimate is corrected, never padded or
-                                                                cut.
-C1    After a memory reset the channels, on           high      The top controls the flush and          mem_reset_staggered;
-      different clocks, restart their cluster                   restarts every channel from sequence 0  messages model
-      sequence at different times. A descriptor                 only when all report stat_ch_ready and
-      broadcast in between is sequence 0 in one                 its own synchronized reset is
-      channel and k in another, and a tile mixes two            released.
+R9    Flops alone take 1,330 um2 of the partition,    high      Partition size from the first synthesis   Run fc-place-128b (start utilization
+      the partition row exceeds a 650 um die, and               at 58%, 5% margin on the top. The SRAM    56.4%); top floorplan (gaps of 11.77 um
+      the predictor and map pairs do not fit between            placement is now set by C4.               at the 63.4 um partition). The outline
+      the tile pairs.                                                                                     at RTL freeze: not yet covered
+R10   Hold buffers on 3,192 SRAM inputs and the       medium    SRAM clocks hang on the register tree.    Runs fc-place-128b (16,417 and 16,102
+      4,600-flop tile pipeline could put the top                Both levels are counted after synthesis   cells) and top-place-1 (43,337 and
+      near 35,000 cells against 18,000.                         and placement and the planned size is     51,147). Hold buffers at the top: not
+                                                                corrected, never padded or cut.           yet measured, since no clock tree has
+                                                                                                          been built there
+C1    After a memory reset the channels, on           high      The top controls the flush and restarts   cfe_top_tb run mem_reset (a reset with
+      different clocks, restart their cluster                   every channel from sequence 0 only when   channels on both clocks); Murphi model
+      sequence at different times. A descriptor                 all report stat_ch_ready and its own      messages
+      broadcast in between is sequence 0 in one                 synchronized reset is released.
+      channel and k in another, and a tile mixes two
       clusters.
-C2    A controller switching rate while axi_rready    high      Each controller completes an offered    switch_blocked_beat;
-      is low could wait for a beat that needs                   beat, holds axi_arready 0 and switches  messages model; switch_tb
-      another channel's words, while that channel               its own channel without waiting for
-      also waits.                                               the others.
-C3    A memory reset during a drain would cut a tile  high      A drain that has started delivers all   mem_reset run (reset
-      short at the engine.                                      256 rows. Only clusters whose drain     during a drain at several
-                                                                has not started are dropped.            rows)
-C4    The predictor and map pairs turned R90 put      high      All twelve SRAMs stand upright (R0 or   floorplan check (macro
-      fins and gates across the rest of the die,                MY) in one row above the partitions.    orientation)
-      which a FinFET process does not allow.                    The north band is removed.
-M1    The messages model: a mem_rst_n pulse that the  high      The minimum length covers the slowest   mem_reset_min_length
-      top sees and a channel misses ends the flush              channel's synchronizer, its
-      with stale beats in that channel, and the                 stat_ch_ready path and a clock switch
-      packer pairs one with a new beat.                         in progress (16 ns).
-M2    The pipeline model: a count taken at            medium    The count follows the SRAM write.       drain_back_to_back
-      acceptance lets a drain read the last row in
-      the cycle it is written, which a single-port
+C2    A controller switching rate while axi_rready    high      Each controller completes an offered      Murphi model messages; switching test;
+      is low could wait for a beat that needs                   beat, holds axi_arready 0 and switches    cfe_top_tb run mixed_rate in part. A
+      another channel's words, while that channel               its own channel without waiting for the   held beat waiting on a slower channel:
+      also waits.                                               others.                                   not yet covered
+C3    A memory reset during a drain would cut a tile  high      A drain that has started delivers all     cfe_top_tb run mem_reset (resets during
+      short at the engine.                                      256 rows. Only clusters whose drain has   drains at rows 17, 128 and 254)
+                                                                not started are dropped.
+C4    The predictor and map pairs turned R90 put      high      All twelve SRAMs stand upright (R0 or     Run top-place-1 (all twelve upright).
+      fins and gates across the rest of the die,                MY) in one row above the partitions. The  Floorplan check at the top: not yet
+      which a FinFET process does not allow.                    north band is removed.                    covered
+M1    The messages model: a mem_rst_n pulse that the  high      The minimum length covers the slowest     In part: cfe_top_tb runs mem_reset and
+      top sees and a channel misses ends the flush              channel's synchronizer, its               reset_min, fetch_channel_tb run
+      with stale beats in that channel, and the                 stat_ch_ready path and a clock switch in  mem_reset (16 ns). A reset during a
+      packer pairs one with a new beat.                         progress (16 ns).                         clock switch: not yet covered
+M2    The pipeline model: a count taken at            medium    The count follows the SRAM write.         Murphi model tile_pipeline; cfe_top_tb
+      acceptance lets a drain read the last row in                                                        run workload in part. The forced case:
+      the cycle it is written, which a single-port                                                        not yet covered
       SRAM cannot do.
-M3    The pipeline model: a slot reopened at drain    high      The slot reopens at its last row read.  early_next_cluster
-      start lets the next cluster take rows not yet
-      read.
-M4    The pipeline model: a word accepted in the      medium    The write register samples the flush    flush_first_cycle_write
-      first flush cycle is written after a short                at acceptance and discards the word.
-      flush into the restarted slot.
-S1    With a registered ARVALID the release delay d   low       The read latency of the requirement is  partition full-rate run
-      is at least 1, so full rate holds up to L = 4N            read as the inclusive count L + 1. The
-      - d, one cycle short of 4N in an exclusive                partition run reports d.
+M3    The pipeline model: a slot reopened at drain    high      The slot reopens at its last row read.    Murphi model tile_pipeline; cfe_top_tb
+      start lets the next cluster take rows not yet                                                       run mem_reset and fetch_channel_tb run
+      read.                                                                                               slots in part. The forced case: not yet
+                                                                                                          covered
+M4    The pipeline model: a word accepted in the      medium    The write register samples the flush at   Murphi model tile_pipeline; cfe_top_tb
+      first flush cycle is written after a short                acceptance and discards the word.         runs reset_min and mem_reset in part.
+      flush into the restarted slot.                                                                      The forced case: not yet covered
+S1    With a registered ARVALID the release delay d   low       The read latency of the requirement is    fetch_channel_tb run full_rate (100% at
+      is at least 1, so full rate holds up to L =               read as the inclusive count L + 1. The    511, 99.833% at 512)
+      4N - d, one cycle short of 4N in an exclusive             RTL has d = 1, so L_max = 511.
       count.
-====  ==============================================  ========  ======================================  ==========================
+====  ==============================================  ========  ========================================  ========================================
 
 2 Checked and found sound
 =========================

@@ -5,7 +5,9 @@ Firozabad-CFE integration notes
 1 Block
 =======
 
-cfe_top is one hard macro with an outline of about 3:1. Its wide ports (3,001 pins)
+cfe_top is one hard macro with an outline of about 3:1. The outline is to be fixed
+at RTL freeze from the floorplan being re-derived for the placed partition
+(Firozabad-CFE specification, section 7.1.2). Its wide ports (3,001 pins)
 sit on the south edge, where the eight memory controllers and the dense engine
 abut. Clocks, resets, APB, test and scan use the west edge. The block routes
 signals up to M7 and carries its power on M8 and M9 straps over the whole die. Its
@@ -94,7 +96,8 @@ generated pin order file gives the exact position of every pin.
 =================
 
 The block is delivered with the views below, all built by make from the
-repository.
+repository. Both levels are placed but not yet routed, so none of these views has
+been built for cfe_top yet.
 
 ==========  ================================================================================
 View        Content

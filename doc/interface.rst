@@ -10,9 +10,10 @@ eight fetch channels, channel i owns bits ``[W*i +: W]`` of the vector, W being 
 width of one channel's signal. Data buses are little-endian, so byte b of a word
 sits at bits ``[8*b+7 : 8*b]``. A handshake takes place at a rising clock edge at
 which valid and ready are both 1. A valid signal, once asserted, is held with its
-payload unchanged until the handshake. The only exception is a partition's wr_valid,
-which is withdrawn when desc_flush empties the packer (section 3). Every output is
-driven from a register unless a table below says otherwise.
+payload unchanged until the handshake. A reset of the valid's own domain ends it
+(section 7). The only other exception is a partition's wr_valid, which is withdrawn
+when desc_flush empties the packer and when core_rst_n is asserted (section 3).
+Every output is driven from a register unless a table below says otherwise.
 
 A reset is asserted when its port is 0. The state that a table gives "after reset"
 is the state while the reset is asserted and in the first cycle after it ends.
@@ -121,8 +122,8 @@ apb_pslverr    out    1       0       Error, valid with apb_pready: address not 
 
 The partition has two clock domains, core_clk and ch_clk. Its AXI ports are the
 channel's top-level AXI ports. Its other signal ports are in the core_clk domain and
-are registered on the top side. The partition's parameter TRACKER_ENTRIES (64) sets
-the number of outstanding bursts, and the top instantiates it without override.
+are registered on the top side. The partition's parameter TRACKER_ENTRIES (128)
+sets the number of outstanding bursts, and the top instantiates it without override.
 
 =================  =====  ======  ======  ============================================================
 Port               Dir    Width   Reset   Description
@@ -158,9 +159,10 @@ The partition counts the descriptors it accepts, from 0 after a core reset or a
 flush. The n-th descriptor is cluster sequence n (two bits, wrapping). Its stripe
 goes to slot n[0], and its words may be written only while slot_open[n[0]] is 1 and
 slot_gen[n[0]] equals n[1]. A partition presents wr_valid only for a word that passes
-this check against the slot state of the same cycle. desc_ready is 0 while
-core_rst_n is asserted. While desc_flush is 1, wr_valid is 0 and beats that reach
-the packer are discarded.
+this check against the slot state of the same cycle. desc_ready and wr_valid are 0
+while core_rst_n is asserted. While desc_flush is 1, wr_valid is 0 and beats that
+reach the packer are discarded. A word that is waiting for wr_ready when desc_flush
+or core_rst_n is asserted is withdrawn and never written.
 
 4 Function at the ports
 =======================
@@ -200,8 +202,11 @@ Beats that wait for a slot back up in the beat FIFO (16 entries) and then throug
 axi_rready. Let L be the read latency in channel cycles, counted from the edge of
 the AR handshake to the edge of the first beat's handshake. With a latency of at
 most L_max = 4 x TRACKER_ENTRIES - d, the channel sustains one burst every 4 channel
-cycles. d is the partition's release delay, and its value and L_max are given in
-the Firozabad-CFE specification, section 6.1.
+cycles. d is the partition's release delay. The tracker reserves an entry when the
+AR register loads and frees it at the edge of the first beat's handshake, so d = 1
+and L_max = 511 channel cycles at TRACKER_ENTRIES = 128. At L_max + 1 the channel
+no longer keeps full rate. The bound is derived in the Firozabad-CFE specification,
+section 6.1.
 
 4.3 Tile buffer and tile port
 -----------------------------
@@ -356,7 +361,8 @@ accepts a transfer while the logic behind it is in reset.
 Reset          Min length   Effect of this reset alone
 =============  ===========  ================================================================
 core_rst_n     16 ns        Core-side logic, table control, tile buffer state and registers
-                            reset. code_ready and apb_pready stay 0. Each channel stops
+                            reset, the TABLE_DATA staging words included. code_ready and
+                            apb_pready stay 0. Each channel stops
                             issuing, keeps axi_rready at 1 and discards the beats of bursts
                             issued before the reset until none is outstanding. An AR already
                             offered is completed and its beats are discarded.

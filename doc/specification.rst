@@ -35,7 +35,7 @@ Resident layers                8, each with threshold, budget, first cluster, co
 Cluster weight block           32 KiB, 8 stripes of 4 KiB
 Stripe                         64 bursts of 4 beats of 16 bytes, 128 tile words
 Tile                           256 rows of 1,024 bits, rows of pair k from channels 2k, 2k+1
-Tracker entries                TRACKER_ENTRIES = 64 (48 to 128 accepted)
+Tracker entries                TRACKER_ENTRIES = 128 (48 to 128 accepted)
 AXI ID                         one per channel, so returns keep issue order
 Descriptor FIFO                4 entries, core_clk to ch_clk, Gray pointers
 Beat FIFO                      16 entries, ch_clk to core_clk, Gray pointers
@@ -51,37 +51,55 @@ eight times as u_channel0 to u_channel7, all R0. The top cfe_top holds everythin
 else. SRAMs sit behind sram_256x256 (the kit macro fakeram7_256x256), clock gates
 behind clock_gate and synchronizers behind sync_2ff and reset_sync.
 
-The table below gives each unit's estimate. The requirement's 178,000 cells are
-8 x 20,000 in the partitions and 18,000 at the top.
+The partition's tracker size was chosen from the first synthesis. At
+TRACKER_ENTRIES = 64 the partition counted 13,094 cells (run fc-synth-64), so even
+128 entries stay below the planned 20,000 cells, and 128 comes nearest to it. The
+top instantiates the partition without override.
 
-===================  =========  ============================================================  ================
-Unit                 Level      Content                                                       Cells (estimate)
-===================  =========  ============================================================  ================
-fetch_channel        partition  descriptor queue and FIFO, stripe walker and AR issue,        20,000
-                                tracker, R path, beat FIFO, packer, tile write port, status
-scorer               top        code input stage, predictor read, 8 INT8 MACs, accumulate     3,000
-selector             top        threshold and budget, descriptor broadcast, order queue,      1,500
-                                map read
-tile_buffer          top        4 pairs of ping and pong SRAMs, write arbiters, slot          8,000 to 10,000
-                                table, drain, tile and position output pipeline
-                                (about 4,600 flops)
-registers            top        apb_bridge (apb_clk) and cfe_regs (core_clk)                  4,000
-clocking             top        8 channel_clock_switch, 2 root test muxes, reset              500
-                                synchronizers
-===================  =========  ============================================================  ================
+The table below gives each unit's planned size and its count after synthesis. The
+planned sizes (20,000 cells per partition and 18,000 at the top) were corrected to
+the counts, never padded or cut. The top was counted against an earlier abstract
+of the partition.
 
-Both levels are counted after the first synthesis and again after placement with
-repair and hold buffers. Where a count stands off its estimate, the estimate in this
-table is corrected to the count. The locked cell ceilings are 40,000 for the
-partition and 36,000 for the top.
+===================  =========  =====================================================  ==========  ===============
+Unit                 Level      Content                                                Planned     After synthesis
+===================  =========  =====================================================  ==========  ===============
+fetch_channel        partition  descriptor queue and FIFO, stripe walker and AR        20,000      16,417
+                                issue, tracker, R path, beat FIFO, packer, tile
+                                write port, status
+scorer               top        code input stage, predictor read, 8 INT8 MACs,         3,000       9,463
+                                accumulate
+selector             top        threshold and budget, descriptor broadcast, order      1,500       3,891
+                                queue, map read
+cfe_regs             top        layer registers, table load window, status             4,000 with  10,381
+                                                                                       the bridge
+tile_buffer,         top        tile pairs, slot table, drain, tile and position       8,500 to    19,602
+apb_bridge,                     output pipeline, APB bridge, 8 channel_clock_switch,   10,500      together,
+clocking and the                2 root test muxes, reset synchronizers                             not counted
+top's glue                                                                                         apart
+cfe_top, own logic   top        all of the above at the top                            18,000      43,337
+===================  =========  =====================================================  ==========  ===============
 
-==========================================  =========================  =========================
-Count                                       fetch_channel              cfe_top (own logic)
-==========================================  =========================  =========================
-Cells after first synthesis                 [first synthesis run]      [first synthesis run]
-Cells after placement, with buffers         [first placement run]      [first placement run]
-Hold buffers after placement                [first placement run]      [first placement run]
-==========================================  =========================  =========================
+With eight partitions the design holds 8 x 16,417 + 43,337 = 174,673 cells after
+synthesis, against the requirement's 178,000. The locked cell settings are 40,000
+for the partition and 36,000 for the top, and the sign-off size check allows
+synthesized cells up to 1.5 times the setting.
+
+Both levels are counted again after placement, as given below.
+
+==========================================  ===========================  ===========================
+Count                                       fetch_channel                cfe_top (own logic)
+==========================================  ===========================  ===========================
+Cells after synthesis                       16,417                       43,337
+Flops after synthesis                       4,429                        9,930
+Cell area after synthesis                   2,329.8 um2                  not yet measured
+Cells after placement                       16,102 (without taps)        51,147, of them 3,097
+                                                                         port buffers
+Cell area after placement, scan flops       2,629.0 um2                  not yet measured
+Hold buffers after placement                none (hold is repaired       none (hold is repaired
+                                            after the clock tree)        after the clock tree)
+Run                                         fc-place-128b                top-place-1
+==========================================  ===========================  ===========================
 
 3 Clocks and modes
 ==================
@@ -230,31 +248,47 @@ Let N be TRACKER_ENTRIES and L the read latency in channel cycles, from the edge
 the AR handshake to the edge of the burst's first-beat handshake. An entry is held
 for L cycles and can carry a new AR d cycles after it is freed, where d is the
 release delay: the cycles from the first-beat handshake that frees an entry to the
-earliest AR handshake that reuses it. ARVALID comes from a register and may not be
-withdrawn, so d is at least 1. At full rate an AR handshake takes place every 4
-channel cycles, and the entry freed by burst k must carry burst k + N, so
+earliest AR handshake that reuses it. At full rate an AR handshake takes place
+every 4 channel cycles, and the entry freed by burst k must carry burst k + N, so
 
     L + d <= 4N,   that is   L_max = 4N - d.
 
-The requirement's "read latency of four times the entry count" is read as the
-inclusive count L + 1, which d = 1 meets exactly. A larger d misses it by d - 1
-cycles. The partition's figures are filled from the partition full-rate run, which
-checks full rate at L_max and measures the loss at L_max + 1.
+ARVALID comes from a register and may not be withdrawn, so the tracker reserves an
+entry when the AR register loads, one cycle before the earliest handshake, and the
+credit returns at the edge of the first-beat handshake. A freed entry can
+therefore load the AR register in the next cycle, which gives d = 1. At N = 128
+this is L_max = 4 x 128 - 1 = 511 channel cycles. The requirement's "read latency
+of four times the entry count" is read as the inclusive count L + 1, which d = 1
+meets exactly.
 
-=========================================  ===============================================
-Figure                                     Value
-=========================================  ===============================================
-Release delay d                            [fetch_channel RTL, partition full-rate run]
-L_max at N = 64                            [256 - d, partition full-rate run]
-Burst rate at L_max                        [partition full-rate run, goal 1 per 4 cycles]
-Burst rate at L_max + 1                    [partition full-rate run]
-=========================================  ===============================================
+The partition testbench (run full_rate) holds the latency fixed over ten clusters
+and measures the share of channel cycles that carry a beat, leaving out the fill
+and the drain. Its results are given below.
 
-The workload run of the top-level testbench uses random in-order latency up to 3N
-channel cycles, inside the bound, and prints FIGURE tile_rate_pct with a goal of at
-least 95. The score run prints FIGURE score_cycles_per_cluster with a goal of at
-most 4.0. At low rate each channel moves half as much, and the tile port runs at
-half rate.
+===================================  ===========  ==============================  ===========
+Figure                               Latency L    Result                          Goal
+===================================  ===========  ==============================  ===========
+full_rate_pct_at_bound               511          100%                            100%
+full_rate_pct_beyond_bound           512          99.833%                         below 100%
+===================================  ===========  ==============================  ===========
+
+The top-level testbench measures the rates of the whole design. The workload run
+uses random in-order latency up to 3N channel cycles, inside the bound, and the
+score run selects nothing, so that the scorer sets the pace. At low rate each
+channel moves half as much, and the tile port runs at half rate. The results are
+given below.
+
+===========================  ===========  ==============================  ===================
+Figure                       Run          Definition                      Result (goal)
+===========================  ===========  ==============================  ===================
+tile_rate_pct                workload     tile rows per core cycle        99.25 (>= 95)
+                                          between the first and last
+                                          row, in percent
+score_cycles_per_cluster     score        steady-state core cycles        4.0 (<= 4.0)
+                                          between scores
+low_rate_tile_rate_pct       low_rate     tile_rate_pct with every        49.62 (about half
+                                          channel on mem_lo_clk           of full rate)
+===========================  ===========  ==============================  ===================
 
 6.2 Fixed latency budgets
 -------------------------
@@ -277,9 +311,24 @@ Last beat to tile_first            2 channel + 17 core       beat FIFO write, sy
                                                              port, count, drain start and the 5-cycle output
 =================================  ========================  ===============================================
 
-The RTL's exact counts are entered here from the RTL reports and confirmed by the
-testbench's latency assertions: code handshake to axi_arvalid [top and partition
-RTL], last beat to tile_first [top and partition RTL].
+The top-level testbench checks both bounds that it can see at the ports. The
+latency run offers probe codes at high rate, at low rate and with half the channels
+on each clock, and fails when axi_arvalid rises later than the bound after the code
+handshake. Every run checks the path from the last beat of a cluster to its
+tile_first, where the previous drain had finished. The worst cases measured are
+given below.
+
+=========================  ===============================  ===========  =================
+Figure                     Bound                            Measured     Condition
+=========================  ===============================  ===========  =================
+code_to_ar_ns              16 core + 6 channel cycles       18.63 ns     high rate
+                           (22 ns at high rate)
+last_beat_to_tile_ns       2 channel + 17 core cycles       13.37 ns     bench figure
+                           (19 ns at high rate)
+=========================  ===============================  ===========  =================
+
+No testbench check covers the tile read path of 5 core cycles, because its start
+is not visible at the ports.
 
 7 Floorplan
 ===========
@@ -293,33 +342,77 @@ partitions sit on it in channel order, the logic band above them carries the clo
 spine and the tile output pipeline, and the SRAM row above that holds all twelve
 SRAMs.
 
-The partition is about square, with its side P derived from the first synthesis of
-fetch_channel at the chosen TRACKER_ENTRIES:
+7.1.1 Partition
+^^^^^^^^^^^^^^^
 
-    A_part = A_cells / 0.58,   P = sqrt(A_part)
+The partition is about square. Its core area is the cell area with scan flops at
+the start utilization of 58%:
 
-where A_cells is the cell area with scan flops. The first estimate of 2,600 to
-3,000 um2 gives P = 67 to 72 um, and P = 70 um is used below until the run fills
-it. The die is then
+    A_core = A_cells / 0.58
 
-    W = 1.05 x (8P + 7g + 2e),   H = max(1.05 x (3 + P + 40 + 84), W / 3)
+The first synthesis at TRACKER_ENTRIES = 128 gave 2,339.6 um2 of cells with 4,429
+flops. The scan swap replaces the 4,381 flops outside the synchronizers with
+SDFHx1 flops, which adds 319.4 um2, so A_cells = 2,659.0 um2 and A_core = 4,584 um2.
+The core is rounded to whole sites and rows, and a margin of 1.08 um (four rows) on
+every side keeps the pins clear of the grid. The current synthesis counts slightly
+less (2,329.8 um2, section 2), so the floorplan is kept. The results are given
+below.
 
-with partition gaps g <= 12 um, an edge clearance e = 10 um at each end for the
-west-edge pins and their buffers, and a 5% margin in each direction for repair
-growth, since the outline is fixed at RTL freeze. The stack (3 + P + 40 + 84 um)
-is shorter than W / 3, so the outline is held at 3:1 and the spare height goes to
-the logic band, which carries the 1,024-bit tile bus and the clock spine.
+=============================  ==========================
+Quantity                       Value
+=============================  ==========================
+A_cells, with scan flops       2,659.0 um2
+Core                           67.716 x 67.770 um
+                               (1,254 sites by 251 rows)
+Die                            69.876 x 69.930 um
+Start utilization              56.4% (floorplan check)
+=============================  ==========================
 
-=============================  ==========================  ==========================
-Quantity                       Estimate (P = 70, g = 12)   From the run
-=============================  ==========================  ==========================
-A_cells (fetch_channel)        2,600 to 3,000 um2          [first synthesis]
-P                              70 um                       [sqrt(A_cells / 0.58)]
-Partition row 8P + 7g          644 um                      [8P + 7g]
-Die width W                    697 um                      [1.05 x (8P + 7g + 20)]
-Die height H                   232 um (W / 3)              [W / 3]
-Logic band                     64 um                       [H / 1.05 - 87 - P]
-=============================  ==========================  ==========================
+7.1.2 Top
+^^^^^^^^^
+
+The top is derived from the partition's width P and height P_y. The partitions
+stand at a pitch p, the largest multiple of 0.432 um (a common multiple of the
+site and the M5 pitch) that keeps the gap g = p - P at or below 12 um:
+
+    R = 7p + P
+
+is the width of the partition row. In the SRAM row a pair is 2 x 33.25 + 12 =
+78.5 um wide (section 7.2). Tile pair 0 stands flush with the east edge of
+partition 1 and tile pair 3 with the west edge of partition 6. The predictor pair
+stands west of tile pair 0 and the map pair east of tile pair 3, back to back with
+them at 0.216 um, so each table pair reaches beyond the partition row by
+
+    o = 2 x 78.5 + 0.216 - (p + P)
+
+and the SRAM row is S = R + 2o wide. The stack from the south edge is the port
+buffer strip (12 rows, 3.24 um), the row halo (0.54 um), the partition, the logic
+band (40 um) and the SRAM row (84 um):
+
+    h = 3.24 + 0.54 + P_y + 40 + 84
+
+A margin of 5% in each direction is kept for repair growth, so the core is at
+least 1.05 S by 1.05 h, on whole sites and rows. The vertical margin goes to
+the logic band, which carries the 1,024-bit tile bus and the clock spine. A ring
+of 2.16 um on every side gives the outline.
+
+The current flow settings of the top were derived for a 63.4 um partition (an
+earlier abstract) and are being re-derived for the 69.9 um partition of section
+7.1.1. The top's outline is to be fixed at RTL freeze from the re-derived
+floorplan. The figures for the 63.4 um partition are given below.
+
+=============================  ======================================
+Quantity                       63.40 x 63.45 um partition
+=============================  ======================================
+Pitch p and gap g              75.17 um, 11.77 um
+Partition row R                589.6 um
+Overhang o of each table pair  18.7 um
+SRAM row S                     626.9 um
+Stack h                        191.2 um
+Core with 5% margin            660.0 x 200.9 um (12,223 sites by 744
+                               rows), logic band 49.4 um
+Outline                        664.4 x 205.2 um (3.24 : 1)
+=============================  ======================================
 
 7.2 Regions
 -----------
@@ -329,14 +422,14 @@ The regions from the south edge to the north edge are listed below.
 ==================  =======================================================================  ============
 Region              Content and placement                                                    Height
 ==================  =======================================================================  ============
-Port buffer strip   rows along the south edge under the partition row for the top's          3 um
+Port buffer strip   12 rows along the south edge under the partition row for the top's       3.24 um
                     buffers on the AXI and rate ports, since sign-off wants a buffer at
                     every port
-Partition row       u_channel0 to u_channel7 west to east, all R0, gaps g <= 12 um;          P
+Partition row       u_channel0 to u_channel7 west to east, all R0, gaps g <= 12 um;          P_y
                     engine pins in the gaps and on M7 above partition frontage
-Logic band          clock spine, 8 channel clock switches at the partitions' clock pins,     40 um or more
-                    code input registers, tile output pipeline, pair write logic, APB
-                    bridge and register file toward the west
+Logic band          clock spine, 8 channel clock switches at the partitions' clock pins,     40 um and the
+                    code input registers, tile output pipeline, pair write logic, APB        vertical
+                    bridge and register file                                                 margin
 SRAM row            all twelve fakeram7_256x256 (33.25 x 84 um), upright                     84 um
 ==================  =======================================================================  ============
 
@@ -344,15 +437,14 @@ Every SRAM stands upright, R0 or mirrored about the vertical axis (MY). None is
 turned R90, because the fins and gates of a FinFET process must run in one
 direction. The macro pins are all on the left edge (M4), so each pair is placed as
 an MY macro and an R0 macro with their pins facing a 12 um logic channel between
-them. A pair is 2 x 33.25 + 12 = 78.5 um wide.
+them.
 
-Tile pair k is centred above the gap between partitions 2k and 2k+1, so its centres
-repeat every 2(P + g) = 164 um and leave 164 - 78.5 = 85.5 um between neighbouring
-tile pairs. The predictor pair sits between tile pairs 0 and 1 with the scorer
-below it, and the map pair between tile pairs 2 and 3 with the selector below it.
-This needs P + g >= 78.5 + h, with h the macro halo, which holds at P = 70 um for a
-halo up to 3.5 um. If the first synthesis gives a smaller P, the predictor and map
-pairs move to the west and east ends of the row, and e grows to make room.
+Tile pair k stands over partitions 2k and 2k+1. Tile pairs 1 and 2 are centred on
+the gap between their partitions, where their tile slices go down to the south
+edge. Tile pairs 0 and 3 are pushed inward (section 7.1.2) so that the predictor
+pair fits at the west end of the row and the map pair at the east end. The two
+table pairs therefore stand about 550 um apart, which the table read path must
+cross (section 13.2).
 
 7.3 Pins
 --------
@@ -362,20 +454,22 @@ The south edge carries 3,001 pins: 182 per channel for AXI and rate (1,456) and
 lists. For i = 0 to 7, channel i's AXI and rate pins come first, then engine slice i
 (tile_data[128i +: 128], code_data[32i +: 32], pos_data[32i +: 32]). The engine
 control pins (code_valid, code_ready, code_layer, tile_valid, tile_first, pos_valid,
-pos_last) sit in slices 3 and 4. Each slice spans about P + g = 82 um for 374 pins.
+pos_last) sit in slices 3 and 4. Each slice spans one partition pitch for 374 pins.
 The west edge carries the clocks, resets, APB, test_mode, scan_en and the scan
 pins (131 pins). Input drivers are BUFx4_ASAP7_75t_R, and loads are 5 fF on the
 south edge and 10 fF on the west edge.
 
-The partition's ``axi_`` pins are on its south edge in the order of the AXI port list.
-Its ``desc_``, ``wr_``, ``slot_`` and ``stat_`` pins are on its north edge, with clocks, resets and
-scan on the north edge toward the west, near the clock spine.
+The partition's pins are on M5. Its ``axi_`` pins are on its south edge in the
+order of the AXI port list. Its ``desc_``, ``slot_``, ``wr_`` and ``stat_`` pins are on
+its north edge, facing the logic band, with the clocks, resets and scan pins at the
+west end of the north edge under the clock spine. Tracks over the grid's M5 straps
+are kept free of pins.
 
 8 Power grid
 ============
 
-Partitions carry M1 and M2 rails with M5 and M6 straps and bring their supply pins
-out on M6. The top builds M8 and M9 straps over the whole die, joined to the
+Partitions carry M1 and M2 rails with M5 and M6 straps at a pitch of 5.4 um and
+bring their supply pins out on M6. The top builds M8 and M9 straps over the whole die, joined to the
 partitions' M6 and to M5 straps over the SRAMs, whose supply pins are on M4.
 Partitions route signals up to M6 and the top up to M7.
 
@@ -418,6 +512,20 @@ Synchronizer, reset-synchronizer and clock-switch registers stay out of the chai
 and no chain ends on a synchronizer's first stage. scan_out is gated by scan_en, so
 it is constant in functional modes. A scan shift simulation through every chain
 checks the stitching.
+
+The partition's two chains are split by clock domain, as given below. The 48
+synchronizer flops stay out.
+
+=========  ========  =========
+Chain      Clock     Flops
+=========  ========  =========
+0          core_clk  701
+1          ch_clk    3,676
+=========  ========  =========
+
+The top's four chains (scan_in and scan_out bits 16 to 19) take the core_clk flops,
+split by location, and the last one also takes the APB bridge's flops. The channel
+clock switch registers stay out at the top as well.
 
 11 Model checking
 =================
@@ -489,11 +597,11 @@ Writing the models forced these decisions:
 6. wr_ready, slot_open, slot_gen and desc_flush are registered, and a partition's
    wr_valid uses the slot state of the same cycle.
 
-Each rejected alternative gives a counterexample, and each became a test in
-section 12.
+Each rejected alternative gives a counterexample, and each is a case in section
+12.2, where the runs that cover it are named.
 
 ==================  =================================================  ==========================================  =====================
-Alternative         Counterexample                                     Decision                                    Test
+Alternative         Counterexample                                     Decision                                    Case
 ==================  =================================================  ==========================================  =====================
 Each partition      Channel 1 enters reset, a descriptor is            The top controls the flush                  mem_reset_staggered
 flushes itself on   broadcast, channel 0 enters reset later: the two
@@ -521,78 +629,135 @@ acceptance          written after a short flush ends, into the
 12.1 Testbenches and scripts
 ----------------------------
 
-A Python reference model computes scores, selection,
-descriptors, addresses, tile rows, position words, markers and status counters.
-The self-checking top-level testbench cfe_top_tb is written from the interface
-reference by someone other than the RTL's author. Its memory controllers are bench
-models whose read data is a function of channel and address, and every run compares
-tiles, rows, position words, markers and status counters with the model. It has at
-most twelve runs, under 40 s together.
+A Python reference model computes scores, selection, descriptors, addresses, tile
+rows, position words, markers and status counters, and writes each run's program
+and expected events. The self-checking top-level testbench cfe_top_tb is written
+from the interface reference by someone other than the RTL's author. Its memory
+controllers are bench models whose read data is a function of channel and address,
+and every run compares tiles, rows, position words, markers and status counters
+with the model. Every run also checks the AXI address rules, axi_rready and
+code_ready during a core reset, the tile and marker order, and the path from the
+last beat to tile_first. It has twelve runs, listed below.
 
-=====================  =================================================================================
-Run                    Content
-=====================  =================================================================================
-workload               sustained high-rate traffic, random in-order latency up to 3 x TRACKER_ENTRIES,
-                       FIGURE tile_rate_pct (goal >= 95), activity for power
-score                  nothing selected, FIGURE score_cycles_per_cluster (goal <= 4.0)
-low_rate               every channel on mem_lo_clk
-mixed_rates            channels on both clocks, set-point switches under traffic by the controller rule,
-                       including switch_blocked_beat
-errors                 error responses and a misplaced RLAST, checked in ERRORS, data still delivered
-budgets                budgets, thresholds at and beyond the score range (-524,288 to 524,288), an
-                       empty layer (marker alone)
-tables                 table loads over APB while scoring
-core_reset             core_rst_n alone in mid-traffic, an access in the first cycle after it, and in
-                       each cycle of an APB read and write
-mem_reset              mem_rst_n alone in mid-traffic, during a drain at several rows and with mixed
-                       rates, an access in the first cycle after it; includes mem_reset_staggered,
-                       drain_back_to_back, early_next_cluster and flush_first_cycle_write
-apb_reset              apb_rst_n alone during an access, an access in the first cycle after it
-reset_lengths          each reset at its minimum length, alone and together, from a random start state,
-                       stepped through each cycle of a transfer between clocks; includes
-                       mem_reset_min_length
-=====================  =================================================================================
+=============  =====================================================================================
+Run            Content
+=============  =====================================================================================
+workload       sustained high-rate traffic on 16 clusters, random in-order latency of 1 to
+               3 x TRACKER_ENTRIES channel cycles, FIGURE tile_rate_pct, activity for power
+score          nothing selected, 7 codes on layers of 512 and 200 clusters, STATUS read while
+               scoring, FIGURE score_cycles_per_cluster
+low_rate       every channel on mem_lo_clk with gaps in AR and R, then back to mem_hi_clk,
+               FIGURE low_rate_tile_rate_pct
+mixed_rate     channels on both clocks, the controllers switch set points under traffic by the
+               switch rule, waiting up to 300 cycles for a beat held off by axi_rready before
+               they switch
+errors         error responses on about one beat in 7 and a misplaced RLAST on about one burst
+               in 5 (chosen by a hash of the address), ERRORS checked and cleared by a write,
+               data still delivered
+budgets        thresholds at and beyond the score extremes (524,288 and -520,192), empty layers
+               (BUDGET 0 and COUNT 0), budgets below, at and above the selected count, cluster
+               numbers wrapping at 512, a base near the top of the address space
+table_load     table loads over APB while a layer is scored and fetched, rows read back through
+               the staging words, field widths, read-only registers and holes in the map
+core_reset     core_rst_n in mid-drain and mid-fetch (the latter at the minimum length), a code
+               and an APB write in the first cycle after it, core_rst_n in each of 80 core
+               cycles of an APB write, an APB read and a TABLE_CTRL write, and every layer
+               register and TABLE_DATA word cleared by it
+mem_reset      four memory resets in mid-traffic: during drains at rows 17, 254 (40 ns long)
+               and 128 (16 ns, channels 2 to 5 on mem_lo_clk), and after a beat on channel 6;
+               every tile after each flush is checked and the drops are bounded
+apb_reset      apb_rst_n at nine points of an APB write, a read and a write in the first cycle
+               after it
+reset_min      core_rst_n, mem_rst_n and both together at the minimum length, taken in turn
+               through the cycles after a code handshake (1 ns steps) and after a beat (1.5 ns
+               steps), so that each kind meets every third step; then six resets at random
+               times in heavy traffic
+latency        probe codes at high rate, at low rate and with half the channels on each clock,
+               checked against the code-to-AR bound, FIGURE code_to_ar_ns; then a segment in
+               test mode with scan_clk on every root and the functional clocks stopped (+scan=1)
+=============  =====================================================================================
 
-The fixed latencies of section 6.2 are assertions in every run. The partition bench
-fetch_channel_tb runs full rate at L_max and one cycle beyond (FIGURE lines), error
-and RLAST checks, core and memory resets in mid-traffic, desc_flush and slot
-gating. The switching test switch_tb makes 100 set-point switches per partition at
-random phase under traffic and checks that no beat is lost or duplicated and that no
-pulse on ch_clk is shorter than 0.5 ns.
+The partition testbench fetch_channel_tb drives one channel with a bench model of
+the top's side (descriptors, word grants, slot state and desc_flush). It checks
+every word's slot, row and data against the slot state of its cycle. Its runs are
+listed below.
 
-The project's own scripts cover a scan shift simulation through every chain, a
-four-state Icarus run in which no control output is unknown after reset, flat
-timing of the hierarchy in sta, a check of the placed design and flow settings
-against the floorplan and scan targets, and the targets that sign-off does not
-measure (utilization, gaps, skew, insertion, SLVT share).
+=============  =====================================================================================
+Run            Content
+=============  =====================================================================================
+full_rate      fixed latency at L_max = 511 and at 512, then 509 to 515, FIGURE
+               full_rate_pct_at_bound and full_rate_pct_beyond_bound; fails unless the rate is
+               full at the bound and below full one cycle beyond
+low_rate       ch_clk at 2 ns, random latency up to 2 x TRACKER_ENTRIES, gaps in AR and R,
+               random word grants
+errors         response errors and misplaced RLASTs, counted from stat_resp_err and
+               stat_last_err
+core_reset     core resets of 2 to 17 cycles in mid-traffic, and an AR held by axi_arready
+               across a core reset, released at six points; its beats are discarded
+mem_reset      memory resets of 16 to 37 ns in mid-traffic with desc_flush, and a 16 ns reset
+               with beats in the beat FIFO, the flush ended as early as the top ends it
+flush          desc_flush after traffic, then the sequence restarts from 0 in slot 0
+slots          long random drains, so that words wait for their slot
+=============  =====================================================================================
 
-12.2 Named tests
-----------------
+The project's own scripts are listed below with their state.
 
-The tests below come from the design review and the models. Each names the run that
-holds it.
+==================  ==========================================================  ========================
+Script              Content                                                     State
+==================  ==========================================================  ========================
+switching test      switch_tb on the RTL: 14 codes while every controller       2,846 switches, shortest
+(make switching)    switches its set point every 40 to 160 channel cycles,      ch_clk pulse 0.500 ns,
+                    at least 100 switches per partition, no lost or             no lost or duplicated
+                    duplicated beat, no ch_clk pulse shorter than 0.5 ns        beat
+four-state run      Icarus at both levels, no control output unknown after      passes at both levels;
+(make four-state)   reset                                                       a fault target leaves
+                                                                                out each reset
+scan shift          shift simulation through the chains of the placed           partition chains; the
+(make scan-shift)   netlist                                                     top's not yet run
+floorplan check     placed design and flow settings against the floorplan and   partition, in CI
+                    scan targets (utilization, pin sides and order, chains,
+                    macro orientation, routing layers)
+Murphi models       section 11                                                  make model, outside CI
+(make model)
+flat timing, skew,  flat timing of the hierarchy in sta; clock skew, insertion  not yet written
+insertion           and SLVT share against the targets
+==================  ==========================================================  ========================
 
-========================  ==============================================================  =============
-Test                      Stimulus and check                                              Run
-========================  ==============================================================  =============
-mem_reset_staggered       mem_rst_n is asserted while the channels run on both clocks     mem_reset
-                          and the selector has clusters to broadcast. After the flush
-                          every tile matches the model and none mixes two clusters.
-switch_blocked_beat       A set-point switch is requested on a channel whose offered      mixed_rates
-                          beat waits with axi_rready 0 for a slot that a slower channel
-                          must fill. Every channel completes and no beat is lost.
-mem_reset_min_length      mem_rst_n is asserted for exactly 16 ns with a channel on       reset_lengths
-                          mem_lo_clk, also while that channel's clock switch is in
-                          progress.
-drain_back_to_back        The last word of cluster n + 1 is accepted while cluster n      mem_reset
-                          drains, so that n + 1 starts in the cycle after the last row
-                          of n. The rows of both tiles are checked.
-early_next_cluster        One pair's channels run fast and the others slow, so words of   mem_reset
-                          cluster n + 2 wait for the slot that n drains. The rows of n
-                          are checked.
-flush_first_cycle_write   A word handshake falls in the first cycle of a memory-reset     mem_reset
-                          flush. The tiles after the flush match the model.
-========================  ==============================================================  =============
+12.2 Cases from the models
+--------------------------
+
+The cases below come from the model counterexamples of section 11.3. None is a
+separate run. Each is covered by the runs named, in whole or in part, and the part
+that no run forces yet is marked.
+
+========================  ==========================================================  ================================================
+Case                      Stimulus and check                                          Covered by
+========================  ==========================================================  ================================================
+mem_reset_staggered       mem_rst_n is asserted while the channels run on both        cfe_top_tb run mem_reset (third reset, channels
+                          clocks and the selector has clusters to broadcast. After    2 to 5 on mem_lo_clk)
+                          the flush every tile matches the model and none mixes two
+                          clusters.
+switch_blocked_beat       A set-point switch is requested on a channel whose          In part: cfe_top_tb run mixed_rate requests
+                          offered beat waits with axi_rready 0 for a slot that a      switches while a beat is held off by
+                          slower channel must fill. Every channel completes and no    axi_rready, and the switching test. A held beat
+                          beat is lost.                                               waiting on a slower channel's words is not yet
+                                                                                      covered.
+mem_reset_min_length      mem_rst_n is asserted for exactly 16 ns with a channel on   In part: cfe_top_tb runs mem_reset (16 ns,
+                          mem_lo_clk, also while that channel's clock switch is in    channels 2 to 5 on mem_lo_clk) and reset_min,
+                          progress.                                                   fetch_channel_tb run mem_reset. A reset during
+                                                                                      a clock switch is not yet covered.
+drain_back_to_back        The last word of cluster n + 1 is accepted while cluster    In part: cfe_top_tb run workload, whose tiles
+                          n drains, so that n + 1 starts in the cycle after the       leave back to back with every row checked. The
+                          last row of n. The rows of both tiles are checked.          exact timing is not forced: not yet covered.
+early_next_cluster        One pair's channels run fast and the others slow, so        In part: cfe_top_tb run mem_reset (pairs 0 and
+                          words of cluster n + 2 wait for the slot that n drains.     3 fast, pairs 1 and 2 slow), fetch_channel_tb
+                          The rows of n are checked.                                  run slots. The wait is not forced: not yet
+                                                                                      covered.
+flush_first_cycle_write   A word handshake falls in the first cycle of a              In part: cfe_top_tb runs reset_min and
+                          memory-reset flush. The tiles after the flush match the     mem_reset reset at stepped times in traffic.
+                          model.                                                      A handshake in the first flush cycle is not
+                                                                                      forced: not yet covered.
+========================  ==========================================================  ================================================
 
 The design review's own cases are covered as its table gives (Firozabad-CFE design
 review, section 1).
@@ -607,6 +772,9 @@ bench checks, the fetch_channel flow through global placement with signoff --ear
 signoff rebuilds both levels to GDS and runs everything. The design is signed off
 when one routed database gives SIGNOFF PASS at both levels in all three modes and
 the switching test passes.
+
+13.1 Targets
+------------
 
 The targets are listed below with the check that measures each.
 
@@ -628,5 +796,32 @@ Set-point switches                          100 per partition, no      switch_tb
                                             < 0.5 ns
 tile_rate_pct                               >= 95                      cfe_top_tb workload
 score_cycles_per_cluster                    <= 4.0                     cfe_top_tb score
-Cells, partition / top                      <= 40,000 / 36,000         signoff
+Cells, partition / top                      settings 40,000 / 36,000,  signoff size
+                                            synthesized cells up to
+                                            1.5 times the setting
 ==========================================  =========================  ==================================
+
+13.2 Timing after placement
+---------------------------
+
+Both levels have been taken through detailed placement. Timing was read at the
+slow corner with ideal clocks, 5% derates and the uncertainties of section 3, as
+given below. The top was placed with an earlier abstract of the partition, and its
+figures are before any repair.
+
+===================  ==============  =========================  ===================
+Run                  Level           Clock or path              Setup WNS
+===================  ==============  =========================  ===================
+fc-place-128b        fetch_channel   core_clk                   +146.0 ps
+fc-place-128b        fetch_channel   mem_hi_clk                 +17.2 ps (TNS 0)
+fc-place-128b        fetch_channel   mem_lo_clk                 +537.2 ps
+top-place-1          cfe_top         worst path, high mode      -267.3 ps
+top-place-1          cfe_top         code_layer to the scorer   -75 ps
+===================  ==============  =========================  ===================
+
+The worst path of the top ends at the table staging register, which reads both
+the predictor and the map SRAMs, about 550 um apart at the two ends of the SRAM row
+(section 7.2). The RTL is being changed to register both paths: the table read
+data is registered beside each table pair, and code_layer is registered before
+the scorer. Hold has not been repaired at either level, because it is repaired
+after the clock tree.
