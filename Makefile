@@ -58,7 +58,7 @@ PLACED_VIEWS := build/fetch_channel/placed_views
 abstract-placed:
 	for corner in slow typical fast; do \
 	  DESIGN_NAME=fetch_channel VIEW_CORNER=$$corner VIEW_DIR=$(PLACED_VIEWS) \
-	  VIEW_ODB=$(FC_RESULTS)/3_3_place_gp.odb VIEW_SDC=constraints/fetch_channel.sdc \
+	  VIEW_ODB=$(FC_RESULTS)/3_place.odb VIEW_SDC=constraints/fetch_channel.sdc \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -exit flow/common/placed_views.tcl > build/fetch_channel/placed_views_$$corner.log 2>&1 || exit 1; \
 	done

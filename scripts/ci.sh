@@ -35,11 +35,12 @@ signoff_run() {
 }
 
 # ----------------------------------------------------------------------------
-# Partition flow in the background, beside the function checks
+# Partition flow in the background, beside the function checks. It runs
+# through detailed placement, because the supply check wants cells on rows.
 # ----------------------------------------------------------------------------
 
 flow_start=$(date +%s)
-scripts/ci_flow.sh --through global >"$out/partition_flow.log" 2>&1 &
+scripts/ci_flow.sh --through detailed >"$out/partition_flow.log" 2>&1 &
 flow_pid=$!
 
 step fetch_channel_bench   signoff_run signoff/fetch_channel.toml fetch_channel_bench --only lock,design,bench
@@ -62,7 +63,7 @@ grep -E "^ci_flow:" "$out/partition_flow.log" | sed 's/^/    /' || true
 # Constraints before routing, both levels
 # ----------------------------------------------------------------------------
 
-placed=build/fetch_channel/results/asap7/fetch_channel/base/3_3_place_gp.odb
+placed=build/fetch_channel/results/asap7/fetch_channel/base/3_place.odb
 step fetch_channel_early signoff_run signoff/fetch_channel.toml fetch_channel_early --early "$placed"
 step cfe_top_synthesis   make -s top-synth
 step cfe_top_early       signoff_run signoff/cfe_top.toml cfe_top_early -D partition=build/fetch_channel/placed_views --early build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v
