@@ -100,6 +100,51 @@ S1    With a registered ARVALID the release delay d   low       The read latency
       count.
 ====  ==============================================  ========  ========================================  ========================================
 
+A review of the later changes (128 tracker entries, the single SRAM row, the
+memory-reset flush at the top, the registered table paths and code_layer, the tied
+burst fields and the scan chains split by clock) found the faults below.
+
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+D1    The memory-reset term of the channel clock      high      Fixed. The switch's enables have no       switch_tb (2,828 switches, shortest
+      switch raises hi_enable without waiting for               reset at all: they settle from any start  pulse 0.500 ns). A reset within 10 ns of
+      the mem_lo_clk side to answer, so the switch              within a few cycles of a steady rate_lo,  a switch is not yet covered by a
+      no longer breaks before it makes. A channel on            and the clock keeps running through a     directed case.
+      mem_hi_clk starts a switch to mem_lo_clk                  memory reset.
+      (rate_lo rises at 150.3 ns, the last high-rate
+      pulse is at 152.5 ns) and mem_rst_n falls at
+      154.1 ns. hi_enable rises again at 156.5 ns,
+      the low side, which saw hi_enable low, raises
+      lo_enable at 158.1 ns, and both gates pass:
+      ch_clk falls at 160.000 ns and rises again at
+      160.096 ns. The 96 ps low phase is a pulse
+      shorter than half the faster period, on a
+      channel that is being reset.
+D2    The minimum length of mem_rst_n counts 3 core   high      Fixed. The top records, per channel,      cfe_top_tb runs mem_reset and reset_min
+      cycles for stat_ch_ready to fall. In the RTL              that stat_ch_ready went low during a      pass with the change. No run yet forces
+      it takes one channel edge (rd_request or                  memory-reset flush, and ends the flush    a ready that falls after the release:
+      wr_pending), up to 3 core edges of                        only when every channel has been seen     not yet covered.
+      synchronizer, the hold register and the                   low and is ready again.
+      stat_ch_ready register, which is 1 channel and
+      5 core cycles. By the specification's own
+      method (6 ns to see the assertion on
+      mem_lo_clk, 2 ns to the next edge, 5 ns to the
+      core side, 9 ns of switch pause) the last
+      stat_ch_ready falls 22 ns after a 16 ns pulse
+      starts, while the top sees the release from
+      18 ns. flush_end tests only the present
+      stat_ch_ready, so the flush ends with that
+      channel not yet reset, which is case M1.
+D3    Interface reference section 1 says that every   low       Fixed. The interface marks the tied bits  Document only
+      output is driven from a register unless a                 as constant outputs with no timing arc.
+      table says otherwise. After the burst fields
+      were tied at the top, 152 output bits
+      (axi_arlen, axi_arsize, axi_arburst and
+      axi_araddr[5:0] of each channel) are
+      constants, and no table says so.
+====  ==============================================  ========  ========================================  ========================================
+
 2 Checked and found sound
 =========================
 
@@ -109,3 +154,14 @@ burst, stripe and tile sizes, the fixed latencies (14 core and at most 5 channel
 cycles, and 5 core cycles with the SRAM's 218 ps clock-to-output), deadlock freedom
 of the slot rules without resets, pulse widths of the cross-coupled switch, the APB
 reset's length and the IR split.
+
+The review of the later changes also checked these and found them sound: the
+full-rate bound of 511 channel cycles at 128 entries and the two sequence bits (at
+most 133 bursts in flight span clusters n to n + 3, and n + 4 would need 194), the
+beat FIFO depth of 16 against its pointer round trip of about 10 cycles, the
+code-to-AR latency (16 core and at most 5 channel cycles, 21 ns worst case at high
+rate and 26 ns at low rate, against 22 and 28 ns), the timing of the registered
+table write and read around the map grant, the re-derived top for the 69.9 um
+partition (pitch 81.648 um, gap 11.77 um, SRAM row 652.8 um, outline about
+690 x 212 um, 3.3 to 1), and the shift time of the split chains (3,676 cycles,
+36.8 us per load at 100 MHz, which no target limits).

@@ -13,7 +13,9 @@ which valid and ready are both 1. A valid signal, once asserted, is held with it
 payload unchanged until the handshake. A reset of the valid's own domain ends it
 (section 7). The only other exception is a partition's wr_valid, which is withdrawn
 when desc_flush empties the packer and when core_rst_n is asserted (section 3).
-Every output is driven from a register unless a table below says otherwise.
+Every output is driven from a register unless a table below says otherwise. The
+fixed burst fields (axi_arlen, axi_arsize, axi_arburst and axi_araddr[5:0] of every
+channel) are constant outputs tied at the top level, with no timing arc.
 
 A reset is asserted when its port is 0. The state that a table gives "after reset"
 is the state while the reset is asserted and in the first cycle after it ends.
@@ -258,8 +260,10 @@ Each channel's clock comes from its own glitch-free switch. rate_lo[i] is
 asynchronous. The switch stops the old clock after a low phase and then starts the
 new one, so that no pulse on ch_clk is shorter than 0.5 ns. rate_ack[i] is
 registered on the channel's own clock and equals rate_lo[i] once the new clock runs.
-While mem_rst_n is asserted the switch selects mem_hi_clk, so that the channel side
-keeps a clock to see its reset. It moves to the set point after the reset ends.
+The switch has no reset and follows rate_lo[i] through a memory reset, so the
+channel side keeps a clock to see its reset. Because the controller is reset with
+the channels, it must hold rate_lo[i] steady from the start of a switch until
+rate_ack[i] follows, also across a memory reset.
 
 The memory controller owns the sequence, which has four steps:
 

@@ -132,8 +132,10 @@ partition's clock pin) is a glitch-free mux of two ICGs and an OR. The select is
 synchronized in each source domain and the enables are cross-coupled through
 synchronizers, so the old clock stops after a low phase before the new one starts.
 A static scan mux follows. The switch's registers stay out of the scan chains.
-While mem_rst_n is asserted the switch selects mem_hi_clk, so that the channel side
-always has edges to see its reset.
+The switch has no reset. An earlier version forced mem_hi_clk on during mem_rst_n,
+which acted as a select reversal in the middle of a switch and could overlap the two
+clocks (design review finding D1). The enables settle within a few cycles of a
+steady rate_lo from any start, so the channel side keeps edges to see its reset.
 
 A switch pauses ch_clk for at most the time it takes the old source to see the new
 select and stop (3 cycles of the old clock) plus the time the new source takes to

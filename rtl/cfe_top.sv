@@ -492,7 +492,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[0]),
     .ch_clk     (ch_clk[0]),
     .rate_ack   (rate_ack[0])
@@ -503,7 +502,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[1]),
     .ch_clk     (ch_clk[1]),
     .rate_ack   (rate_ack[1])
@@ -514,7 +512,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[2]),
     .ch_clk     (ch_clk[2]),
     .rate_ack   (rate_ack[2])
@@ -525,7 +522,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[3]),
     .ch_clk     (ch_clk[3]),
     .rate_ack   (rate_ack[3])
@@ -536,7 +532,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[4]),
     .ch_clk     (ch_clk[4]),
     .rate_ack   (rate_ack[4])
@@ -547,7 +542,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[5]),
     .ch_clk     (ch_clk[5]),
     .rate_ack   (rate_ack[5])
@@ -558,7 +552,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[6]),
     .ch_clk     (ch_clk[6]),
     .rate_ack   (rate_ack[6])
@@ -569,7 +562,6 @@ module cfe_top (
     .mem_lo_clk (mem_lo_clk),
     .scan_clk   (scan_clk),
     .test_mode  (test_mode),
-    .mem_rst_n  (mem_rst_n),
     .rate_lo    (rate_lo[7]),
     .ch_clk     (ch_clk[7]),
     .rate_ack   (rate_ack[7])

@@ -7,14 +7,11 @@ module channel_clock_switch (
   input  logic mem_lo_clk,
   input  logic scan_clk,
   input  logic test_mode,
-  input  logic mem_rst_n,
   input  logic rate_lo,
   output logic ch_clk,
   output logic rate_ack
 );
 
-  logic hi_rst_n;
-  logic lo_rst_n;
   logic rate_lo_hi;
   logic rate_lo_lo;
   logic hi_enable;
@@ -26,22 +23,8 @@ module channel_clock_switch (
   logic switched_clk;
 
   // ------------------------------------------------------------------
-  // Resets and select, per source domain
+  // Select, per source domain
   // ------------------------------------------------------------------
-
-  reset_sync u_hi_reset (
-    .clk       (mem_hi_clk),
-    .rst_in_n  (mem_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (hi_rst_n)
-  );
-
-  reset_sync u_lo_reset (
-    .clk       (mem_lo_clk),
-    .rst_in_n  (mem_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (lo_rst_n)
-  );
 
   sync_2ff u_hi_select (
     .clk (mem_hi_clk),
@@ -71,19 +54,17 @@ module channel_clock_switch (
     .q   (hi_enable_lo)
   );
 
-  // The high-rate enable has no reset of its own. Memory reset selects the
-  // high rate through the select terms, so the switch still breaks before it
-  // makes and the channel clock keeps running while the partition is reset.
+  // The enables have no reset. A reset that forced one source on would act as
+  // a select reversal in the middle of a switch and could overlap the two
+  // clocks, and the channel clock must keep running while the partition is
+  // reset. From any start the enables settle within a few cycles of a steady
+  // rate_lo.
   always_ff @(posedge mem_hi_clk) begin
-    hi_enable <= (!rate_lo_hi || !hi_rst_n) && !lo_enable_hi;
+    hi_enable <= !rate_lo_hi && !lo_enable_hi;
   end
 
   always_ff @(posedge mem_lo_clk) begin
-    if (!lo_rst_n) begin
-      lo_enable <= 1'b0;
-    end else begin
-      lo_enable <= rate_lo_lo && !hi_enable_lo;
-    end
+    lo_enable <= rate_lo_lo && !hi_enable_lo;
   end
 
   // ------------------------------------------------------------------

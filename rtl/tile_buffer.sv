@@ -76,6 +76,8 @@ module tile_buffer (
   // Drain and flush
   logic         flush;
   logic         flush_end;
+  logic         mem_rst_seen_n;
+  logic [7:0]   channel_reset_seen;
   logic         request_free;
   logic         drain_start;
   logic         marker_start;
@@ -188,8 +190,11 @@ module tile_buffer (
   // ------------------------------------------------------------------
 
   // Core reset starts in the flush too, so nothing is sent before every
-  // channel reports ready.
-  assign flush_end = flush && mem_rst_n && (&stat_ch_ready) && !read_active && !order_valid;
+  // channel reports ready. A channel on the slow clock can drop its ready
+  // only after the top has seen the memory reset end, so each channel's ready
+  // must have been seen low during a memory-reset flush before it counts.
+  assign flush_end = flush && mem_rst_n && (&stat_ch_ready) && (&channel_reset_seen)
+                   && !read_active && !order_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,6 +207,17 @@ module tile_buffer (
         flush <= 1'b0;
       end
       desc_flush <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mem_rst_seen_n <= mem_rst_n;
+    if (!rst_n) begin
+      channel_reset_seen <= '1;
+    end else if (!mem_rst_n && mem_rst_seen_n) begin
+      channel_reset_seen <= ~stat_ch_ready;
+    end else begin
+      channel_reset_seen <= channel_reset_seen | ~stat_ch_ready;
     end
   end
 
