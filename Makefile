@@ -16,7 +16,7 @@ DONT_USE      = $(shell $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)
 FC_RESULTS   := build/fetch_channel/results/asap7/fetch_channel/base
 TOP_RESULTS  := build/cfe_top/results/asap7/cfe_top/base
 
-.PHONY: help ci bench mutants coverage place-fetch_channel place-cfe_top abstract-placed top-synth
+.PHONY: help ci bench mutants coverage place-fetch_channel route-fetch_channel views-fetch_channel place-cfe_top abstract-placed top-synth
 
 help:
 	@echo "make ci                   landing checks (the README's test command)"
@@ -24,6 +24,8 @@ help:
 	@echo "make mutants coverage     signoff mutants or coverage at both levels"
 	@echo "make model                Murphi models (outside CI)"
 	@echo "make place-fetch_channel  partition flow through detailed placement"
+	@echo "make route-fetch_channel  partition clock tree, routing, fill and GDS"
+	@echo "make views-fetch_channel  partition LEF and per-corner Liberty from the routed database"
 	@echo "make abstract-placed      partition LEF and timing views of the placed partition"
 	@echo "make top-synth            top synthesis against those views"
 	@echo "make place-cfe_top        top flow through detailed placement"
@@ -51,6 +53,24 @@ bench mutants coverage:
 
 place-fetch_channel:
 	scripts/ci_flow.sh --through detailed
+
+# The back end runs in a work folder of its own, from the same configuration,
+# so that CI's placement runs never touch the routed database.
+FC_BE       := build/fetch_channel_be
+FC_BE_MAKE   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(FC_BE) \
+               DESIGN_CONFIG=$(PROJECT_ROOT)/flow/fetch_channel/config.mk NUM_CORES=$(JOBS) \
+               DONT_USE_CELLS="$(DONT_USE)"
+
+route-fetch_channel:
+	$(FC_BE_MAKE) finish
+
+# Views for the top, one corner a session
+views-fetch_channel:
+	for corner in slow fast; do \
+	  VIEW_DIR=$(PROJECT_ROOT)/$(FC_BE)/views VIEW_CLOCK_PORTS="core_clk ch_clk" \
+	  $(FC_BE_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl run \
+	    > $(FC_BE)/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Early views of the placed partition, for the top's synthesis and placement
 PLACED_VIEWS := build/fetch_channel/placed_views

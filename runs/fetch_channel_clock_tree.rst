@@ -1,6 +1,6 @@
-=========================================
+==========================================
 fetch_channel: clock tree and global route
-=========================================
+==========================================
 
 Both runs start from placement fc-place-128b (16,102 cells) in the work folder
 build/fetch_channel_be. The tree is built by TritonCTS with sink clustering,
@@ -55,15 +55,15 @@ The stock step runs its electrical repair ahead of timing repair only. Run
 fc-grt-b repeats it afterwards (global_route_post.tcl), which buffered three
 nets with five cells.
 
-=================================  ==========  ==========
-Figure                             fc-grt-a    fc-grt-b
-=================================  ==========  ==========
-Overflow                           0           0
-Routing usage M2 / M3              45% / 42%   45% / 42%
-Setup WNS, mode flow, slow         +1.6 ps     +1.6 ps
-Hold buffers added                 91          91
-Slew violations at the slow corner 152         0
-=================================  ==========  ==========
+===================================  ==========  ==========
+Figure                               fc-grt-a    fc-grt-b
+===================================  ==========  ==========
+Overflow                             0           0
+Routing usage M2 / M3                45% / 42%   45% / 42%
+Setup WNS, mode flow, slow           +1.6 ps     +1.6 ps
+Hold buffers added                   91          91
+Slew violations at the slow corner   152         0
+===================================  ==========  ==========
 
 Global routing took 230 s, 139 s of it in pin access. Slew and timing were
 read with global-route parasitics only. Detailed routing of fc-grt-a was

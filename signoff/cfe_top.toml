@@ -7,7 +7,7 @@ design   = "design.json"
 patience = 4
 
 [vars]
-partition = "build/fetch_channel/views"
+partition = "build/fetch_channel_be/views"
 
 [files]
 synth = "build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v"
@@ -25,7 +25,7 @@ model = ["sim/fakeram7_256x256.sv"]
 [[macro]]
 name = "fetch_channel"
 lef  = "$partition/fetch_channel.lef"
-gds  = "build/fetch_channel/results/asap7/fetch_channel/base/6_final.gds"
+gds  = "build/fetch_channel_be/results/asap7/fetch_channel/base/6_final.gds"
 lib  = { slow = "$partition/fetch_channel_slow.lib", typical = "$partition/fetch_channel_typical.lib", fast = "$partition/fetch_channel_fast.lib" }
 
 # ----------------------------------------------------------------------------

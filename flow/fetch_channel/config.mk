@@ -61,5 +61,14 @@ export PLACE_DENSITY          = 0.68
 # after it and timing is repaired there instead of by the stock step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_setup.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Shift-mode hold at the inputs is repaired on the routed guides, then the
+# electrical repair of global_route_post.tcl runs.
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/fetch_channel/input_hold.tcl
