@@ -398,22 +398,23 @@ least 1.05 S by 1.05 h, on whole sites and rows. The vertical margin goes to
 the logic band, which carries the 1,024-bit tile bus and the clock spine. A ring
 of 2.16 um on every side gives the outline.
 
-The current flow settings of the top were derived for a 63.4 um partition (an
-earlier abstract) and are being re-derived for the 69.9 um partition of section
-7.1.1. The top's outline is to be fixed at RTL freeze from the re-derived
-floorplan. The figures for the 63.4 um partition are given below.
+The top's floorplan was derived again for the 69.876 x 69.930 um partition of
+section 7.1.1 (run top-place-3). The predictor and map pairs stand flush with the
+ends of the partition row, so the SRAM row is narrower than the partition row and
+sets nothing. The table below gives the figures, which become the outline at RTL
+freeze.
 
 =============================  ======================================
-Quantity                       63.40 x 63.45 um partition
+Quantity                       69.876 x 69.930 um partition
 =============================  ======================================
-Pitch p and gap g              75.17 um, 11.77 um
-Partition row R                589.6 um
-Overhang o of each table pair  18.7 um
-SRAM row S                     626.9 um
-Stack h                        191.2 um
-Core with 5% margin            660.0 x 200.9 um (12,223 sites by 744
-                               rows), logic band 49.4 um
-Outline                        664.4 x 205.2 um (3.24 : 1)
+Pitch p and gap g              81.648 um, 11.772 um
+Partition row R                641.4 um
+SRAM row S                     472.1 um (inside R)
+Stack h                        198.8 um (strip 2.70, halo 2.16,
+                               partition 69.93, band 40, SRAM 84)
+Core with 5% margin            673.488 x 209.520 um (12,472 sites by
+                               776 rows), logic band 50.49 um
+Outline                        677.808 x 213.840 um (3.17 : 1)
 =============================  ======================================
 
 7.2 Regions

@@ -63,3 +63,17 @@ Written with the driving cell left on the clock ports, the fast view gave
 208 ps for the same arc and 80.2 ps of hold at axi_rvalid against 68.4 ps, so
 the cell would have added about 12 ps to every arc. Flat timing of the top
 with these views was not run.
+
+Recorded run
+============
+
+A third full run with --record wrote the figures to runs/signoff.csv. With
+the record row removed from signoff/pending, a fourth full run on the same
+database (signoff run signoff/fetch_channel.toml -j 8) ended::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS fetch_channel: 27 passed; not applicable: frozen, macros,
+  antenna, rebuilt, levels, goals, faults
+
+The partition's views for the top were then written again by
+make views-fetch_channel from that database.

@@ -2,3 +2,12 @@ run,date_utc,rtl_commit,level,stage,setup_wns_high_ps,setup_tns_high_ps,setup_wn
 fc-synth-64,2026-12-22 20:15,19631be,fetch_channel,synthesis,,,,,,,13094,1894.6,fetch_channel_tracker_entries.rst
 fc-place-128a,2026-12-22 21:23,a0c559b,fetch_channel,detailed placement,-9.4,-9.7,+177.7,,,,16181,,fetch_channel_placement.rst
 fc-place-128b,2026-12-22 21:55,90964d8,fetch_channel,detailed placement,+17.2,0.0,+146.0,,,,16102,2629.0,fetch_channel_placement.rst
+fc-cts-a,2026-12-22 22:40,90964d8,fetch_channel,clock tree and hold repair,,,,,,,,,fetch_channel_clock_tree.rst
+fc-route-a,2026-12-22 23:20,90964d8,fetch_channel,detailed route,,,,-28.2 (shift),0,0,,,fetch_channel_route.rst
+fc-route-b,2026-12-22 23:55,90964d8,fetch_channel,routed with full sign-off run,+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,fetch_channel_signoff.rst
+top-place-1,2026-12-22 22:28,b529451,cfe_top,detailed placement (no repair),-267.3,-28700,-337.6,,,,51147,,cfe_top_placement.rst
+top-synth-2,2026-12-22 23:43,471bef5,cfe_top,synthesis,,,,,,,45661,6223.9,cfe_top_placement.rst
+top-place-2a,2026-12-22 23:26,471bef5,cfe_top,global placement (failed EST-0104),,,,,,,,,cfe_top_placement.rst
+top-place-2b,2026-12-22 23:33,471bef5,cfe_top,detailed placement (repair stopped),,,,,,,,,cfe_top_placement.rst
+top-place-2,2026-12-22 23:52,471bef5,cfe_top,detailed placement and setup repair,-0.9,-0.9,-29.2,,,,53177,7770.8,cfe_top_placement.rst
+top-place-3,2026-12-23 00:15,6090b24,cfe_top,detailed placement and setup repair,-19.7,-30.5,-19.8,,,,53108,7681.5,cfe_top_placement.rst

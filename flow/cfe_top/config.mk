@@ -43,23 +43,27 @@ export SDC_FILE              ?= $(PROJECT_ROOT)/constraints/cfe_top.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Partition 63.40 x 63.45 um, eight in a row at a pitch of 75.17 um (gaps of
-# 11.77 um): 589.6 um. Tile pair 0 stands flush with the east edge of
-# partition 1 and pair 3 with the west edge of partition 6, so the predictor
-# and map pairs (78.5 um each) reach 18.7 um beyond the row: the SRAM row is
-# 626.9 um wide.
-# Height: strip 3.24 + row halo 0.54 + partition 63.45 + logic band 40 +
-# SRAM 84 = 191.2 um.
-# A margin of 5% each way asks for 658.2 x 200.8 um of core, taken as
-# 660.0 x 200.9 um (12,223 sites by 744 rows). The vertical margin goes to
-# the logic band, which is 49.4 um. A 2.16 um ring gives an outline of
-# 664.4 x 205.2 um (3.24 : 1).
-export DIE_AREA               = 0 0 664.362 205.200
-export CORE_AREA              = 2.160 2.160 662.202 203.040
+# Partition 69.876 x 69.930 um, eight in a row at a pitch of 81.648 um (the
+# largest multiple of the 0.432 um x grid that leaves at most 12 um between
+# partitions, so gaps of 11.772 um): 641.412 um. The SRAM row needs less:
+# six pairs of 78.5 um (two 33.25 um SRAMs and a 12 um pin channel) and five
+# 0.216 um backs, 472.1 um, so the predictor and map pairs stand flush with
+# the row's ends and no SRAM reaches beyond the partitions.
+# Height: strip 2.70 (10 rows) + halo 2.16 + partition 69.93 + logic band
+# 40 + SRAM 84 = 198.79 um.
+# A margin of 5% each way asks for 673.48 x 208.73 um of core, taken as
+# 673.488 x 209.520 um (12,472 sites by 776 rows), the height at which the
+# SRAM row, on the 2.16 um step, stands 0.24 um under the core's north edge.
+# The vertical margin goes to the logic band, which is 50.49 um between the
+# partitions and the SRAMs. A 2.16 um ring gives an outline of
+# 677.808 x 213.840 um (3.17 : 1).
+export DIE_AREA               = 0 0 677.808 213.840
+export CORE_AREA              = 2.160 2.160 675.648 211.680
 
-# Rows stop one row pitch from a macro and two sites beside it.
-export MACRO_ROWS_HALO_X      = 0.108
-export MACRO_ROWS_HALO_Y      = 0.540
+# Rows stop 2 um from every macro, which keeps standard cells off the
+# macros' edge pins and the partitions' boundary wiring.
+export MACRO_ROWS_HALO_X      = 2.0
+export MACRO_ROWS_HALO_Y      = 2.0
 
 export POST_FLOORPLAN_TCL     = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL    = $(TOP_FLOW)/macro_place.tcl
@@ -81,9 +85,12 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place_post.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
 # Cells that repair leaves in the strip under a partition must climb past it
-# (about 67 um) to legalise, as the strip is fenced for port buffers. The
+# (about 74 um) to legalise, as the strip is fenced for port buffers. The
 # limits are in um.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 80}
+
+# Setup repair on the legal placement, ahead of the clock tree
+export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_place_post.tcl
 
 # Four chains of the top's own, on scan_in and scan_out bits 16 to 19, split
 # over the core clock's flops by location, the last one also taking the APB

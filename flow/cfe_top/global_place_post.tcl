@@ -28,7 +28,8 @@ foreach blockage [$block getBlockages] {
 
 # Global placement stops at 10% overflow and leaves some cells over the
 # macros, far from any row. Each is moved just past the nearest macro edge
-# other than into the strip, so legalisation needs only short moves.
+# and its 2 um row halo, other than into the strip, so legalisation needs
+# only short moves.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -36,7 +37,7 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-set clearance [expr {round(0.6 * $dbu)}]
+set clearance [expr {round(2.2 * $dbu)}]
 set moved 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -78,22 +79,25 @@ utl::info FLW 943 "$softened partial blockages made soft, $moved cells moved off
 # placement without pins, and chains are stitched here by global placement.
 if {[info exists ::env(SCAN_CHAIN_ROOTS)] && $::env(SCAN_CHAIN_ROOTS) ne ""} {
   source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+  # The chains are new nets made in the database, which leaves the placement
+  # parasitics out of step, and buffer_ports then stops with EST-0104.
+  estimate_parasitics -placement
 }
 
 # ----------------------------------------------------------------------------
 # Channel clock switches
 # ----------------------------------------------------------------------------
 
-# Each switch is gathered just above its partition's ch_clk pin, so that the
-# switched clock has a short run of equal length into every partition. The
-# cells are spread over a box of about four times their area, and
-# legalisation settles them.
+# Each switch is gathered just above its partition's ch_clk pin, past the
+# rows' 2 um halo (eight rows), so that the switched clock has a short run of
+# equal length into every partition. The cells are spread over a box of
+# about four times their area, and legalisation settles them.
 set row_height [expr {round(0.27 * $dbu)}]
 for {set i 0} {$i < 8} {incr i} {
   set partition [$block findInst u_channel$i]
   set pin_box [[$partition findITerm ch_clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set base_y [expr {[[$partition getBBox] yMax] + 2 * $row_height}]
+  set base_y [expr {[[$partition getBBox] yMax] + 8 * $row_height}]
 
   set cells {}
   set area 0

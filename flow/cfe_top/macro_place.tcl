@@ -19,8 +19,7 @@ set ::site_width      0.054
 # x of a partition on a common multiple of the site and the M5 pitch, so that
 # its M5 pins stay on the top's tracks
 set x_grid            0.432
-set strip_rows        12
-set row_halo          0.54
+set strip_rows        10
 set partition_gap_max 12.0
 set ::pair_channel    12.0
 
@@ -68,6 +67,10 @@ for {set i 0} {$i < 8} {incr i} {
 }
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width  [expr {[$partition_master getWidth] / double($dbu)}]
+
+# The rows keep MACRO_ROWS_HALO_Y clear of every macro, so the partition row
+# stands that far above the strip, rounded up to whole rows.
+set row_halo [expr {ceil($::env(MACRO_ROWS_HALO_Y) / $row_height - 1e-6) * $row_height}]
 
 set partition_pitch [snap_down [expr {$partition_width + $partition_gap_max}] $x_grid]
 set row_width [expr {7 * $partition_pitch + $partition_width}]
@@ -125,30 +128,37 @@ proc place_pair {left right x0} {
   fix_macro $right $right_x $::sram_y R0
 }
 
-# Tile pair k stands over partitions 2k and 2k+1. The middle pairs are centred
-# on the gap between their partitions, where their tile slices go down to the
-# south edge. Pair 0 stands flush with the east edge of partition 1 and pair
-# 3 with the west edge of partition 6, so that the predictor pair fits west
-# of pair 0 and the map pair east of pair 3, each 18.7 um beyond the row.
+# Tile pair k stands over partitions 2k and 2k+1. The predictor pair stands
+# flush with the row's west end and the map pair with its east end, with
+# tile pairs 0 and 3 back to back beside them. The middle pairs are centred
+# on the gap between their partitions, where their tile slices go down to
+# the south edge.
 set partition_box {}
 foreach inst $partitions {
   lappend partition_box [inst_box $inst]
 }
+set row_x1 [lindex $partition_box 7 2]
+set table_x0 [list $row_x0 [expr {$row_x1 - $pair_width}]]
 set pair_x0 {}
-lappend pair_x0 [expr {[lindex $partition_box 1 2] - $pair_width}]
+lappend pair_x0 [expr {$row_x0 + $pair_width + $back_gap}]
 foreach k {1 2} {
   set centre [expr {([lindex $partition_box [expr {2 * $k}] 2] + [lindex $partition_box [expr {2 * $k + 1}] 0]) / 2.0}]
   lappend pair_x0 [expr {$centre - $pair_width / 2.0}]
 }
-lappend pair_x0 [lindex $partition_box 6 0]
+lappend pair_x0 [expr {$row_x1 - 2 * $pair_width - $back_gap}]
+
+set edges [lsort -real [concat $table_x0 $pair_x0]]
+for {set k 1} {$k < [llength $edges]} {incr k} {
+  if {[lindex $edges $k] - [lindex $edges [expr {$k - 1}]] < $pair_width + $back_gap - 1e-6} {
+    utl::error FLW 907 [format "SRAM pairs overlap at x %.3f um" [lindex $edges $k]]
+  }
+}
 
 for {set k 0} {$k < 4} {incr k} {
   place_pair [dict get $tile_srams ${k}0] [dict get $tile_srams ${k}1] [lindex $pair_x0 $k]
 }
-place_pair [dict get $table_srams pred0] [dict get $table_srams pred1] \
-  [expr {[lindex $pair_x0 0] - $back_gap - $pair_width}]
-place_pair [dict get $table_srams map0] [dict get $table_srams map1] \
-  [expr {[lindex $pair_x0 3] + $pair_width + $back_gap}]
+place_pair [dict get $table_srams pred0] [dict get $table_srams pred1] [lindex $table_x0 0]
+place_pair [dict get $table_srams map0] [dict get $table_srams map1] [lindex $table_x0 1]
 
 foreach inst [concat [dict values $tile_srams] [dict values $table_srams]] {
   lassign [inst_box $inst] x0 y0 x1 y1

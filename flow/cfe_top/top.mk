@@ -2,8 +2,8 @@
 # top.mk : flow targets of the cfe_top level
 # ============================================================================
 
-TOP_TIMING_LIBS = $(shell $(call FLOW_MAKE,cfe_top) -s print-SLOW_LIB_FILES | grep ': ' | sed 's/^SLOW_LIB_FILES: //')
-TOP_LEFS        = $(shell $(call FLOW_MAKE,cfe_top) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | grep ': ' | sed 's/^[A-Z_]*: //')
+TOP_TIMING_LIBS = $(shell $(call FLOW_MAKE,cfe_top) PARTITION_VIEWS=$(PARTITION_VIEWS) -s print-SLOW_LIB_FILES | grep ': ' | sed 's/^SLOW_LIB_FILES: //')
+TOP_LEFS        = $(shell $(call FLOW_MAKE,cfe_top) PARTITION_VIEWS=$(PARTITION_VIEWS) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | grep ': ' | sed 's/^[A-Z_]*: //')
 
 .PHONY: top-timing top-picture
 
@@ -15,10 +15,10 @@ place-cfe_top: abstract-placed
 
 # Setup timing of the placed top in each functional mode, slow corner
 top-timing: $(TOP_RESULTS)/3_place.odb
-	for mode in high low; do \
+	set -o pipefail; for mode in high low; do \
 	  SIGNOFF_MODE=$$mode TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=constraints/cfe_top.sdc \
 	  TIMING_LIBS="$(TOP_TIMING_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -exit flow/cfe_top/mode_timing.tcl | tee build/cfe_top/timing_$$mode.log; \
+	  openroad -no_init -exit flow/cfe_top/mode_timing.tcl | tee build/cfe_top/timing_$$mode.log || exit 1; \
 	done
 
 # Picture of the placed top, coloured by unit

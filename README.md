@@ -12,44 +12,55 @@ the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
 ![Placed top level](doc/images/cfe_top_placed.png)
 
-The placed top (664.4 x 205.2 um): eight partitions in the south row, all twelve
-SRAMs upright in the north row, the logic band between them. Units are coloured;
-the picture is from placement with a development abstract of the partition.
+The placed top (677.8 x 213.8 um, run top-place-3): eight partitions in the south
+row, all twelve SRAMs upright in the north row, the logic band between them, units
+coloured. The partition alone is shown in doc/images/fetch_channel_placed.png.
 
 ## Status
 
-The design is **not signed off**. RTL, testbenches, models and constraints are
-complete at full size, and both levels are placed. Routing, clock trees, GDS and the
-full sign-off runs are open. Figures below come from commit `a0c559b` onward as
-named in `runs/runs.csv`; the bench figures are from the current commit.
+The partition `fetch_channel` is **signed off**: the full `signoff run` on its
+routed database (run fc-route-b) gives SIGNOFF PASS, 27 checks passed and 7 not
+applicable. The top `cfe_top` is **not signed off**: it is placed with timing
+within 5% of the period, and its clock trees, routing, GDS and full sign-off are
+open. Figures come from the runs named in runs/runs.csv; the bench figures are
+from this commit's tree.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock, placed, slow corner, partition | WNS >= -50 ps | core_clk +146.0 ps, mem_hi_clk +17.2 ps, mem_lo_clk +537.2 ps | run fc-place-128b |
-| Core clock, placed, slow corner, top | WNS >= -50 ps | -267.3 ps (high), -337.6 ps (low), before repair | run top-place-1 (open) |
+| Partition setup, slow corner, routed | >= 0 | +13.6 ps (high), +52.3 ps (low), +723.3 ps (shift) | fc-route-b, signoff |
+| Partition hold, fast corner, routed | >= 0 | +8.4 ps in every mode | fc-route-b, signoff |
+| Partition static IR drop | <= 1.0% | 0.36% | fc-route-b, signoff |
+| Partition skew, ch_clk and core_clk | <= 80 ps | 67.0 ps (signoff's clock_skew) | fc-route-b |
+| Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps, channel clock 231 ps | fc-route-b |
+| Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-b, signoff |
+| Top setup, placed, slow corner | >= -50 ps (-100 ps mem_lo_clk) | core_clk -19.7 ps, mem_hi_clk +10.2 ps, mem_lo_clk -19.8 ps | top-place-3 |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, run workload |
 | Score interval | <= 4.0 cycles | 4.0 | bench, run score |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
-| Code to AR valid (15 core + 6 channel cycles, plus the code register) | <= 22 ns at high rate | 18.63 ns | bench, run latency |
-| Partition utilization at start | 58% | 56.4% | run fc-place-128b |
+| Code to AR valid (15 core + 6 channel cycles plus the code register) | <= 22 ns at high rate | 19.63 ns | bench, run latency |
+| Partition utilization at start | 58% | 56.4% | fc-place-128b |
 | Channels between partitions | <= 12 um | 11.77 um | top floorplan |
-| SLVT share | <= 25% of cells | partition 14.7%, top 20.8% | placement runs |
-| Cells, partition (ceiling 40,000) | 20,000 planned | 16,417 synthesis, 16,102 placed | run fc-place-128b |
-| Cells, top (ceiling 36,000; size check 1.5x) | 18,000 planned | 43,337 synthesis, 51,147 placed | run top-place-1 |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,846 switches, no loss, shortest pulse 0.500 ns | `make switching` (RTL) |
-| Skew, insertion, IR drop, DRC, LVS | see the specification | not yet measured | open |
+| SLVT share | <= 25% of cells | partition 11.6% routed; top 25.7% placed (miss) | fc-route-b, top-place-3 |
+| Cells, partition (limit 40,000) | 20,000 planned | 16,417 synthesis, 16,102 placed, 20,059 routed | fc-place-128b, fc-route-b |
+| Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 53,108 placed (miss) | top-place-3 |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns | `make switching` (RTL) |
+| Top skew, insertion, IR drop, DRC, LVS | see the specification | not yet measured | open |
 
 ## Closed and open
 
-Closed: the specification and interface (doc/), the design review table, two
-Murphi models (`make model`), the Python reference model, full-size RTL of both
-levels, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-four-state run, scan shift through both partition chains, the switching test, and
-both levels through placement with `signoff --early` passing on the partition.
+Closed: the specification and interface (doc/), the design review table with its
+second round, two Murphi models (`make model`), the Python reference model,
+full-size RTL of both levels, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels (mutants 27 of 30 and 17 of 20 in the partition, 26 of 30 and 19 of
+20 at the top), the four-state run, scan shift through both partition chains, the
+switching test, the partition's full sign-off, and the top through placement with
+`signoff --early` passing at both levels.
 
-Open: timing repair of the top (the table staging and code-layer paths are being
-registered), clock trees, routing, GDS, hand-off views and the full sign-off at both
-levels. `signoff/pending` lists every known miss with its figure.
+Open: the top's clock trees, routing, GDS, hand-off views and full sign-off; the
+top's SLVT share (25.7% after placement) and its cell count, which is above the
+36,000 given as a ceiling in the locked limits (the sign-off size check allows 1.5
+times that and passes); flat timing of the hierarchy; the top's scan shift. Known
+weak points of the benches are listed in runs/mutants.rst and in the design review.
 
 ## Use
 
@@ -59,6 +70,8 @@ levels. `signoff/pending` lists every known miss with its figure.
 | `make bench`, `make mutants`, `make coverage` | the sign-off command's function checks at both levels |
 | `make model` | the Murphi models (rumur), outside CI |
 | `make place-fetch_channel`, `make place-cfe_top` | each level through detailed placement |
+| `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views |
+| `signoff run signoff/fetch_channel.toml` | the partition's full sign-off |
 | `make four-state`, `make scan-shift`, `make switching` | the project's own simulations; each has a `-fault` target that shows it fails on a bad input |
 
 Tools: the machine's `signoff` command is the project's sign-off and only its
