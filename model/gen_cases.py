@@ -327,6 +327,12 @@ def case_errors():
     case.check_counts()
     case.write(cfe.ERRORS + 4 * 3, 0)
     case.check_errors()
+
+    # remaining channels cleared one at a time
+    assert all(case.model.error_word(channel) for channel in range(cfe.CHANNELS) if channel != 3)
+    for channel in (0, 1, 2, 4, 5, 6, 7):
+        case.write(cfe.ERRORS + 4 * channel, MASK32)
+        case.check_errors()
     return case
 
 
@@ -413,6 +419,18 @@ def case_table_load():
     case.wait_events()
     case.check_counts()
     case.check_errors()
+
+    # rows that share their low address bits in both SRAMs of each table, read
+    # back in an order that leaves other data in the staging words each time
+    rows = ((cfe.TABLE_PREDICTOR, 44), (cfe.TABLE_PREDICTOR, 300), (cfe.TABLE_MAP, 255), (cfe.TABLE_MAP, 511))
+    for table, index in rows:
+        case.load_row(table, index, cfe.pack([case.random.randrange(1 << 32) for _ in range(8)], 32))
+    for table, index in (rows[1], rows[2], rows[0], rows[3]):
+        case.write(cfe.TABLE_INDEX, index | (table << 16))
+        case.write(cfe.TABLE_CTRL, 2)
+        for word in range(8):
+            case.read(cfe.TABLE_DATA + 4 * word)
+        case.read(cfe.TABLE_INDEX)
     return case
 
 

@@ -43,8 +43,8 @@ flow_start=$(date +%s)
 scripts/ci_flow.sh --through detailed >"$out/partition_flow.log" 2>&1 &
 flow_pid=$!
 
-step fetch_channel_bench   signoff_run signoff/fetch_channel.toml fetch_channel_bench --only lock,design,bench
-step cfe_top_bench         signoff_run signoff/cfe_top.toml cfe_top_bench --only lock,design,bench
+step fetch_channel_bench   signoff_run signoff/fetch_channel.toml fetch_channel_bench --only lock,design,bench,coverage
+step cfe_top_bench         signoff_run signoff/cfe_top.toml cfe_top_bench --only lock,design,bench,coverage
 step fetch_channel_mutants signoff_run signoff/fetch_channel.toml fetch_channel_mutants --only mutants
 step cfe_top_mutants       signoff_run signoff/cfe_top.toml cfe_top_mutants --only mutants
 
