@@ -8,7 +8,7 @@
 #   CHECK_SETTINGS  lines "NAME: value" from make print-NAME (MAX_ROUTING_LAYER,
 #                   IO_PLACER_H, IO_PLACER_V, SCAN_CHAIN_ROOTS, SCAN_CHAIN_BITS)
 #   CHECK_FAULT     optional: plant one fault in memory first (pin_side,
-#                   pin_order, chain, orientation, layer), to show that the
+#                   pin_order, chain, orientation, layer, gap), to show that the
 #                   check fails on it
 # Prints PASS or FAIL per item and exits 1 on any failure.
 
@@ -256,6 +256,20 @@ switch -- $fault {
   layer {
     dict set settings MAX_ROUTING_LAYER M7
     puts "planted: MAX_ROUTING_LAYER M7"
+  }
+  gap {
+    set victim [$block findInst u_channel4]
+    if {$victim eq "NULL"} {
+      puts "FAIL setup no u_channel4 to move"
+      exit 2
+    }
+    # Macros stand FIRM, which odb refuses to move.
+    set status [$victim getPlacementStatus]
+    lassign [$victim getLocation] x y
+    $victim setPlacementStatus PLACED
+    $victim setLocation [expr {$x + round(5.0 * $dbu)}] $y
+    $victim setPlacementStatus $status
+    puts "planted: u_channel4 moved 5 um east"
   }
   default {
     puts "FAIL setup unknown fault $fault"
@@ -540,25 +554,38 @@ if {$level eq "cfe_top"} {
   }
   result [expr {![llength $strays]}] port_strip_buffers "[llength $strays] off the strip: [lrange $strays 0 4]"
 
-  # Partitions in a row, channel 0 to 7 west to east, gaps at most 12 um.
+  # Partitions in a row on one baseline
   set row_ok 1
   set detail ""
+  set gaps {}
   for {set channel 1} {$channel < 8} {incr channel} {
     set west [$block findInst u_channel[expr {$channel - 1}]]
     set east [$block findInst u_channel$channel]
     if {$west eq "NULL" || $east eq "NULL"} {
       set row_ok 0
       set detail "u_channel$channel missing"
+      set gaps {}
       break
     }
     set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    if {$gap < 0 || $gap > 12.0 || [[$east getBBox] yMin] != [[$west getBBox] yMin]} {
+    lappend gaps [list $gap u_channel[expr {$channel - 1}] u_channel$channel]
+    if {[[$east getBBox] yMin] != [[$west getBBox] yMin]} {
       set row_ok 0
-      set detail [format "gap %.2f um before u_channel%d" $gap $channel]
-      break
+      set detail "u_channel$channel off the baseline of u_channel[expr {$channel - 1}]"
     }
   }
   result $row_ok partition_row $detail
+
+  # Channels between neighbouring partitions at most 12 um wide. A negative
+  # gap is an overlap or a partition out of the west-to-east order.
+  if {[llength $gaps] == 7} {
+    lassign [lindex [lsort -real -index 0 $gaps] end] widest west east
+    lassign [lindex [lsort -real -index 0 $gaps] 0] narrowest
+    result [expr {$widest <= 12.0 && $narrowest >= 0.0}] partition_gaps \
+      [format "widest %.3f um (%s to %s), narrowest %.3f um, at most 12" $widest $west $east $narrowest]
+  } else {
+    result 0 partition_gaps "partitions missing"
+  }
 }
 
 # ----------------------------------------------------------------------------
