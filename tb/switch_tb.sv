@@ -18,8 +18,13 @@ module switch_tb;
   real shortest_low = 1.0e9;
   int  edges [8];
 
+  // Each watched signal is reported once at time 0, before any clock has
+  // moved, and a netlist's first evaluation can look like an edge there, so
+  // the check starts after time 0.
   task automatic clock_edge(input int channel, input logic level);
     real width;
+    if ($realtime == 0.0)
+      return;
     width = $realtime - last_edge[channel];
     if (edges[channel] > 0) begin
       if (level == 1'b0 && width < shortest_high)

@@ -12,7 +12,8 @@ PYTHON       ?= python3
 export FLOW_HOME
 
 .PHONY: tests tests-fault four-state four-state-fault scan-shift scan-shift-fault \
-        scan-netlist switching switching-fault
+        scan-netlist switching switching-fault top-netlist scan-shift-top scan-shift-top-fault \
+        switching-netlist switching-netlist-fault
 
 tests: four-state scan-shift switching
 
@@ -95,6 +96,71 @@ scan-shift-fault: $(SCAN_NETLIST)
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Netlists of the top and the partition
+# ----------------------------------------------------------------------------
+
+# The top is taken from its routed database once the back end has written it,
+# and from the placed one until then. The routed partition's netlist stands
+# in every fetch_channel instance.
+NETLIST_BUILD    ?= $(TESTS_ROOT)/build/nl
+TOP_FINAL_ODB     = $(TESTS_ROOT)/build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb
+TOP_PLACED_ODB    = $(TESTS_ROOT)/build/cfe_top/results/asap7/cfe_top/base/3_place.odb
+TOP_ODB          ?= $(firstword $(wildcard $(TOP_FINAL_ODB)) $(TOP_PLACED_ODB))
+TOP_RUN           = $(notdir $(patsubst %/results/asap7/cfe_top/base/,%,$(dir $(TOP_ODB))))
+TOP_NETLIST       = $(NETLIST_BUILD)/$(TOP_RUN)/$(notdir $(basename $(TOP_ODB))).v
+TOP_REPORT       ?= $(subst /results/,/reports/,$(dir $(TOP_ODB)))scan_chains.txt
+PARTITION_NETLIST ?= $(TESTS_ROOT)/build/fetch_channel_be/results/asap7/fetch_channel/base/6_final.v
+PARTITION_REPORT ?= $(subst /results/,/reports/,$(dir $(PARTITION_NETLIST)))scan_chains.txt
+
+top-netlist: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(TOP_ODB)
+	@mkdir -p $(dir $@)
+	SCAN_ODB=$(TOP_ODB) SCAN_NETLIST=$@ $(OPENROAD) -exit -no_init -threads 1 \
+	  $(TESTS_ROOT)/tests/scan/write_netlist.tcl > $(basename $@).log 2>&1 \
+	  || { echo "writing the top netlist failed (see $(basename $@).log)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Scan shift at the top
+# ----------------------------------------------------------------------------
+
+# All 20 chains in one simulation: 16 through the partitions' netlists and the
+# top's own 4. Only scan_clk runs, as in test mode.
+SCAN_TOP_BUILD   = $(TESTS_BUILD)/scan/$(TOP_RUN)
+SCAN_TOP_OPTIONS = --netlist $(TOP_NETLIST) --top cfe_top --blocks $(PARTITION_NETLIST) \
+                   --models $(TESTS_ROOT)/sim/fakeram7_256x256.sv --clocks scan_clk \
+                   $(if $(wildcard $(TOP_REPORT)),--chains-report $(TOP_REPORT)) \
+                   $(if $(wildcard $(PARTITION_REPORT)),--chains-report fetch_channel=$(PARTITION_REPORT))
+
+scan-shift-top: $(TOP_NETLIST)
+	@cd $(TESTS_ROOT) && $(PYTHON) tests/scan/scan_shift.py $(SCAN_TOP_OPTIONS) \
+	  --work $(SCAN_TOP_BUILD)/shift
+
+# A cut in the middle of u_channel2's channel clock chain (scan_in[5]), which
+# goes into a copy of the partition that only u_channel2 uses, and a swap in
+# the middle of the top's own chain on scan_in[17].
+SCAN_TOP_FAULTS = cut:5 swap:17
+
+scan-shift-top-fault: $(TOP_NETLIST)
+	@cd $(TESTS_ROOT) && mkdir -p $(SCAN_TOP_BUILD) && for fault in $(SCAN_TOP_FAULTS); do \
+	  name=$$(echo $$fault | tr : _); \
+	  ( $(PYTHON) tests/scan/scan_shift.py $(SCAN_TOP_OPTIONS) --fault $$fault \
+	      --work $(SCAN_TOP_BUILD)/$$name > $(SCAN_TOP_BUILD)/$$name.log 2>&1; \
+	    echo $$? > $(SCAN_TOP_BUILD)/$$name.status ) & \
+	done; wait; \
+	status=0; \
+	for fault in $(SCAN_TOP_FAULTS); do \
+	  name=$$(echo $$fault | tr : _); \
+	  grep -v '^\S* shift [a-z_]*: \S* -> ' $(SCAN_TOP_BUILD)/$$name.log | grep -v ': PASS$$'; \
+	  if [ "$$(cat $(SCAN_TOP_BUILD)/$$name.status)" = 1 ]; then \
+	    echo "scan-shift-top-fault $$fault: caught"; \
+	  else \
+	    echo "scan-shift-top-fault $$fault: NOT caught"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Switching test
 # ----------------------------------------------------------------------------
 
@@ -111,4 +177,28 @@ switching-fault:
 	  echo "switching-fault broken_switch.patch: caught"; \
 	else \
 	  echo "switching-fault broken_switch.patch: NOT caught (status $$status)"; exit 1; \
+	fi
+
+# The top's netlist, with its clock switches, and the partition's netlist in
+# every fetch_channel run under the RTL run's bench. SWITCHING_SCOPE=units
+# puts only the switches, cut from the top's netlist, and the partitions
+# into the RTL top.
+SWITCHING_SCOPE ?= top
+SWITCHING_BUILD  = $(TESTS_BUILD)/switching/netlist_$(SWITCHING_SCOPE)
+
+switching-netlist: $(TOP_NETLIST)
+	@cd $(TESTS_ROOT) && THREADS=$(TESTS_THREADS) sh tests/switching/switching.sh \
+	  $(SWITCHING_BUILD) --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) $(SWITCHING_SCOPE)
+
+# Every switch's synchronized peer enables (lo_enable_hi, hi_enable_lo) are
+# cut in the netlist and read as 0, so the two clock gates can overlap.
+switching-netlist-fault: $(TOP_NETLIST)
+	@cd $(TESTS_ROOT) && THREADS=$(TESTS_THREADS) sh tests/switching/switching.sh \
+	  $(SWITCHING_BUILD)_cut_peer --netlist $(TOP_NETLIST) $(PARTITION_NETLIST) \
+	  $(SWITCHING_SCOPE) cut_peer; \
+	status=$$?; \
+	if [ $$status = 1 ]; then \
+	  echo "switching-netlist-fault cut_peer: caught"; \
+	else \
+	  echo "switching-netlist-fault cut_peer: NOT caught (status $$status)"; exit 1; \
 	fi

@@ -34,6 +34,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND\d\w*_ASAP7_75t_\w+$")
+CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-FxXzZ_]+$")
 
 
 class CheckError(Exception):
@@ -61,8 +62,27 @@ def tie_delayed_inputs(match):
     return re.sub(r"wire\s+(delayed_[^;]+);", declaration, module)
 
 
-def build_library(kit_dir, work):
-    """Copies the kit's RVT models once per flavour; returns files and pin directions."""
+# Verilator runs the kit's flop primitive as a blocking update, so a flop
+# can see its neighbour's new value in the same edge. For Verilator the
+# primitive is replaced by a flop with a nonblocking update.
+NONBLOCKING_FLOP = """
+module altos_dff_nonblocking (q, v, clk, d, xcr);
+  output reg q;
+  input v, clk, d, xcr;
+
+  always @(posedge clk)
+    q <= d;
+
+endmodule
+"""
+
+
+def build_library(kit_dir, work, nonblocking=False):
+    """Copies the kit's RVT models once per flavour; returns files and pin directions.
+
+    Flops get a clock-to-output delay, or with nonblocking a flop primitive
+    that updates after the edge.
+    """
     library = work / "cells"
     library.mkdir(parents=True, exist_ok=True)
     outputs = {}
@@ -73,7 +93,11 @@ def build_library(kit_dir, work):
         for name in KIT_FILES:
             text = (kit_dir / name).read_text()
             if name.startswith("asap7sc7p5t_SEQ"):
-                text = re.sub(r"\bbuf \((QN?), ", rf"buf {FLOP_OUTPUT_DELAY} (\1, ", text)
+                if nonblocking:
+                    text = re.sub(r"^\s+altos_dff_err \(.*?\);\n", "", text, flags=re.M)
+                    text = re.sub(r"^(\s+)altos_dff \(", r"\1altos_dff_nonblocking storage (", text, flags=re.M)
+                else:
+                    text = re.sub(r"\bbuf \((QN?), ", rf"buf {FLOP_OUTPUT_DELAY} (\1, ", text)
 
             # Timing checks and their gates are dropped, and the delayed copies
             # of the inputs that the checks drove are tied to the inputs.
@@ -90,7 +114,21 @@ def build_library(kit_dir, work):
             for declaration in re.findall(r"^\s*output\s+([^;]+);", body, re.M):
                 pins.update(pin.strip() for pin in declaration.split(","))
             outputs[module] = pins
+    if nonblocking:
+        target = library / "altos_dff_nonblocking.v"
+        target.write_text(NONBLOCKING_FLOP.lstrip())
+        files.append(target)
     return files, outputs
+
+
+def model_outputs(path):
+    """Output ports of the behavioural models (macros) in a SystemVerilog file."""
+    outputs = {}
+    text = path.read_text()
+    for module, header in re.findall(r"^module\s+(\w+)\s*\((.*?)\);", text, re.M | re.S):
+        outputs[module] = set(re.findall(
+            r"\boutput\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)?(\w+)", header))
+    return outputs
 
 
 # ----------------------------------------------------------------------------
@@ -103,11 +141,15 @@ class Instance:
         self.name = name
         self.pins = {}
         self.spans = {}
+        self.buses = {}
+        self.master_span = None
 
 
 class Module:
-    def __init__(self, name):
+    def __init__(self, name, source):
         self.name = name
+        self.source = source
+        self.span = None
         self.ports = {}
         self.instances = []
         self.aliases = []
@@ -131,21 +173,22 @@ def statements(text, start, end):
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+)\s*$", re.S)
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+|[^()\s]*)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[^=\s]+)\s*=\s*(\\\S+|[^;\s]+)\s*$", re.S)
 
 
-def read_netlist(path):
+def read_netlist(path, modules):
+    """Adds the modules of one netlist file; returns its text."""
     text = path.read_text()
-    modules = {}
-    for match in re.finditer(r"^module\s+(\S+)\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S):
-        module = Module(match.group(1))
+    for match in re.finditer(r"^module\s+(\S+)\s*\(.*?\);(.*?)^endmodule\b", text, re.M | re.S):
+        module = Module(match.group(1), path)
+        module.span = (match.start(), match.end())
         for offset, statement in statements(text, match.start(2), match.end(2)):
             declared = PORT_DECLARATION.match(statement)
             if declared:
                 direction, msb, lsb, name = declared.groups()
-                width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 0
-                module.ports[name] = (direction, width)
+                bits = None if msb is None else (int(msb), int(lsb))
+                module.ports[name] = (direction, bits)
                 continue
             assigned = ASSIGN.match(statement)
             if assigned:
@@ -157,21 +200,97 @@ def read_netlist(path):
             if not placed:
                 continue
             instance = Instance(placed.group(1), placed.group(2).strip())
+            instance.master_span = (offset + placed.start(1), offset + placed.end(1))
             connections = placed.group(3)
             base = offset + placed.start(3)
             for pin in PIN.finditer(connections):
-                instance.pins[pin.group(1)] = pin.group(2).strip()
+                value = pin.group(2).strip()
+                if value.startswith("{"):
+                    instance.buses[pin.group(1)] = [net.strip() for net in value[1:-1].split(",")]
+                    continue
+                instance.pins[pin.group(1)] = value
                 instance.spans[pin.group(1)] = (base + pin.start(2), base + pin.end(2))
             module.instances.append(instance)
+        if module.name in modules:
+            raise CheckError(f"module {module.name} is defined twice ({modules[module.name].source}, {path})")
         modules[module.name] = module
-    return text, modules
+    return text
+
+
+def bit_range(bits):
+    msb, lsb = bits
+    step = -1 if msb >= lsb else 1
+    return list(range(msb, lsb + step, step))
 
 
 def port_bits(module, name):
-    direction, width = module.ports[name]
-    if width == 0:
+    direction, bits = module.ports[name]
+    if bits is None:
         return [name]
-    return [f"{name}[{bit}]" for bit in range(width)]
+    return [f"{name}[{bit}]" for bit in sorted(bit_range(bits))]
+
+
+# ----------------------------------------------------------------------------
+# Hierarchy
+# ----------------------------------------------------------------------------
+
+class Cell:
+    """A leaf instance seen from the top, with nets named from the top."""
+
+    def __init__(self, instance, module, path, pins):
+        self.instance = instance
+        self.module = module
+        self.path = path
+        self.master = instance.master
+        self.name = path + instance.name.lstrip("\\")
+        self.pins = pins
+
+
+def flatten(modules, top, leaf_outputs):
+    """Leaf cells below the top module and the aliases between flat nets."""
+    cells = []
+    aliases = []
+
+    def expand(module, path, binding):
+        def flat(net):
+            if not net or CONSTANT.match(net):
+                return net
+            if net in binding:
+                return binding[net]
+            return path + net
+
+        for target, source in module.aliases:
+            aliases.append((flat(target), flat(source)))
+        for instance in module.instances:
+            if instance.master in leaf_outputs:
+                pins = {pin: flat(net) for pin, net in instance.pins.items()}
+                for pin, nets in instance.buses.items():
+                    for bit, net in enumerate(reversed(nets)):
+                        pins[f"{pin}[{bit}]"] = flat(net)
+                cells.append(Cell(instance, module, path, pins))
+                continue
+            child = modules.get(instance.master)
+            if child is None:
+                raise CheckError(f"no model or netlist for {instance.master} ({path}{instance.name})")
+            child_binding = {}
+            for pin, (direction, bits) in child.ports.items():
+                if bits is None:
+                    if pin in instance.pins:
+                        child_binding[pin] = flat(instance.pins[pin])
+                    continue
+                nets = instance.buses.get(pin)
+                if nets is None and instance.pins.get(pin):
+                    nets = [f"{instance.pins[pin]}[{bit}]" for bit in bit_range(bits)]
+                if nets is None:
+                    continue
+                if len(nets) != len(bit_range(bits)):
+                    raise CheckError(f"{path}{instance.name}: {len(nets)} nets on {pin}")
+                for bit, net in zip(bit_range(bits), nets):
+                    child_binding[f"{pin}[{bit}]"] = flat(net)
+            expand(child, path + instance.name.lstrip("\\") + "/", child_binding)
+
+    expand(modules[top], "", {})
+    return cells, aliases
 
 
 # ----------------------------------------------------------------------------
@@ -179,22 +298,19 @@ def port_bits(module, name):
 # ----------------------------------------------------------------------------
 
 class Connectivity:
-    def __init__(self, module, outputs, scan_out_port):
-        self.module = module
+    def __init__(self, cells, aliases, outputs, scan_out_bits):
+        self.cells = cells
         self.loads = {}
-        self.output_ports = set(port_bits(module, scan_out_port))
-        for instance in module.instances:
-            driven = outputs.get(instance.master)
-            if driven is None:
-                raise CheckError(f"no model for cell {instance.master} ({instance.name})")
-            for pin, net in instance.pins.items():
-                if net and pin not in driven:
-                    self.loads.setdefault(net, []).append((instance, pin))
+        self.output_ports = set(scan_out_bits)
+        for cell in cells:
+            driven = outputs[cell.master]
+            for pin, net in cell.pins.items():
+                if net and pin.split("[")[0] not in driven:
+                    self.loads.setdefault(net, []).append((cell, pin))
         # assign a = b passes b to a
         self.alias_of = {}
-        for target, source in module.aliases:
+        for target, source in aliases:
             self.alias_of.setdefault(source, []).append(target)
-        self.outputs = outputs
         self.enable_nets = self.follow_buffers("scan_en")
 
     def follow_buffers(self, net):
@@ -202,26 +318,28 @@ class Connectivity:
         pending = [net]
         while pending:
             current = pending.pop()
-            for instance, pin in self.loads.get(current, []):
-                if BUFFER.match(instance.master) and pin == "A":
-                    output = instance.pins.get("Y")
-                    if output and output not in reached:
-                        reached.add(output)
-                        pending.append(output)
+            following = [(cell.pins.get("Y"), cell, pin) for cell, pin in self.loads.get(current, [])]
+            following += [(target, None, None) for target in self.alias_of.get(current, [])]
+            for output, cell, pin in following:
+                if cell is not None and not (BUFFER.match(cell.master) and pin == "A"):
+                    continue
+                if output and output not in reached:
+                    reached.add(output)
+                    pending.append(output)
         return reached
 
-    def passes(self, instance, pin):
+    def passes(self, cell, pin):
         """Output net and inversion of a cell that carries the scan path."""
-        if pin != "A" and not AND_GATE.match(instance.master):
+        if pin != "A" and not AND_GATE.match(cell.master):
             return None
-        if BUFFER.match(instance.master):
-            return instance.pins.get("Y"), 0
-        if INVERTER.match(instance.master):
-            return instance.pins.get("Y"), 1
-        if AND_GATE.match(instance.master):
-            others = [net for other, net in instance.pins.items() if other not in (pin, "Y")]
+        if BUFFER.match(cell.master):
+            return cell.pins.get("Y"), 0
+        if INVERTER.match(cell.master):
+            return cell.pins.get("Y"), 1
+        if AND_GATE.match(cell.master):
+            others = [net for other, net in cell.pins.items() if other not in (pin, "Y")]
             if others and all(net in self.enable_nets for net in others):
-                return instance.pins.get("Y"), 0
+                return cell.pins.get("Y"), 0
         return None
 
     def next_stage(self, net):
@@ -238,11 +356,11 @@ class Connectivity:
                 found.append(("port", current, inversions))
             for target in self.alias_of.get(current, []):
                 pending.append((target, inversions))
-            for instance, pin in self.loads.get(current, []):
-                if SCAN_FLOP.match(instance.master) and pin == "SI":
-                    found.append(("flop", instance, inversions))
+            for cell, pin in self.loads.get(current, []):
+                if SCAN_FLOP.match(cell.master) and pin == "SI":
+                    found.append(("flop", cell, inversions))
                     continue
-                passed = self.passes(instance, pin)
+                passed = self.passes(cell, pin)
                 if passed and passed[0]:
                     pending.append((passed[0], inversions + passed[1]))
         return found
@@ -282,9 +400,7 @@ def walk_chain(connectivity, scan_in, scan_out):
             raise CheckError(f"chain from {scan_in}: {target.name} has no output net")
 
 
-def walk_all(connectivity, module, scan_in_port, scan_out_port):
-    scan_ins = port_bits(module, scan_in_port)
-    scan_outs = port_bits(module, scan_out_port)
+def walk_all(connectivity, scan_ins, scan_outs):
     if len(scan_ins) != len(scan_outs):
         raise CheckError(f"{len(scan_ins)} scan inputs but {len(scan_outs)} scan outputs")
     chains = []
@@ -293,7 +409,7 @@ def walk_all(connectivity, module, scan_in_port, scan_out_port):
         chains.append({"in": scan_in, "out": scan_out, "flops": flops, "inversions": inversions})
 
     on_chain = {flop.name for chain in chains for flop in chain["flops"]}
-    scan_flops = [instance.name for instance in module.instances if SCAN_FLOP.match(instance.master)]
+    scan_flops = [cell.name for cell in connectivity.cells if SCAN_FLOP.match(cell.master)]
     missing = [name for name in scan_flops if name not in on_chain]
     if missing:
         raise CheckError(f"{len(missing)} of {len(scan_flops)} scan flops are on no chain, "
@@ -301,41 +417,109 @@ def walk_all(connectivity, module, scan_in_port, scan_out_port):
     return chains
 
 
-def stitched_lengths(report):
-    lengths = {}
+def segments(chain):
+    """Runs of consecutive flops in one module instance: (path, module, flops)."""
+    runs = []
+    for flop in chain["flops"]:
+        if runs and runs[-1][0] == flop.path:
+            runs[-1][2].append(flop)
+        else:
+            runs.append((flop.path, flop.module.name, [flop]))
+    return runs
+
+
+# ----------------------------------------------------------------------------
+# Stitcher's reports
+# ----------------------------------------------------------------------------
+
+def stitched_chains(report):
+    """Flop names of each chain in a stitcher's report, by scan input bit."""
+    chains = {}
+    current = None
     for line in report.read_text().splitlines():
         match = re.match(r"^chain \d+ (\S+) -> (\S+) length (\d+)", line)
         if match:
-            lengths[match.group(1)] = int(match.group(3))
-    return lengths
+            current = chains.setdefault(match.group(1), {"length": int(match.group(3)), "flops": []})
+        elif current is not None and line.startswith("  "):
+            current["flops"].append(line.strip().replace("\\", ""))
+    return chains
+
+
+def compare_with_reports(chains, reports, top):
+    """Each segment must be one stitched chain of its module, in the stitched order."""
+    for chain in chains:
+        for path, module, flops in segments(chain):
+            report = reports.get(module)
+            if report is None:
+                continue
+            names = [flop.instance.name.replace("\\", "") for flop in flops]
+            if module == top:
+                stitched = report.get(chain["in"])
+            else:
+                stitched = next((entry for entry in report.values()
+                                 if entry["flops"][:1] == names[:1]), None)
+            where = f"{chain['in']}{' in ' + path.rstrip('/') if path else ''}"
+            if stitched is None:
+                raise CheckError(f"{where}: {len(names)} flops walked from {names[0]}, "
+                                 f"which starts no chain in the {module} report")
+            if stitched["length"] != len(names) or (stitched["flops"] and stitched["flops"] != names):
+                raise CheckError(f"{where}: {len(names)} flops walked, {stitched['length']} stitched"
+                                 f"{'' if stitched['length'] != len(names) else ' in another order'}")
 
 
 # ----------------------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------------------
 
-def plant_fault(text, chains, fault):
-    """Returns the netlist text with one scan connection cut or two swapped."""
+def plant_fault(texts, modules, chains, fault, top):
+    """Returns the netlist texts with one scan connection cut or two swapped.
+
+    A fault inside a block instance goes into a renamed copy of the block's
+    module that only this instance uses, so the other copies stay intact.
+    """
     kind, _, place = fault.partition(":")
     chain_index, _, position = place.partition(":")
     chain = chains[int(chain_index) if chain_index else 0]
     flops = chain["flops"]
     index = int(position) if position else len(flops) // 2
+    edits = []
     if kind == "cut":
         flop = flops[index]
-        start, end = flop.spans["SI"]
+        edits.append((flop.instance.spans["SI"], ""))
         description = f"SI of {flop.name} (position {index} of {chain['in']}) left open"
-        return text[:start] + text[end:], description
-    if kind == "swap":
+    elif kind == "swap":
         first, second = flops[index], flops[index + 1]
-        spans = sorted([(first.spans["SI"], second.pins["SI"]), (second.spans["SI"], first.pins["SI"])],
-                       reverse=True)
-        for (start, end), net in spans:
-            text = text[:start] + net + " " + text[end:]
+        if first.path != second.path:
+            raise CheckError(f"swap at position {index} of {chain['in']} crosses a block boundary")
+        edits.append((first.instance.spans["SI"], second.instance.pins["SI"] + " "))
+        edits.append((second.instance.spans["SI"], first.instance.pins["SI"] + " "))
         description = (f"SI of {first.name} and {second.name} (positions {index} and {index + 1} "
                        f"of {chain['in']}) swapped")
-        return text, description
-    raise CheckError(f"unknown fault {fault} (cut or swap, optionally :chain:position)")
+    else:
+        raise CheckError(f"unknown fault {fault} (cut or swap, optionally :chain:position)")
+
+    module = flops[index].module
+    text = texts[module.source]
+    for (start, end), value in sorted(edits, reverse=True):
+        text = text[:start] + value + text[end:]
+    shift = sum(len(value) - (end - start) for (start, end), value in edits)
+    if module.name == top:
+        return {**texts, module.source: text}, None, description
+
+    # Faulty copy of the block for the one instance on the chain
+    copy_name = f"{module.name}_fault"
+    start, end = module.span
+    copy = text[start:end + shift]
+    copy = re.sub(rf"^module\s+{re.escape(module.name)}\b", f"module {copy_name}", copy, count=1, flags=re.M)
+    path = flops[index].path.rstrip("/")
+    parent = next((instance for instance in modules[top].instances
+                   if instance.name.lstrip("\\") == path), None)
+    if parent is None:
+        raise CheckError(f"faults below the top's own block instances are not supported ({path})")
+    source = modules[top].source
+    start, end = parent.master_span
+    parent_text = texts[source][:start] + copy_name + texts[source][end:]
+    return {**texts, source: parent_text}, copy, f"{description}, in {path} only"
 
 
 # ----------------------------------------------------------------------------
@@ -360,7 +544,8 @@ def write_bench(path, module, scan_in_port, scan_out_port, clocks, held_high, cy
         f"  {module.name} dut (",
     ]
     connections = []
-    for name, (direction, port_width) in module.ports.items():
+    for name, (direction, bits) in module.ports.items():
+        port_width = 0 if bits is None else len(bit_range(bits))
         if name == scan_in_port:
             value = "scan_in"
         elif name == scan_out_port:
@@ -399,13 +584,13 @@ def write_bench(path, module, scan_in_port, scan_out_port, clocks, held_high, cy
     return width
 
 
-def simulate(work, netlist, library, bench):
+def simulate(work, sources, bench):
     binary = work / "scan_shift.vvp"
     if binary.exists():
         binary.unlink()
     compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", str(bench),
-               str(netlist)] + [str(path) for path in library]
+    command = ["iverilog", "-g2012", "-o", str(binary), "-s", "scan_shift_tb", str(bench)]
+    command += [str(path) for path in sources]
     with compile_log.open("w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=work)
     if result.returncode != 0 or not binary.exists():
@@ -431,6 +616,14 @@ def fitting_delay(pattern, stream):
     return None
 
 
+def describe_lengths(chain):
+    runs = segments(chain)
+    if all(not path for path, _, _ in runs):
+        return f"{len(chain['flops'])} flops"
+    parts = ", ".join(f"{path.rstrip('/') or 'top'} {len(flops)}" for path, _, flops in runs)
+    return f"{len(chain['flops'])} flops ({parts})"
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -440,14 +633,19 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--blocks", nargs="*", type=Path, default=[],
+                        help="netlists of the hardened blocks that the top instantiates")
+    parser.add_argument("--models", nargs="*", type=Path, default=[],
+                        help="behavioural models of the macros (SRAMs)")
     parser.add_argument("--clocks", default="core_clk ch_clk",
                         help="ports driven by the shift clock")
     parser.add_argument("--high", default="test_mode scan_en core_rst_n mem_rst_n apb_rst_n",
                         help="inputs held at 1; all other inputs are 0")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
-    parser.add_argument("--chains-report", type=Path,
-                        help="the stitcher's chain report, whose lengths must match the walk")
+    parser.add_argument("--chains-report", action="append", default=[],
+                        help="a stitcher's chain report, [MODULE=]PATH, whose chains must match "
+                             "the walk (MODULE defaults to the top)")
     parser.add_argument("--fault", help="cut or swap[:chain[:position]], planted after the walk")
     parser.add_argument("--margin", type=int, default=200)
     parser.add_argument("--period", type=float, default=10.0)
@@ -457,37 +655,58 @@ def main():
     kit_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
     options.work = options.work.resolve()
     options.netlist = options.netlist.resolve()
+    options.blocks = [path.resolve() for path in options.blocks]
+    options.models = [path.resolve() for path in options.models]
     options.work.mkdir(parents=True, exist_ok=True)
     started = time.time()
     label = f"scan shift {options.top}"
 
     try:
         library, outputs = build_library(kit_dir, options.work)
-        text, modules = read_netlist(options.netlist)
+        for model in options.models:
+            outputs.update(model_outputs(model))
+        modules = {}
+        texts = {}
+        for netlist in [options.netlist] + options.blocks:
+            if not netlist.exists():
+                raise CheckError(f"no netlist {netlist}")
+            texts[netlist] = read_netlist(netlist, modules)
         if options.top not in modules:
             raise CheckError(f"no module {options.top} in {options.netlist}")
         module = modules[options.top]
-        connectivity = Connectivity(module, outputs, options.scan_out)
+        cells, aliases = flatten(modules, options.top, outputs)
+        scan_outs = port_bits(module, options.scan_out)
+        connectivity = Connectivity(cells, aliases, outputs, scan_outs)
+        print(f"{label}: {len(cells)} cells, {len(texts)} netlist files "
+              f"({', '.join(str(path) for path in texts)})")
 
         # Walk
-        chains = walk_all(connectivity, module, options.scan_in, options.scan_out)
-        if options.chains_report:
-            lengths = stitched_lengths(options.chains_report)
-            for chain in chains:
-                stitched = lengths.get(chain["in"])
-                if stitched != len(chain["flops"]):
-                    raise CheckError(f"{chain['in']}: {len(chain['flops'])} flops walked, "
-                                     f"{stitched} stitched")
+        chains = walk_all(connectivity, port_bits(module, options.scan_in), scan_outs)
+        reports = {}
+        for entry in options.chains_report:
+            owner, _, path = entry.rpartition("=")
+            reports[owner or options.top] = stitched_chains(Path(path))
+        compare_with_reports(chains, reports, options.top)
         for chain in chains:
-            print(f"{label}: {chain['in']} -> {chain['out']}, {len(chain['flops'])} flops, "
+            print(f"{label}: {chain['in']} -> {chain['out']}, {describe_lengths(chain)}, "
                   f"{chain['inversions']} inverting stages")
 
         # Fault
-        simulated = options.netlist
+        sources = list(texts)
         if options.fault:
-            damaged, description = plant_fault(text, chains, options.fault)
-            simulated = options.work / "damaged_netlist.v"
-            simulated.write_text(damaged)
+            damaged, copy, description = plant_fault(texts, modules, chains, options.fault, options.top)
+            sources = []
+            for index, (path, text) in enumerate(damaged.items()):
+                if text is texts[path]:
+                    sources.append(path)
+                    continue
+                target = options.work / f"damaged_{index}_{path.name}"
+                target.write_text(text)
+                sources.append(target)
+            if copy is not None:
+                target = options.work / "damaged_block.v"
+                target.write_text(copy + "\n")
+                sources.append(target)
             print(f"{label}: planted fault: {description}")
 
         # Pattern and bench
@@ -504,7 +723,7 @@ def main():
                             cycles, options.period)
 
         # Shift
-        observed = simulate(options.work, simulated, library, bench)
+        observed = simulate(options.work, sources + library + options.models, bench)
         if len(observed) != cycles:
             raise CheckError(f"{len(observed)} cycles observed, {cycles} applied")
     except CheckError as error:
