@@ -29,6 +29,9 @@ help:
 	@echo "make abstract-placed      partition LEF and timing views of the placed partition"
 	@echo "make top-synth            top synthesis against those views"
 	@echo "make place-cfe_top        top flow through detailed placement"
+	@echo "make route-cfe_top        top clock trees, routing, fill and GDS against the routed partition"
+	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
+	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -66,7 +69,7 @@ route-fetch_channel:
 
 # Views for the top, one corner a session
 views-fetch_channel:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_DIR=$(PROJECT_ROOT)/$(FC_BE)/views VIEW_CLOCK_PORTS="core_clk ch_clk" \
 	  $(FC_BE_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl run \
 	    > $(FC_BE)/views_$$corner.log 2>&1 || exit 1; \
@@ -87,6 +90,17 @@ abstract-placed:
 # Top
 # ----------------------------------------------------------------------------
 
+# The top's back end runs in a work folder of its own against the routed
+# partition's views.
+TOP_BE       := build/cfe_top_be
+TOP_BE_MAKE   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_BE) \
+                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
+                DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
+
+.PHONY: route-cfe_top
+route-cfe_top:
+	$(TOP_BE_MAKE) finish
+
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/$(PLACED_VIEWS)
@@ -94,3 +108,4 @@ PARTITION_VIEWS ?= $(PROJECT_ROOT)/$(PLACED_VIEWS)
 include model/model.mk
 -include flow/cfe_top/top.mk
 -include tests/tests.mk
+-include flow/flat_timing.mk

@@ -97,6 +97,12 @@ if {$mode eq "flow" && $tree_built} {
   set_clock_groups -physically_exclusive \
     -group [get_clocks scan_clk] \
     -group [get_clocks {core_clk mem_hi_clk mem_lo_clk apb_clk}]
+  # Each switch's test mux takes its scan input from the core tree, which
+  # carries scan_clk in test mode and core_clk outside it. With test_mode
+  # free here, core_clk would also reach the channel clock pins, which it
+  # never does in any mode, so it is stopped there.
+  set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
+    [get_pins u_channel*/ch_clk]
 }
 
 # ----------------------------------------------------------------------------
@@ -184,14 +190,19 @@ set_output_delay {*}$test_reference -max $test_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$test_reference -min 0 [get_ports {scan_out[*]}]
 
 # scan_en and test_mode are static in every sign-off mode, where case
-# analysis holds them. The flow leaves them free and gives them a core
-# period, which bounds their buffer trees.
+# analysis holds them. The flow leaves them free, so that both the functional
+# and the shift paths into every scan flop are timed and repaired.
 if {$mode eq "flow"} {
   set_input_delay {*}$test_reference 0 [get_ports {scan_en test_mode}]
   # test_mode selects each root's source and never switches under a running
   # clock, so its paths, the test muxes' clock gating checks among them, are
   # left to sign-off, where case analysis holds it.
   set_false_path -from [get_ports test_mode]
+  # scan_en changes between shift and capture while the tester holds
+  # scan_clk, so its own paths have no single-cycle bound; the electrical
+  # repair bounds its buffer tree by slew, and sign-off holds it by case
+  # analysis.
+  set_false_path -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

@@ -484,14 +484,43 @@ activity comes from the workload run of the top-level testbench.
 9 Clock structure
 =================
 
-Clocks enter on the west edge. A designed spine runs east along the logic band on
-M7 and M6 with non-default rules. core_clk taps feed the top registers, the SRAMs
-and each partition's core_clk pin, balanced against the partition's own insertion.
-The SRAM clock pins hang on the register tree rather than on an early macro tree,
-because hold buffers on the 3,192 SRAM inputs would otherwise add about 16,000
-cells. mem_hi_clk and mem_lo_clk run on matched parallel spines to the eight
-switches, so the two sources reach each switch within a few ps and the switch
-output meets the AXI port registers with the same skew from either source.
+Clocks enter on the west edge. The root test muxes of core_clk and apb_clk are
+fixed beside their clock pins, so every tree starts where its clock enters. The
+tree builder then builds each clock's tree over the top's own registers and clock
+gates, estimated on M5 (19 ohm per um). Its top level runs from the west edge along
+the logic band to the die's centre and branches east and west from there.
+
+Clock gates whose registers placement spread along the logic band are cloned
+before the tree is built, one copy for every 100 um of spread, so that each copy
+serves local registers and the main tree spans the distance. Without the clones
+these registers arrived up to 300 ps away from the rest.
+
+The macros' clock pins are held off the tree while it is built, because the tree
+builder would put them on an early macro tree. Each then gets a clock buffer of its
+own beside the pin, fed from the tree net whose measured arrival brings the
+macro's registers nearest the mean arrival at the top's registers:
+
+- an SRAM is clocked at that mean, since its registers are at its clock pin, so
+  that its 3,192 inputs need few hold buffers;
+- a partition's core_clk pin is clocked its internal insertion earlier (the mean
+  of the shortest and longest clock paths in its timing view);
+- a partition's ch_clk pin stays on its switch's output, which stands beside it.
+  mem_hi_clk and mem_lo_clk get trees of the same shape to the eight switches,
+  whose gates stand side by side.
+
+In shift, scan_clk drives every root. Two further measures keep the shift paths
+within one balanced tree:
+
+- each switch's test mux takes its scan input from the core tree, at the net that
+  brings the channel clock pin level with the partition's core_clk pin, because the
+  partition was closed in shift with both pins clocked together. The core tree
+  carries scan_clk whenever test_mode selects that input, so the function is
+  unchanged;
+- the APB tree, which is small, gets a chain of delay buffers at its root that
+  brings it level with the core tree, so the fourth top chain and the APB
+  crossings do not need strings of hold buffers.
+
+The scripts are flow/cfe_top/cts_pre.tcl and flow/cfe_top/macro_clocks.tcl.
 
 The clock targets are given below.
 

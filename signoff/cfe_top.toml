@@ -10,9 +10,9 @@ patience = 4
 partition = "build/fetch_channel_be/views"
 
 [files]
-synth = "build/cfe_top/results/asap7/cfe_top/base/1_2_yosys.v"
-odb   = "build/cfe_top/results/asap7/cfe_top/base/6_final.odb"
-gds   = "build/cfe_top/results/asap7/cfe_top/base/6_final.gds"
+synth = "build/cfe_top_be/results/asap7/cfe_top/base/1_2_yosys.v"
+odb   = "build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb"
+gds   = "build/cfe_top_be/results/asap7/cfe_top/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

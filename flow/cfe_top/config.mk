@@ -87,7 +87,8 @@ export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 # Cells that repair leaves in the strip under a partition must climb past it
 # (about 74 um) to legalise, as the strip is fenced for port buffers. The
 # limits are in um.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {100 80}
+export LEGALIZE_DISPLACEMENT  = 100 80
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {$(LEGALIZE_DISPLACEMENT)}
 
 # Setup repair on the legal placement, ahead of the clock tree
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_place_post.tcl
@@ -106,9 +107,14 @@ export SCAN_CHAIN_BITS        = 16 17 18 19
 
 # Port budgets count from the built tree, so the constraints are read again
 # after it and timing is repaired there instead of by the stock step.
+# The macros' clock pins leave their nets for the tree build and get taps of
+# their own after it (cts_pre.tcl, macro_clocks.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
-export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
+export APB_DELAY_STAGE_PS     = 16
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -119,3 +125,25 @@ export MAX_ROUTING_LAYER      = M7
 
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+
+# Timing repair on the routed guides can leave high-fanout nets over the slew
+# limit, so the electrical repair runs once more after it.
+# Horizontal capacity ends at the partitions, whose obstructions reach M6,
+# so the port buffer strip and the gaps carry every east-west detour. The
+# first global route kept about 2,500 overflowing cells there after 15 of its
+# 30 rip-up rounds, at two minutes a round, so it stops after 10 and leaves
+# the rest to detailed routing.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/legalize_limits.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/common/global_route_post.tcl
+
+# The clock muxes select a clock ahead of the ports' reference pins, where
+# the stock metrics' report_checks -from does not end.
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/final_rc.tcl

@@ -103,3 +103,44 @@ for {set k 0} {$k < [llength $sram_boxes] - 1} {incr k} {
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] pin_place.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+
+# Each root test mux stands fixed at the west edge beside its clock pin, so
+# that the tree starts where the clock enters. Left to placement, the mux's
+# output gate followed its 2,300 loads to the die's centre and pulled the
+# clock and its select lines 300 um across unbuffered.
+proc row_at {y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      return $row
+    }
+  }
+  return ""
+}
+
+set entry_x [expr {[$core xMin] + round(1.08 * $dbu)}]
+foreach {mux port} {u_core_clk_mux core_clk u_apb_clk_mux apb_clk} {
+  set pin_box [[[$block findBTerm $port] getBPins] getBBox]
+  set row [row_at [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if {$row eq ""} {
+    utl::error FLW 970 "No row beside the $port pin."
+  }
+  set x $entry_x
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match $mux/* [$inst getName]]} {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+  }
+  if {$x == $entry_x} {
+    utl::error FLW 971 "No cell of $mux found."
+  }
+  utl::info FLW 972 "$mux placed beside the $port pin at y [um [[$row getBBox] yMin]] um."
+}

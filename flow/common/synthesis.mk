@@ -37,6 +37,8 @@ export CORNER                 = WC
 export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES)
+# Typical is used only to write a level's typical timing view.
+export TYPICAL_LIB_FILES      = $(TC_NLDM_LIB_FILES)
 
 # ----------------------------------------------------------------------------
 # Cells kept out

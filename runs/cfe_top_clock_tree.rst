@@ -1,0 +1,78 @@
+=================================
+cfe_top: clock tree (runs top-cts)
+=================================
+
+All runs start from the top's placement in build/cfe_top_be, against the routed
+partition's views (run fc-route-b). Arrivals are rising, late, at the slow corner
+with the 5% derates and placement parasitics, read in mode high.
+
+Run top-cts-a: stock tree
+=========================
+
+The stock tree with the SRAMs' clock pins taken off and hung on the nearest
+register-tree leaf afterwards stopped in hold repair: 14,994 endpoints under the
+margin, hold WNS -970 ps, and RSZ-0060 after 14,020 hold buffers. Three causes
+were read from the tree:
+
+- The root mux's output gate had followed its 2,300 loads to the die's centre,
+  so core_clk and the mux's select lines crossed 300 um unbuffered and the mux
+  output arrived 170 ps after the pin (scan_clk 433 ps).
+- The tree builder puts every macro and every clock gate on one macro tree,
+  balanced against the gates' subtrees. The partitions' core_clk pins came out
+  at 508 to 636 ps, and the registers behind them 160 ps later still.
+- The nearest ungated leaf of many SRAMs was 75 to 465 um away, so their
+  clocks arrived at 750 to 1,150 ps, against 556 ps for the first register.
+
+Run top-cts-b: mux fixed, macro taps
+====================================
+
+The root test muxes were fixed beside their pins in the floorplan (mux output
+at 25 ps). All 28 macro clock pins were taken off for the build, and each
+partition core_clk pin and SRAM got a buffer of its own, fed from the tree net
+whose measured arrival came nearest its aim (four candidates tried each).
+
+==========================  =================  ================
+Pin                         Aim                Reached
+==========================  =================  ================
+Partition core_clk (8)      623.8 ps           614 to 647 ps
+SRAM clk (12)               783.5 ps           765 to 816 ps
+==========================  =================  ================
+
+The aim is the mean register arrival, 783.5 ps, less the partition's internal
+insertion (the mean of its view's shortest and longest clock paths, 159.7 ps).
+Hold repair still stopped at RSZ-0060 (14,098 endpoints). The register
+arrivals spread from 650 to 1,000 ps: of the 34 clock gates, several serve
+registers that placement spread along 400 to 570 um of the logic band (the
+scorer's code and active registers, the position pipeline, the table read
+data), and the tree builder gave each a long subtree of its own, then delayed
+the free registers to match (eight delay buffers in a row on one branch). The
+tree builder's own settings (-branching_point_buffers_distance and
+-distance_between_buffers at 150 and 250 um) changed nothing.
+
+Run top-cts-c: clock gate clones
+================================
+
+Each clock gate is cloned before the build, one copy per 100 um of its
+registers' spread (30 clones). The APB tree gets 36 delay stages at its root to
+reach the core tree's mean, and each switch's test mux takes its scan input from
+the core tree at the net that brings the channel clock pin level with the
+partition's core_clk pin (within 33 ps on all eight).
+
+==========================  =======================  =======================
+Figure                      top-cts-b                top-cts-c
+==========================  =======================  =======================
+Register arrival, bulk      800 to 950 ps            650 to 750 ps
+Mean register arrival       783.5 ps                 712.7 ps
+Partition core_clk pins     614 to 647 ps            519 to 565 ps
+Hold endpoints < 20 ps      14,098 (stopped)         15,648
+Hold buffers                14,037 (RSZ-0060)        7,420
+Hold WNS after repair       -                        -199 ps
+==========================  =======================  =======================
+
+Hold repair ended with 1,993 endpoints below zero at the fast corner in the
+flow's mode, about half of them in the tile buffer. The worst are scan
+inputs whose capture clock is in the tail of the arrivals (u_scorer/table_upper
+at 910 ps against a launch at 712 ps), the switches' rate_ack registers
+(-169 ps) and the partitions' axi_arready inputs (-88 to -122 ps). The core_clk
+insertion (about 710 ps mean at the top's registers) is above the 600 ps
+target, and the 100 ps skew target is not met by the tail.
