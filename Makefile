@@ -109,3 +109,45 @@ include model/model.mk
 -include flow/cfe_top/top.mk
 -include tests/tests.mk
 -include flow/flat_timing.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff project-checks floorplan-final floorplan-final-fault
+
+signoff:
+	scripts/signoff.sh --jobs $(JOBS)
+
+FC_FINAL  := $(FC_BE)/results/asap7/fetch_channel/base/6_final.odb
+TOP_FINAL := $(TOP_BE)/results/asap7/cfe_top/base/6_final.odb
+SETTINGS_NAMES = print-MAX_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V \
+                 print-SCAN_CHAIN_ROOTS print-SCAN_CHAIN_BITS
+
+# Floorplan, utilization, gap and SLVT targets on both routed databases
+floorplan-final:
+	@status=0; \
+	settings="$$($(FC_BE_MAKE) -s $(SETTINGS_NAMES) | grep ': ')"; \
+	CHECK_ODB=$(FC_FINAL) CHECK_LEVEL=fetch_channel CHECK_SETTINGS="$$settings" \
+	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	settings="$$($(TOP_BE_MAKE) -s $(SETTINGS_NAMES) | grep ': ')"; \
+	CHECK_ODB=$(TOP_FINAL) CHECK_LEVEL=cfe_top CHECK_SETTINGS="$$settings" \
+	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	exit $$status
+
+# The gap fault at the top, which passes only if the check fails on it
+floorplan-final-fault:
+	@settings="$$($(TOP_BE_MAKE) -s $(SETTINGS_NAMES) | grep ': ')"; \
+	if CHECK_FAULT=gap CHECK_ODB=$(TOP_FINAL) CHECK_LEVEL=cfe_top CHECK_SETTINGS="$$settings" \
+	    openroad -exit -no_init scripts/check_floorplan.tcl > build/floorplan_gap_fault.log 2>&1; then \
+	  echo "floorplan-final-fault gap: NOT caught"; exit 1; \
+	else \
+	  echo "floorplan-final-fault gap: caught"; \
+	fi
+
+# The project's own checks on the routed levels, each with its planted faults
+project-checks: four-state four-state-fault switching switching-fault \
+                switching-netlist switching-netlist-fault flat-timing flat-timing-fault \
+                floorplan-final floorplan-final-fault
+	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(PROJECT_ROOT)/$(FC_FINAL)
+	$(MAKE) scan-shift-top scan-shift-top-fault
