@@ -447,7 +447,7 @@ the gap between their partitions, where their tile slices go down to the south
 edge. Tile pairs 0 and 3 are pushed inward (section 7.1.2) so that the predictor
 pair fits at the west end of the row and the map pair at the east end. The two
 table pairs therefore stand about 550 um apart, which the table read path must
-cross (section 13.2).
+cross (section 13.3).
 
 7.3 Pins
 --------
@@ -734,26 +734,29 @@ slots          long random drains, so that words wait for their slot
 
 The project's own scripts are listed below with their state.
 
-==================  ==========================================================  ========================
+==================  ==========================================================  ==========================
 Script              Content                                                     State
-==================  ==========================================================  ========================
-switching test      switch_tb on the RTL: 14 codes while every controller       2,846 switches, shortest
-(make switching)    switches its set point every 40 to 160 channel cycles,      ch_clk pulse 0.500 ns,
-                    at least 100 switches per partition, no lost or             no lost or duplicated
-                    duplicated beat, no ch_clk pulse shorter than 0.5 ns        beat
-four-state run      Icarus at both levels, no control output unknown after      passes at both levels;
-(make four-state)   reset                                                       a fault target leaves
-                                                                                out each reset
-scan shift          shift simulation through the chains of the placed           partition chains; the
-(make scan-shift)   netlist                                                     top's not yet run
-floorplan check     placed design and flow settings against the floorplan and   partition, in CI
-                    scan targets (utilization, pin sides and order, chains,
-                    macro orientation, routing layers)
+==================  ==========================================================  ==========================
+switching test      switch_tb: 14 codes while every controller switches its     RTL and the placed top's
+(make switching,    set point every 40 to 160 channel cycles, at least 100      netlist with the routed
+switching-netlist)  switches per partition, no lost or duplicated beat, no      partition: 2,828 switches,
+                    ch_clk pulse shorter than 0.5 ns                            shortest pulse 0.500 ns
+four-state run      Icarus at both levels, no control output unknown after      passes at both levels; a
+(make four-state)   reset                                                       fault target leaves out
+                                                                                each reset
+scan shift          shift simulation through the chains of a netlist, checked   routed partition; all 20
+(make scan-shift,   against the flow's chain reports                            chains of the placed top
+scan-shift-top)                                                                 with the routed partition
+floorplan check     placed or routed design and flow settings against the       both levels, partition in
+(make               floorplan and scan targets (utilization, gaps, SLVT         CI
+floorplan-final)    share, pin sides and order, chains, macro orientation,
+                    routing layers)
+flat timing         the hierarchy in sta, both netlists and every SPEF, each    written, with planted
+(make flat-timing)  mode at the slow and fast corners; core_clk and channel     faults; not yet run on a
+                    clock skew and insertion                                    routed top
 Murphi models       section 11                                                  make model, outside CI
 (make model)
-flat timing, skew,  flat timing of the hierarchy in sta; clock skew, insertion  not yet written
-insertion           and SLVT share against the targets
-==================  ==========================================================  ========================
+==================  ==========================================================  ==========================
 
 12.2 Cases from the models
 --------------------------
@@ -805,7 +808,29 @@ signoff rebuilds both levels to GDS and runs everything. The design is signed of
 when one routed database gives SIGNOFF PASS at both levels in all three modes and
 the switching test passes.
 
-13.1 Targets
+13.1 RTL freeze and outline
+---------------------------
+
+The RTL is frozen at commit 6090b24, the last change to rtl/. The reports of the
+first full pass (section 13.4) call for no RTL change: their misses lie in the
+clock tree and in repair, which the flow scripts own. Any later change to rtl/
+needs a reason from a failing test, a review or a report, and is then an ECO in
+the sense of the requirements.
+
+The outline is fixed with the RTL. It follows from the partition at 58%
+utilization with TRACKER_ENTRIES = 128 (section 7.1.1) and the 5% margin of
+section 7.1.2, as given below.
+
+=============================  =============================================
+Quantity                       Value
+=============================  =============================================
+Partition die                  69.876 x 69.930 um
+Top die                        677.808 x 213.840 um (3.17 : 1)
+Top core                       2.160 2.160 675.648 211.680 um
+die_area_um2                   144,942.5
+=============================  =============================================
+
+13.2 Targets
 ------------
 
 The targets are listed below with the check that measures each.
@@ -833,7 +858,7 @@ Cells, partition / top                      settings 40,000 / 36,000,  signoff s
                                             1.5 times the setting
 ==========================================  =========================  ==================================
 
-13.2 Timing after placement
+13.3 Timing after placement
 ---------------------------
 
 Both levels have been taken through detailed placement. Timing was read at the
@@ -857,3 +882,31 @@ the predictor and the map SRAMs, about 550 um apart at the two ends of the SRAM 
 data is registered beside each table pair, and code_layer is registered before
 the scorer. Hold has not been repaired at either level, because it is repaired
 after the clock tree.
+
+
+13.4 First full pass
+--------------------
+
+The partition is routed and signed off (run fc-route-b, SIGNOFF PASS in the modes
+high, low and shift). The top has its clock trees (section 9, run top-cts-c) and a
+global route (run top-grt-c). Its results so far are given below, with the slow
+corner for setup and insertion and the fast corner for hold.
+
+============================================  =======================================
+Figure                                        Value
+============================================  =======================================
+Cells after the tree                          75,134 (7,420 hold buffers)
+Register arrival, core_clk                    mostly 650 to 750 ps, mean 712.7 ps
+Partition core_clk pins, aim 552.9 ps         513 to 565 ps
+Hold in the flow's mode after repair          -199 ps, 1,993 endpoints below zero
+Global route overflow                         26,725, in the port buffer strip and
+                                              over the partitions' south edges
+SLVT share after the tree                     18.7%
+============================================  =======================================
+
+The overflow stops the pass before detailed routing. Its cause and the next step
+are recorded with the run (runs/cfe_top_route.rst): the strip has no room for the
+horizontal jogs of the AXI nets once their hold buffers join the port buffers,
+and no horizontal track crosses a partition. The core_clk insertion is above the
+600 ps target. Neither calls for an RTL change.
+

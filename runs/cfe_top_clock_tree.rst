@@ -63,7 +63,7 @@ Figure                      top-cts-b                top-cts-c
 ==========================  =======================  =======================
 Register arrival, bulk      800 to 950 ps            650 to 750 ps
 Mean register arrival       783.5 ps                 712.7 ps
-Partition core_clk pins     614 to 647 ps            519 to 565 ps
+Partition core_clk pins     614 to 647 ps            513 to 565 ps
 Hold endpoints < 20 ps      14,098 (stopped)         15,648
 Hold buffers                14,037 (RSZ-0060)        7,420
 Hold WNS after repair       -                        -199 ps

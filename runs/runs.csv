@@ -11,3 +11,9 @@ top-place-2a,2026-12-22 23:26,471bef5,cfe_top,global placement (failed EST-0104)
 top-place-2b,2026-12-22 23:33,471bef5,cfe_top,detailed placement (repair stopped),,,,,,,,,cfe_top_placement.rst
 top-place-2,2026-12-22 23:52,471bef5,cfe_top,detailed placement and setup repair,-0.9,-0.9,-29.2,,,,53177,7770.8,cfe_top_placement.rst
 top-place-3,2026-12-23 00:15,6090b24,cfe_top,detailed placement and setup repair,-19.7,-30.5,-19.8,,,,53108,7681.5,cfe_top_placement.rst
+top-cts-a,2026-12-23 01:50,6090b24,cfe_top,clock tree and repair (stopped RSZ-0060),,,,,,,,,cfe_top_clock_tree.rst
+top-cts-b,2026-12-23 02:55,6090b24,cfe_top,clock tree with macro taps (stopped RSZ-0060),,,,,,,,,cfe_top_clock_tree.rst
+top-cts-c,2026-12-23 03:33,6090b24,cfe_top,clock tree with gate clones and repair,,,,-199.0 (flow mode),,,75134,,cfe_top_clock_tree.rst
+top-grt-a,2026-12-23 04:05,6090b24,cfe_top,global route (stopped),,,,,,,,,cfe_top_route.rst
+top-grt-b,2026-12-23 04:34,6090b24,cfe_top,global route (stopped),,,,,,,,,cfe_top_route.rst
+top-grt-c,2026-12-23 04:47,6090b24,cfe_top,global route,,,,,26725,,,,cfe_top_route.rst

@@ -135,7 +135,7 @@ export SETUP_SLACK_MARGIN     = 0
 # the rest to detailed routing.
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/legalize_limits.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/common/global_route_post.tcl
 
 # The clock muxes select a clock ahead of the ports' reference pins, where

@@ -21,8 +21,13 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	  openroad -no_init -exit flow/cfe_top/mode_timing.tcl | tee build/cfe_top/timing_$$mode.log || exit 1; \
 	done
 
-# Picture of the placed top, coloured by unit
-top-picture: $(TOP_RESULTS)/3_place.odb
-	openroad -no_init -exit <(echo 'read_db $(TOP_RESULTS)/3_place.odb; write_def build/cfe_top/3_place.def')
-	klayout -zz -r scripts/layout_picture.py -rd def=build/cfe_top/3_place.def \
-	  -rd png=build/cfe_top/cfe_top_placed.png -rd lefs="$(TOP_LEFS)" -rd width=1800
+# Picture of the top, coloured by unit: the placed top, or any other stage's
+# database given as PICTURE_ODB (doc/images/cfe_top_cts.png is the top back
+# end's 4_1_cts.odb)
+PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
+PICTURE_PNG ?= build/cfe_top/$(basename $(notdir $(PICTURE_ODB))).png
+
+top-picture: $(PICTURE_ODB)
+	openroad -no_init -exit <(echo 'read_db $(PICTURE_ODB); write_def build/cfe_top/picture.def')
+	klayout -zz -r scripts/layout_picture.py -rd def=build/cfe_top/picture.def \
+	  -rd png=$(PICTURE_PNG) -rd lefs="$(TOP_LEFS)" -rd width=1800

@@ -10,20 +10,25 @@ channels over AXI4. The tile buffers put each cluster out as one 32 KiB tile, a
 `fetch_channel`, hardened once and placed eight times, and the top `cfe_top` with
 the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
-![Placed top level](doc/images/cfe_top_placed.png)
+![Top level after its clock trees](doc/images/cfe_top_cts.png)
 
-The placed top (677.8 x 213.8 um, run top-place-3): eight partitions in the south
-row, all twelve SRAMs upright in the north row, the logic band between them, units
-coloured. The partition alone is shown in doc/images/fetch_channel_placed.png.
+The top after its clock trees (677.8 x 213.8 um, run top-cts-c, made by
+`make top-picture PICTURE_ODB=build/cfe_top_be/results/asap7/cfe_top/base/4_1_cts.odb`):
+eight partitions in the south row, all twelve SRAMs upright in the north row, the
+logic band between them, units coloured. The placed top of run top-place-3 is in
+doc/images/cfe_top_placed.png and the partition alone in
+doc/images/fetch_channel_placed.png.
 
 ## Status
 
 The partition `fetch_channel` is **signed off**: the full `signoff run` on its
 routed database (run fc-route-b) gives SIGNOFF PASS, 27 checks passed and 7 not
-applicable. The top `cfe_top` is **not signed off**: it is placed with timing
-within 5% of the period, and its clock trees, routing, GDS and full sign-off are
-open. Figures come from the runs named in runs/runs.csv; the bench figures are
-from this commit's tree.
+applicable. The top `cfe_top` is **not signed off**. It has its clock trees
+(run top-cts-c) and a global route (run top-grt-c) that still overflows in the
+port buffer strip and along the partitions' south edges, so it has no detailed
+route, no GDS and no full sign-off run yet. RTL is frozen at commit 6090b24
+(specification, section 13.1). Figures come from the runs named in
+runs/runs.csv; the bench and coverage figures are from this commit's tree.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -34,45 +39,59 @@ from this commit's tree.
 | Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps, channel clock 231 ps | fc-route-b |
 | Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-b, signoff |
 | Top setup, placed, slow corner | >= -50 ps (-100 ps mem_lo_clk) | core_clk -19.7 ps, mem_hi_clk +10.2 ps, mem_lo_clk -19.8 ps | top-place-3 |
+| Top hold after the tree (flow's mode, fast) | >= 0 | -199 ps, 1,993 endpoints below zero (miss) | top-cts-c |
+| Top global route overflow | 0 | 26,725 (miss) | top-grt-c |
+| core_clk insertion, top registers (slow) | <= 600 ps | 712.7 ps mean (miss) | top-cts-c |
+| Top setup and hold routed, DRC, LVS, IR drop | see the specification | not measured: no detailed route | open |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, run workload |
 | Score interval | <= 4.0 cycles | 4.0 | bench, run score |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
 | Code to AR valid (15 core + 6 channel cycles plus the code register) | <= 22 ns at high rate | 19.63 ns | bench, run latency |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | `make coverage`, runs/coverage.rst |
 | Partition utilization at start | 58% | 56.4% | fc-place-128b |
-| Channels between partitions | <= 12 um | 11.77 um | top floorplan |
-| SLVT share | <= 25% of cells | partition 11.6% routed; top 25.7% placed (miss) | fc-route-b, top-place-3 |
+| Channels between partitions | <= 12 um | 11.772 um | floorplan check, top-cts-c |
+| SLVT share | <= 25% of cells | partition 11.6% routed; top 18.7% after the tree | fc-route-b, top-cts-c |
 | Cells, partition (limit 40,000) | 20,000 planned | 16,417 synthesis, 16,102 placed, 20,059 routed | fc-place-128b, fc-route-b |
-| Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 53,108 placed (miss) | top-place-3 |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns | `make switching` (RTL) |
-| Top skew, insertion, IR drop, DRC, LVS | see the specification | not yet measured | open |
+| Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 75,134 after the tree (miss) | top-place-3, top-cts-c |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns, on RTL and on the placed top's netlist with the routed partition | `make switching`, `make switching-netlist` |
+| Scan shift | every chain | 2 partition chains on the routed partition; all 20 chains on the placed top with the routed partition | `make scan-shift`, `make scan-shift-top` |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the design review table with its
 second round, two Murphi models (`make model`), the Python reference model,
-full-size RTL of both levels, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels (mutants 27 of 30 and 17 of 20 in the partition, 26 of 30 and 19 of
-20 at the top), the four-state run, scan shift through both partition chains, the
-switching test, the partition's full sign-off, and the top through placement with
-`signoff --early` passing at both levels.
+full-size RTL of both levels (frozen), `signoff run --only
+lock,design,bench,coverage,mutants` at both levels (mutants 27 of 30 and 17 of 20
+in the partition, 26 of 30 and 19 of 20 at the top), coverage in CI, the
+four-state run, scan shift through every chain, the switching test on RTL and
+netlists, flat timing of the hierarchy (script, with planted faults), the
+partition's full sign-off, and the top through its clock trees with `signoff
+--early` passing on the tree.
 
-Open: the top's clock trees, routing, GDS, hand-off views and full sign-off; the
-top's SLVT share (25.7% after placement) and its cell count, which is above the
-36,000 given as a ceiling in the locked limits (the sign-off size check allows 1.5
-times that and passes); flat timing of the hierarchy; the top's scan shift. Known
-weak points of the benches are listed in runs/mutants.rst and in the design review.
+Open: the top's detailed route, GRT overflow (runs/cfe_top_route.rst gives the
+cause), GDS, hand-off views and full sign-off in the three modes, and therefore
+its pending list; the top's hold after the tree (-199 ps) and its core_clk
+insertion (712.7 ps against 600 ps); flat timing, scan shift and netlist
+switching on the routed top; the top's cell count, which is above the 36,000
+given as a ceiling in the locked limits (the sign-off size check allows 1.5 times
+that and passes on the synthesized netlist). The floorplan check's port strip
+item fails after the tree (940 ports whose first cell is not a strip buffer,
+among them the tied burst outputs), which is not yet understood. Known weak
+points of the benches are listed in runs/mutants.rst and in the design review.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `bash .ci/run` | the landing checks (`make ci`): bench, mutants, partition flow through global placement with its checks, `signoff --early` on both levels |
+| `bash .ci/run` | the landing checks (`make ci`): bench and coverage, mutants, partition flow through detailed placement with its checks, `signoff --early` on both levels |
 | `make bench`, `make mutants`, `make coverage` | the sign-off command's function checks at both levels |
 | `make model` | the Murphi models (rumur), outside CI |
 | `make place-fetch_channel`, `make place-cfe_top` | each level through detailed placement |
-| `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views |
+| `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views (one session a corner) |
+| `make route-cfe_top` | the top's back end against the routed partition's views |
+| `make signoff` | both levels from a clean checkout to GDS, each level's full sign-off, and `make project-checks` |
 | `signoff run signoff/fetch_channel.toml` | the partition's full sign-off |
-| `make four-state`, `make scan-shift`, `make switching` | the project's own simulations; each has a `-fault` target that shows it fails on a bad input |
+| `make four-state`, `make scan-shift`, `make scan-shift-top`, `make switching`, `make switching-netlist`, `make flat-timing` | the project's own checks; each has a `-fault` target that shows it fails on a bad input |
 
 Tools: the machine's `signoff` command is the project's sign-off and only its
 SIGNOFF PASS counts. The flow is OpenROAD-flow-scripts in `$FLOW_HOME` with the
