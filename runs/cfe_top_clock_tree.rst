@@ -76,3 +76,28 @@ at 910 ps against a launch at 712 ps), the switches' rate_ack registers
 (-169 ps) and the partitions' axi_arready inputs (-88 to -122 ps). The core_clk
 insertion (about 710 ps mean at the top's registers) is above the 600 ps
 target, and the 100 ps skew target is not met by the tail.
+
+Flat timing of top-cts-c
+========================
+
+scripts/flat_timing.sh was run on the tree (4_1_cts.odb written out as a
+netlist, with placement parasitics estimated as in the flow, clock nets on
+M5) and the routed partition's netlist and SPEF in all eight copies. It is the
+first measurement over the hierarchy, and every mode fails:
+
+=============  ==============================  ==============================
+Mode, corner   Setup WNS (endpoints)           Hold WNS (endpoints)
+=============  ==============================  ==============================
+high, slow     -336.3 ps (514)                 -198.9 ps (1,921)
+high, fast     -74.6 ps (3)                    -151.0 ps (2,673)
+low, slow      -336.3 ps (99)                  -198.9 ps (1,921)
+low, fast      -74.6 ps (4)                    -151.0 ps (2,674)
+shift, slow    -332.1 ps (7)                   -138.2 ps (103)
+shift, fast    +99.0 ps                        -157.3 ps (201)
+=============  ==============================  ==============================
+
+core_clk over the hierarchy: skew 298.0 ps and insertion 927.6 ps (latest
+register), against 100 and 600 ps. Each channel clock spreads 24.0 ps inside
+its partition; with the top's rate_ack register, which sits on the switch
+output ahead of the partition's tree, the spread is 221 ps, and the latest
+arrival 614 to 676 ps (target 700 ps).

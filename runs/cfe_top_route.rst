@@ -47,7 +47,7 @@ run from the south pins through a strip buffer up to the partition's south
 pins, and which hold repair after the tree lengthened with buffers in the
 strip (the partitions' AXI inputs missed hold by 88 to 122 ps, section
 "Run top-cts-c" of the clock tree record). A global route of the placed top
-before the tree, in the same floorplan, had no overflow.
+of run top-place-3, before any tree, had no overflow.
 
 Cause and next step
 ===================
