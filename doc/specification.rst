@@ -902,6 +902,8 @@ Hold in the flow's mode after repair          -199 ps, 1,993 endpoints below zer
 Global route overflow                         26,725, in the port buffer strip and
                                               over the partitions' south edges
 SLVT share after the tree                     18.7%
+Flat timing after the tree, high, slow        setup -336.3 ps, hold -198.9 ps
+core_clk over the hierarchy, slow             skew 298.0 ps, insertion 927.6 ps
 ============================================  =======================================
 
 The overflow stops the pass before detailed routing. Its cause and the next step

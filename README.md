@@ -28,7 +28,9 @@ applicable. The top `cfe_top` is **not signed off**. It has its clock trees
 port buffer strip and along the partitions' south edges, so it has no detailed
 route, no GDS and no full sign-off run yet. RTL is frozen at commit 6090b24
 (specification, section 13.1). Figures come from the runs named in
-runs/runs.csv; the bench and coverage figures are from this commit's tree.
+runs/runs.csv and their records in runs/, all made at RTL commit 6090b24; the
+bench and coverage figures are from the tree of the commit that carries this
+README.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -42,6 +44,7 @@ runs/runs.csv; the bench and coverage figures are from this commit's tree.
 | Top hold after the tree (flow's mode, fast) | >= 0 | -199 ps, 1,993 endpoints below zero (miss) | top-cts-c |
 | Top global route overflow | 0 | 26,725 (miss) | top-grt-c |
 | core_clk insertion, top registers (slow) | <= 600 ps | 712.7 ps mean (miss) | top-cts-c |
+| Flat timing over the hierarchy, after the tree (placement parasitics) | >= 0 | setup -336.3 ps (high, slow), hold -198.9 ps (slow) and -157.3 ps (shift, fast); core_clk skew 298.0 ps, insertion 927.6 ps (misses); channel clocks 24.0 ps inside each partition, latest 676 ps | top-cts-c, `make flat-timing` on the tree |
 | Top setup and hold routed, DRC, LVS, IR drop | see the specification | not measured: no detailed route | open |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, run workload |
 | Score interval | <= 4.0 cycles | 4.0 | bench, run score |
@@ -71,8 +74,8 @@ partition's full sign-off, and the top through its clock trees with `signoff
 Open: the top's detailed route, GRT overflow (runs/cfe_top_route.rst gives the
 cause), GDS, hand-off views and full sign-off in the three modes, and therefore
 its pending list; the top's hold after the tree (-199 ps) and its core_clk
-insertion (712.7 ps against 600 ps); flat timing, scan shift and netlist
-switching on the routed top; the top's cell count, which is above the 36,000
+insertion (712.7 ps against 600 ps); flat timing (run on the tree with placement parasitics, every mode fails),
+scan shift and netlist switching on the routed top; the top's cell count, which is above the 36,000
 given as a ceiling in the locked limits (the sign-off size check allows 1.5 times
 that and passes on the synthesized netlist). The floorplan check's port strip
 item fails after the tree (940 ports whose first cell is not a strip buffer,
