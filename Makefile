@@ -98,8 +98,10 @@ TOP_BE_MAKE   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_BE) \
                 DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 
 .PHONY: route-cfe_top
+# TOP_STAGES names the flow's own stage targets (such as "do-4_1_cts
+# do-4_cts") to redo from the databases already in $(TOP_BE).
 route-cfe_top:
-	$(TOP_BE_MAKE) finish
+	$(TOP_BE_MAKE) $(or $(TOP_STAGES),finish)
 
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.

@@ -99,10 +99,11 @@ if {$mode eq "flow" && $tree_built} {
     -group [get_clocks {core_clk mem_hi_clk mem_lo_clk apb_clk}]
   # Each switch's test mux takes its scan input from the core tree, which
   # carries scan_clk in test mode and core_clk outside it. With test_mode
-  # free here, core_clk would also reach the channel clock pins, which it
-  # never does in any mode, so it is stopped there.
+  # free here, core_clk would also reach the channel clock pins and the
+  # switches' rate_ack registers, which it never does in any mode, so it is
+  # stopped at both.
   set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
-    [get_pins u_channel*/ch_clk]
+    [get_pins {u_channel*/ch_clk u_switch*/rate_ack*/CLK}]
 }
 
 # ----------------------------------------------------------------------------

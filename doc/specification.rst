@@ -508,6 +508,29 @@ macro's registers nearest the mean arrival at the top's registers:
   mem_hi_clk and mem_lo_clk get trees of the same shape to the eight switches,
   whose gates stand side by side.
 
+The channel clocks' registers at the top are the six of each switch (two
+synchronizers and the enable on each source clock, and rate_ack on the switched
+clock). The AXI ports' budgets count from their mean arrival, while the AXI
+registers sit inside the partitions, behind each partition's own channel clock
+tree. Straight from the spines the switch registers were clocked some 230 ps
+before the partitions' registers, so every AXI input missed hold at the top by
+about 100 ps and took hold buffers in the port buffer strip, which then could not
+be routed (cfe_top route record, run top-grt-c). Two steps bring the two sets
+together (flow/cfe_top/channel_clocks.tcl):
+
+- the partitions' ch_clk pins are levelled to the latest of them with delay
+  stages between each switch's output and its pin;
+- each switch's registers get delay stages of their own, so that they are clocked
+  at their partition's pin arrival plus the partition's channel clock insertion
+  from its slow view, plus an offset of 40 ps (CHANNEL_REGISTER_OFFSET_PS). The
+  offset moves part of the AXI outputs' hold margin, some 64 ps at the fast
+  corner with the registers level, to the inputs, whose own margin in the
+  partition's sign-off is a few ps.
+
+The switch's clock gates stay on the spine. The enables that they latch are then
+launched later than before, which the gates' setup, a whole period of the source
+clock, takes, and their hold gains.
+
 In shift, scan_clk drives every root. Two further measures keep the shift paths
 within one balanced tree:
 
@@ -520,7 +543,8 @@ within one balanced tree:
   brings it level with the core tree, so the fourth top chain and the APB
   crossings do not need strings of hold buffers.
 
-The scripts are flow/cfe_top/cts_pre.tcl and flow/cfe_top/macro_clocks.tcl.
+The scripts are flow/cfe_top/cts_pre.tcl, flow/cfe_top/macro_clocks.tcl and
+flow/cfe_top/channel_clocks.tcl.
 
 The clock targets are given below.
 

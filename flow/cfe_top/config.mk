@@ -114,6 +114,8 @@ export FLOW_SDC               = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export APB_DELAY_STAGE_PS     = 16
+export CHANNEL_DELAY_STAGE_PS = 16
+export CHANNEL_REGISTER_OFFSET_PS = 40
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 
 # ----------------------------------------------------------------------------

@@ -353,6 +353,12 @@ utl::info FLW 989 [format "APB tree: mean arrival %.1f ps before, %d delay stage
   $apb_mean $::apb_chain_count [mean_arrival $apb_pins $apb_clock] $mean]
 
 # ----------------------------------------------------------------------------
+# Channel clock registers of the top level
+# ----------------------------------------------------------------------------
+
+source $::env(PROJECT_ROOT)/flow/cfe_top/channel_clocks.tcl
+
+# ----------------------------------------------------------------------------
 # Shift clock of the channels
 # ----------------------------------------------------------------------------
 
