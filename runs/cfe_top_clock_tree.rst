@@ -101,3 +101,43 @@ register), against 100 and 600 ps. Each channel clock spreads 24.0 ps inside
 its partition; with the top's rate_ack register, which sits on the switch
 output ahead of the partition's tree, the spread is 221 ps, and the latest
 arrival 614 to 676 ps (target 700 ps).
+
+Run top-cts-d: channel clock registers
+======================================
+
+Same tree as top-cts-c, with flow/cfe_top/channel_clocks.tcl added after the
+macro taps (specification, section 9), at RTL 6090b24. The AXI ports' budgets
+count from the mean arrival at the switches' 48 registers, which the spines
+clocked at 385 ps (slow), while the partitions' AXI registers sit 198 ps (the
+view's channel insertion) behind ch_clk pins at 417 to 479 ps. The script
+levels the eight ch_clk pins to the latest (0 to 5 delay stages each, all
+within 475 to 496 ps) and puts each switch's registers on delay stages of
+their own (13 to 20 each, 450 stages in all), aimed at their partition's pin
+arrival plus 198 ps plus a 40 ps offset; every group ended within 6 ps of
+its aim. The stages of all chains grow together, one parasitic estimate a
+round, so the script takes about two minutes.
+
+=====================================  =====================  =====================
+Figure (flow's mode)                   top-cts-c              top-cts-d
+=====================================  =====================  =====================
+Mean mem_hi_clk arrival, registers     385 ps                 about 720 ps
+AXI input hold before repair (fast)    -146 ps                about 0 ps (trial)
+Hold endpoints below 20 ps             15,648                 15,060
+Hold buffers inserted                  7,420                  8,582
+Endpoints below zero after repair      1,993                  953
+Worst AXI input hold after repair      -122 ps                +13.8 ps
+Hold buffers in the port strip         (most of 7,420)        301
+Hold WNS after repair                  -199 ps                -197.6 ps
+Setup WNS after repair (slow)          -341 ps                -369 ps
+=====================================  =====================  =====================
+
+Every AXI input now meets hold after repair, and the port strip holds 301 hold
+buffers. The 953 endpoints still below zero at the fast corner in the flow's
+mode are code_data inputs into the scorer (147 with their scan siblings),
+APB write data into the bridge (42, up to -16 ps) and about 20 scan inputs
+in the tail of the core tree (u_scorer/table_upper SI at -197.6 ps). The
+setup WNS is scan_in[19] into an APB bridge register's scan input, which the
+core-to-APB crossing bound (1 ns, counted from the port's reference arrival
+of about 737 ps) cannot meet; its scan input is deselected in high and low.
+The trial numbers come from the same script run in a separate session on
+the tree of top-cts-c.

@@ -60,3 +60,29 @@ inside the partition, whose input ports have the room), align the south pins
 with the partition pins they feed so that these nets need no jog, and route
 with that before any detailed routing. Detailed routing was not started on
 this database.
+
+Run top-grt-d
+=============
+
+From the tree of run top-cts-d (switch registers at the partitions' AXI
+registers, 301 hold buffers in the port strip). The first global route ended
+with no overflow on any layer in 2 minutes 11 seconds (usage 18.9%, M6 28.2%,
+M2 24.2%). The stock repair on the routed guides then fixed slew on 96 nets,
+ran setup repair for over 10 minutes (84 endpoints left at -412.7 ps, the worst
+the scan_in[19] crossing of the clock tree record) and started hold repair on
+4,843 endpoints at about a hundred buffers a minute. It was stopped there.
+
+Run top-grt-e
+=============
+
+As top-grt-d with SKIP_INCREMENTAL_REPAIR = 1: global route, then only the
+electrical repair of flow/common/global_route_post.tcl (178 buffers on 96
+nets). No overflow on any layer; 80,276 nets, 1,477,945 um of wire; the stage
+took 8 minutes 39 seconds. The slew report after it still lists 17 clock pins
+over the 320 ps limit, all on clock nets, which the repair leaves alone: the
+macro tap buffers' inputs of u_channel0, 7, 6 and 1's core_clk (415 to 703
+ps), two SRAM taps (404 and 445 ps), two switches' scan mux inputs (402 and
+646 ps) and nine registers of the scorer's active_code (323 to 365 ps). The
+taps are fed across the logic band from the tree net chosen for its arrival,
+and the global route's wire is longer than the placement estimate. Detailed
+routing started from this database.

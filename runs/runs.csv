@@ -17,3 +17,6 @@ top-cts-c,2026-12-23 03:33,6090b24,cfe_top,clock tree with gate clones and repai
 top-grt-a,2026-12-23 04:05,6090b24,cfe_top,global route (stopped),,,,,,,,,cfe_top_route.rst
 top-grt-b,2026-12-23 04:34,6090b24,cfe_top,global route (stopped),,,,,,,,,cfe_top_route.rst
 top-grt-c,2026-12-23 04:47,6090b24,cfe_top,global route,,,,,26725,,,,cfe_top_route.rst
+top-cts-d,2026-12-23 09:20,6090b24,cfe_top,clock tree with channel clock registers and repair,-369.0 (flow mode),,,-197.6 (flow mode),,,,,cfe_top_clock_tree.rst
+top-grt-d,2026-12-23 09:58,6090b24,cfe_top,global route with stock repair (stopped in hold repair),-412.7 (flow mode),,,,0,,,,cfe_top_route.rst
+top-grt-e,2026-12-23 10:12,6090b24,cfe_top,global route with electrical repair only,,,,,0,,,,cfe_top_route.rst

@@ -138,6 +138,12 @@ export SETUP_SLACK_MARGIN     = 0
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_pre.tcl
+# The stock timing repair on the routed guides took over 10 minutes on setup
+# (84 endpoints left, the worst a scan input that it cannot reach) and then
+# met 4,843 hold endpoints, about a hundred buffers a minute (run top-grt-d),
+# so the stage keeps only the electrical repair of POST_GLOBAL_ROUTE_TCL and
+# the rest is left to sign-off's figures and an ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/common/global_route_post.tcl
 
 # The clock muxes select a clock ahead of the ports' reference pins, where
