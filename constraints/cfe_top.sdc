@@ -185,8 +185,24 @@ if {$mode eq "shift"} {
   set test_reference $core_reference
   set test_delay 500
 }
-set_input_delay  {*}$test_reference -max $test_delay [get_ports {scan_in[*]}]
-set_input_delay  {*}$test_reference -min 0 [get_ports {scan_in[*]}]
+# The top's last chain, on scan_in[19], also takes the APB bridge's registers,
+# and stitching by location starts it among them (the flow's scan chain
+# report). Outside shift its first scan input is deselected like every other,
+# but its register runs on apb_clk, so the port counts from apb_clk's mean
+# arrival with the same budget: counted from core_clk's, the port's own
+# reference arrival would be read as part of a core-to-APB crossing.
+set scan_inputs {}
+for {set bit 0} {$bit < 19} {incr bit} {
+  lappend scan_inputs "scan_in\[$bit\]"
+}
+if {$mode eq "shift"} {
+  lappend scan_inputs "scan_in\[19\]"
+} else {
+  set_input_delay {*}$apb_reference -max $test_delay [get_ports {scan_in[19]}]
+  set_input_delay {*}$apb_reference -min 0 [get_ports {scan_in[19]}]
+}
+set_input_delay  {*}$test_reference -max $test_delay [get_ports $scan_inputs]
+set_input_delay  {*}$test_reference -min 0 [get_ports $scan_inputs]
 set_output_delay {*}$test_reference -max $test_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$test_reference -min 0 [get_ports {scan_out[*]}]
 

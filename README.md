@@ -23,14 +23,14 @@ doc/images/fetch_channel_placed.png.
 
 The partition `fetch_channel` is **signed off**: the full `signoff run` on its
 routed database (run fc-route-b) gives SIGNOFF PASS, 27 checks passed and 7 not
-applicable. The top `cfe_top` is **not signed off**. It has its clock trees
-(run top-cts-c) and a global route (run top-grt-c) that still overflows in the
-port buffer strip and along the partitions' south edges, so it has no detailed
-route, no GDS and no full sign-off run yet. RTL is frozen at commit 6090b24
-(specification, section 13.1). Figures come from the runs named in
-runs/runs.csv and their records in runs/, all made at RTL commit 6090b24; the
-bench and coverage figures are from the tree of the commit that carries this
-README.
+applicable. The top `cfe_top` is **not signed off**. Its clock trees (run
+top-cts-d, with the switches' registers clocked at the partitions' AXI registers)
+and its global route (run top-grt-e, no overflow on any layer) are done; its
+detailed route, GDS and full sign-off run are open, so it has no pending list
+yet. RTL is frozen at commit 6090b24 (specification, section 13.1). Figures come
+from the runs named in runs/runs.csv and their records in runs/, all made at RTL
+commit 6090b24; the bench and coverage figures are from the tree of the commit
+that carries this README.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -41,8 +41,8 @@ README.
 | Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps, channel clock 231 ps | fc-route-b |
 | Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-b, signoff |
 | Top setup, placed, slow corner | >= -50 ps (-100 ps mem_lo_clk) | core_clk -19.7 ps, mem_hi_clk +10.2 ps, mem_lo_clk -19.8 ps | top-place-3 |
-| Top hold after the tree (flow's mode, fast) | >= 0 | -199 ps, 1,993 endpoints below zero (miss) | top-cts-c |
-| Top global route overflow | 0 | 26,725 (miss) | top-grt-c |
+| Top hold after the tree (flow's mode, fast) | >= 0 | -197.6 ps, 953 endpoints below zero (miss); every AXI input met | top-cts-d |
+| Top global route overflow | 0 | 0 | top-grt-e |
 | core_clk insertion, top registers (slow) | <= 600 ps | 712.7 ps mean (miss) | top-cts-c |
 | Flat timing over the hierarchy, after the tree (placement parasitics) | >= 0 | setup -336.3 ps (high, slow), hold -198.9 ps (slow) and -157.3 ps (shift, fast); core_clk skew 298.0 ps, insertion 927.6 ps (misses); channel clocks 24.0 ps inside each partition, latest 676 ps | top-cts-c, `make flat-timing` on the tree |
 | Top setup and hold routed, DRC, LVS, IR drop | see the specification | not measured: no detailed route | open |
@@ -71,15 +71,20 @@ netlists, flat timing of the hierarchy (script, with planted faults), the
 partition's full sign-off, and the top through its clock trees with `signoff
 --early` passing on the tree.
 
-Open: the top's detailed route, GRT overflow (runs/cfe_top_route.rst gives the
-cause), GDS, hand-off views and full sign-off in the three modes, and therefore
-its pending list; the top's hold after the tree (-199 ps) and its core_clk
-insertion (712.7 ps against 600 ps); flat timing (run on the tree with placement parasitics, every mode fails),
-scan shift and netlist switching on the routed top; the top's cell count, which is above the 36,000
-given as a ceiling in the locked limits (the sign-off size check allows 1.5 times
-that and passes on the synthesized netlist). The floorplan check's port strip
-item fails after the tree (940 ports whose first cell is not a strip buffer,
-among them the tied burst outputs), which is not yet understood. Known weak
+Open: the top's detailed route, GDS, hand-off views and full sign-off in the
+three modes, and therefore its pending list; the top's hold after the tree
+(-197.6 ps in the flow's mode, 953 endpoints: code_data into the scorer, APB
+write data and scan inputs at the tail of the core tree), its setup (scan_in[19]
+into an APB bridge register's scan input, -369 ps against the 1 ns crossing
+bound in the functional modes), 17 clock pins over the slew limit after global
+route (macro clock taps), and its core_clk insertion (712.7 ps against 600 ps);
+flat timing (run on the tree of top-cts-c with placement parasitics, every mode
+fails), scan shift and netlist switching on the routed top; the top's cell
+count, which is above the 36,000 given as a ceiling in the locked limits (the
+sign-off size check allows 1.5 times that and passes on the synthesized
+netlist). The floorplan check's port strip item fails after the tree (940 ports
+whose first cell is not a strip buffer, among them the tied burst outputs),
+which is not yet understood. Known weak
 points of the benches are listed in runs/mutants.rst and in the design review.
 
 ## Use
