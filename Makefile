@@ -16,7 +16,7 @@ DONT_USE      = $(shell $(MAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)
 FC_RESULTS   := build/fetch_channel/results/asap7/fetch_channel/base
 TOP_RESULTS  := build/cfe_top/results/asap7/cfe_top/base
 
-.PHONY: help ci bench mutants coverage place-fetch_channel route-fetch_channel views-fetch_channel place-cfe_top abstract-placed top-synth
+.PHONY: help ci bench mutants coverage place-fetch_channel route-fetch_channel views-fetch_channel place-cfe_top abstract-placed top-synth eco-cfe_top
 
 help:
 	@echo "make ci                   landing checks (the README's test command)"
@@ -102,6 +102,23 @@ TOP_BE_MAKE   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_BE) \
 # do-4_cts") to redo from the databases already in $(TOP_BE).
 route-cfe_top:
 	$(TOP_BE_MAKE) $(or $(TOP_STAGES),finish)
+
+# Repair round on the routed top (flow/cfe_top/eco.tcl), in a work folder of
+# its own: from a copy of the routed 5_route.odb to a new 6_1_fill.odb, then
+# the flow's final report and GDS there.
+TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
+TOP_ECO        := build/cfe_top_eco
+TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
+                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
+                  DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
+eco-cfe_top:
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)/results/asap7/cfe_top/base
+	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc route.guide 6_1_fill.sdc 6_final.sdc \
+	  $(PROJECT_ROOT)/$(TOP_ECO)/results/asap7/cfe_top/base/
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(TOP_ECO)/results/asap7/cfe_top/base/6_1_fill.odb || { echo "eco-cfe_top: no 6_1_fill.odb written"; exit 1; }
+	$(TOP_ECO_MAKE) do-6_report do-gds
 
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.

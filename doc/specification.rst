@@ -912,27 +912,46 @@ after the clock tree.
 --------------------
 
 The partition is routed and signed off (run fc-route-b, SIGNOFF PASS in the modes
-high, low and shift). The top has its clock trees (section 9, run top-cts-c) and a
-global route (run top-grt-c). Its results so far are given below, with the slow
-corner for setup and insertion and the fast corner for hold.
+high, low and shift). The top is routed with no DRC or LVS error and has a GDS
+(run top-route-a); its first full sign-off run (top-signoff-a) ends SIGNOFF FAIL
+with 21 checks passed. Its figures are given below, with the slow corner for
+setup and insertion and the fast corner for hold (sign-off's figures unless the
+flat timing is named).
 
 ============================================  =======================================
 Figure                                        Value
 ============================================  =======================================
-Cells after the tree                          75,134 (7,420 hold buffers)
-Register arrival, core_clk                    mostly 650 to 750 ps, mean 712.7 ps
-Partition core_clk pins, aim 552.9 ps         513 to 565 ps
-Hold in the flow's mode after repair          -199 ps, 1,993 endpoints below zero
-Global route overflow                         26,725, in the port buffer strip and
-                                              over the partitions' south edges
-SLVT share after the tree                     18.7%
-Flat timing after the tree, high, slow        setup -336.3 ps, hold -198.9 ps
-core_clk over the hierarchy, slow             skew 298.0 ps, insertion 927.6 ps
+Cells, routed                                 74,178 (42,786 logic cells without
+                                              buffers and ties), 9,757.0 um2
+Global route overflow (top-grt-e)             0
+Detailed route (top-route-a)                  0 violations, 1,350,016 um of wire
+Setup WNS, high and low                       -243.1 ps (145 endpoints), shift met
+Hold WNS, high                                -123.2 ps (1,670 endpoints); shift
+                                              -140.8 ps
+DRC, LVS                                      0 (258 rules), clean
+Power at the workload's activity              204.48 mW (macros 175.64 mW)
+Static IR drop                                VDD within 2.0%, VSS 2.018% (limit 2.0%)
+Clock skew; port registers from the mean      238.4 ps; up to 102.6 ps (limit 50 ps)
+Mean core_clk arrival at the top's registers  670.1 ps
+SLVT share                                    19.0%
+Flat timing, high, slow                       setup -230.9 ps, hold -162.0 ps
+core_clk over the hierarchy (flat timing)     skew 263.6 ps, insertion 859.6 ps
+Channel clocks (flat timing)                  24.5 to 41.3 ps inside each, latest
+                                              685.8 to 741.3 ps
 ============================================  =======================================
 
-The overflow stops the pass before detailed routing. Its cause and the next step
-are recorded with the run (runs/cfe_top_route.rst): the strip has no room for the
-horizontal jogs of the AXI nets once their hold buffers join the port buffers,
-and no horizontal track crosses a partition. The core_clk insertion is above the
-600 ps target. Neither calls for an RTL change.
+The overflow of the earlier global route (top-grt-c, 26,725) came from hold
+buffers on the AXI read data in the port strip. It went with the switch
+registers clocked at the partitions' AXI registers (section 9), which made every
+AXI input meet hold without them.
 
+The remaining misses, each with its figure in the pending list, are the setup
+of code_valid into the scorer's clock gate clones, which stand at the root of
+the core tree; hold on scan and data inputs of registers in the late tail of
+the core tree, which the skipped repair on the routed guides left; the clock
+tree's skew, insertion and slew (the macro taps are fed across the logic band);
+scan_clk's port buffer; and VSS drop 0.018 points over its limit. A repair round
+on the routed database (flow/cfe_top/eco.tcl) is written for the hold, the
+port buffer and the long clock wires. The code_valid path could also be cured
+in the RTL by registering the gate's enable; with the RTL frozen, its cure is a
+clock gate clone later in the tree.

@@ -20,3 +20,5 @@ top-grt-c,2026-12-23 04:47,6090b24,cfe_top,global route,,,,,26725,,,,cfe_top_rou
 top-cts-d,2026-12-23 09:20,6090b24,cfe_top,clock tree with channel clock registers and repair,-369.0 (flow mode),,,-197.6 (flow mode),,,,,cfe_top_clock_tree.rst
 top-grt-d,2026-12-23 09:58,6090b24,cfe_top,global route with stock repair (stopped in hold repair),-412.7 (flow mode),,,,0,,,,cfe_top_route.rst
 top-grt-e,2026-12-23 10:12,6090b24,cfe_top,global route with electrical repair only,,,,,0,,,,cfe_top_route.rst
+top-route-a,2026-12-23 09:05,6090b24,cfe_top,detailed route and GDS,,,,,0,0,74178,9757.0,cfe_top_signoff.rst
+top-signoff-a,2026-12-23 09:57,6090b24,cfe_top,full sign-off run (SIGNOFF FAIL),-243.1,-9484,-243.1,-123.2,0,0,74178,9757.0,cfe_top_signoff.rst

@@ -27,6 +27,9 @@ export ADDITIONAL_LIBS        = $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_slo
 export SLOW_LIB_FILES        += $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_slow.lib
 export FAST_LIB_FILES        += $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_fast.lib
 export GDS_ALLOW_EMPTY        = fakeram.*
+# The routed partition's layout goes into the top's GDS.
+PARTITION_GDS                ?= $(PROJECT_ROOT)/build/fetch_channel_be/results/asap7/fetch_channel/base/6_final.gds
+export ADDITIONAL_GDS         = $(wildcard $(PARTITION_GDS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -155,3 +158,12 @@ export SKIP_REPORT_METRICS    = 1
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/final_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Repair round on the routed top (make eco-cfe_top, flow/cfe_top/eco.tcl)
+# ----------------------------------------------------------------------------
+
+export ECO_PORT_BUFFER        = BUFx12f_ASAP7_75t_L
+export ECO_CLOCK_WIRE_UM      = 100
+export ECO_HOLD_MARGIN        = 5
+export ECO_MAX_BUFFER_PERCENT = 10

@@ -1,0 +1,81 @@
+=============================================
+cfe_top: detailed route and sign-off (run top-signoff)
+=============================================
+
+Run top-route-a
+===============
+
+Detailed route of the global route of run top-grt-e (make route-cfe_top with
+TOP_STAGES for the detailed route, fill, final report and GDS stages), at RTL
+6090b24, 8 threads. The router's count fell from 16,361 after the first pass to
+1,742, 883, 24, 1, 1 and 0; the stage took 48 minutes (peak 25 GB). 1,350,016
+um of wire, 682,761 vias, no antenna violation. The first GDS merge stopped on
+the partition's empty cell; the top's flow now names the routed partition's
+GDS (ADDITIONAL_GDS), and the merge passed.
+
+Run top-signoff-a
+=================
+
+The first full run of signoff run signoff/cfe_top.toml on that layout, in
+modes high, low and shift, 8 jobs, 40 minutes (DRC most of it). Verdict
+SIGNOFF FAIL: 21 checks passed (lock, size, placement, design, grid, coverage,
+parasitics, corners, bench, power, macros, gatesim, lvs, exceptions,
+constrained, sdc, routing, mutants, drc, levels, goals), 4 not applicable.
+
+Four failures came from the configuration, which had no entries yet for scan
+inserted after synthesis (equiv and rtl: scan_out[16..19] and every scan
+flop's next state), the interface's constant AXI address bits and burst
+fields and the unread PADDR[1:0] (structure), and the top's crossings (136
+unlisted in high and low). With [[inserted]], [[allow]] and [[crossing]]
+entries, signoff run --only structure,crossings,equiv,rtl on the same layout
+passed all four (equiv 6 of 6, structure 7 of 7, crossings 13 of 13, rtl 6 of
+6). The other misses stand in signoff/pending:
+
+==========================  ===============================================================
+Check                       Figure (high unless named)
+==========================  ===============================================================
+slack, setup                -243.1 ps SS (145 endpoints), -99.0 ps TT, -15.0 ps FF; worst
+                            code_valid into a scorer clock gate clone's enable
+slack, hold                 -162.0 ps SS (490), -137.8 ps TT (859), -123.2 ps FF (1,670);
+                            shift FF -140.8 ps (2,346)
+clocks, port_skew           core_clk port registers up to 102.6 ps from the mean (SS,
+                            limit 50), 306 of 1,548
+clocks, slew                252.3 ps at TT (limit 60), 215 of 10,684 clock pins
+electrical, slew            117 pins over 320 ps at SS, all on clock nets (macro taps)
+electrical, port_buffers    scan_clk without an input buffer
+ir, drop/VSS                2.018% (limit 2.0), 14.1 mV; VDD passes
+record                      no row of the top in runs/signoff.csv yet
+==========================  ===============================================================
+
+Figures of the run: die 677.808 x 213.840 um (144,942.5 um2), cell area
+9,757.0 um2, 74,178 placed cells, utilisation 58.7%, 42,786 logic cells
+(buffers and ties aside; at most 54,000, 36,000 planned), power 204.48 mW at
+the workload's activity (macros 175.64 mW: 12 SRAMs at 6 mW each and the
+eight partitions), leakage 1.77 mW, clock power 12.39 mW, clock skew 238.4 ps,
+mean clock arrival at SS 670.1 ps (core_clk), 672.6 ps (mem_hi_clk), DRC 0
+(258 rules), LVS clean (80,510 nets, no open or short), static IR drop 2.018%
+on VSS.
+
+Flat timing of top-route-a
+==========================
+
+make flat-timing on the routed top (6_final.v and 6_final.spef) with the routed
+partition's netlist and SPEF in all eight copies:
+
+=============  ==============================  ==============================
+Mode, corner   Setup WNS (endpoints)           Hold WNS (endpoints)
+=============  ==============================  ==============================
+high, slow     -230.9 ps (173)                 -162.0 ps (1,199)
+high, fast     -13.3 ps (1)                    -124.3 ps (3,972)
+low, slow      -230.9 ps (124)                 -162.0 ps (1,248)
+low, fast      -13.3 ps (1)                    -126.4 ps (3,677)
+shift, slow    -160.5 ps (6)                   -107.2 ps (243)
+shift, fast    +177.6 ps                       -140.8 ps (645)
+=============  ==============================  ==============================
+
+core_clk over the hierarchy: skew 263.6 ps, insertion 859.6 ps (targets 100
+and 600). Each channel clock now spreads 24.5 to 41.3 ps (target 80; 221 ps
+before the switch registers were moved), and its latest arrival is 685.8 to
+741.3 ps (target 700): six of the eight partitions miss by up to 41.3 ps,
+since the pins were levelled to the latest and the switch registers sit 40 ps
+after the partitions' registers.

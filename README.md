@@ -10,27 +10,33 @@ channels over AXI4. The tile buffers put each cluster out as one 32 KiB tile, a
 `fetch_channel`, hardened once and placed eight times, and the top `cfe_top` with
 the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
-![Top level after its clock trees](doc/images/cfe_top_cts.png)
+![Routed top level](doc/images/cfe_top_routed.png)
 
-The top after its clock trees (677.8 x 213.8 um, run top-cts-c, made by
-`make top-picture PICTURE_ODB=build/cfe_top_be/results/asap7/cfe_top/base/4_1_cts.odb`):
-eight partitions in the south row, all twelve SRAMs upright in the north row, the
-logic band between them, units coloured. The placed top of run top-place-3 is in
-doc/images/cfe_top_placed.png and the partition alone in
-doc/images/fetch_channel_placed.png.
+The routed top (677.8 x 213.8 um, run top-route-a, made by
+`make top-picture PICTURE_ODB=build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb
+PICTURE_PNG=doc/images/cfe_top_routed.png`): eight partitions in the south row,
+all twelve SRAMs upright in the north row, the logic band between them, cells
+coloured by unit (the columns in the gaps between partitions are hold buffers
+of the partitions' ports). The top after its clock trees is in
+doc/images/cfe_top_cts.png, the placed top in doc/images/cfe_top_placed.png and
+the placed partition in doc/images/fetch_channel_placed.png.
 
 ## Status
 
 The partition `fetch_channel` is **signed off**: the full `signoff run` on its
 routed database (run fc-route-b) gives SIGNOFF PASS, 27 checks passed and 7 not
-applicable. The top `cfe_top` is **not signed off**. Its clock trees (run
-top-cts-d, with the switches' registers clocked at the partitions' AXI registers)
-and its global route (run top-grt-e, no overflow on any layer) are done; its
-detailed route, GDS and full sign-off run are open, so it has no pending list
-yet. RTL is frozen at commit 6090b24 (specification, section 13.1). Figures come
-from the runs named in runs/runs.csv and their records in runs/, all made at RTL
-commit 6090b24; the bench and coverage figures are from the tree of the commit
-that carries this README.
+applicable. The top `cfe_top` is **not signed off**. It is routed with no DRC or
+LVS error and has a GDS (run top-route-a), and its first full `signoff run` in
+modes high, low and shift (run top-signoff-a, runs/cfe_top_signoff.rst) ends
+SIGNOFF FAIL with 21 checks passed. Four of its failures (equiv, rtl,
+structure, crossings) wanted configuration entries, and pass with them on the
+same layout; the others stand with their figures in signoff/pending: setup
+and hold slack, clock port skew and slew, electrical slew and the scan_clk port
+buffer, static IR drop on VSS (2.018% against 2.0%), and the unrecorded
+figures. RTL is frozen at commit 6090b24 (specification, section 13.1). Figures
+come from the runs named in runs/runs.csv and their records in runs/, all made
+at RTL commit 6090b24; the bench and coverage figures are from the tree of the
+commit that carries this README.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -43,9 +49,14 @@ that carries this README.
 | Top setup, placed, slow corner | >= -50 ps (-100 ps mem_lo_clk) | core_clk -19.7 ps, mem_hi_clk +10.2 ps, mem_lo_clk -19.8 ps | top-place-3 |
 | Top hold after the tree (flow's mode, fast) | >= 0 | -197.6 ps, 953 endpoints below zero (miss); every AXI input met | top-cts-d |
 | Top global route overflow | 0 | 0 | top-grt-e |
-| core_clk insertion, top registers (slow) | <= 600 ps | 712.7 ps mean (miss) | top-cts-c |
-| Flat timing over the hierarchy, after the tree (placement parasitics) | >= 0 | setup -336.3 ps (high, slow), hold -198.9 ps (slow) and -157.3 ps (shift, fast); core_clk skew 298.0 ps, insertion 927.6 ps (misses); channel clocks 24.0 ps inside each partition, latest 676 ps | top-cts-c, `make flat-timing` on the tree |
-| Top setup and hold routed, DRC, LVS, IR drop | see the specification | not measured: no detailed route | open |
+| Top setup, routed (high, slow / typical / fast) | >= 0 | -243.1 / -99.0 / -15.0 ps, 145 endpoints at slow (miss); low the same | top-signoff-a |
+| Top hold, routed (high, fast) | >= 0 | -123.2 ps, 1,670 endpoints (miss); shift -140.8 ps | top-signoff-a |
+| Top DRC, LVS, router violations | 0 | 0 (258 rules), clean (80,510 nets), 0 | top-signoff-a, top-route-a |
+| Top static IR drop | <= 2.0% | 2.018% on VSS (miss) | top-signoff-a |
+| Top power at the workload's activity | - | 204.48 mW (macros 175.64 mW) | top-signoff-a |
+| Top clock skew, port registers | <= 50 ps from the mean | 102.6 ps (miss); clock skew 238.4 ps | top-signoff-a |
+| core_clk insertion, top registers (slow) | <= 600 ps | 670.1 ps mean (miss) | top-signoff-a |
+| Flat timing over the hierarchy, routed | >= 0 | setup -230.9 ps (high, slow), hold -162.0 ps (slow), -140.8 ps (shift, fast); core_clk skew 263.6 ps, insertion 859.6 ps (misses); each channel clock 24.5 to 41.3 ps, latest 685.8 to 741.3 ps (six of eight over 700) | top-route-a, `make flat-timing` |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, run workload |
 | Score interval | <= 4.0 cycles | 4.0 | bench, run score |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
@@ -53,9 +64,9 @@ that carries this README.
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | `make coverage`, runs/coverage.rst |
 | Partition utilization at start | 58% | 56.4% | fc-place-128b |
 | Channels between partitions | <= 12 um | 11.772 um | floorplan check, top-cts-c |
-| SLVT share | <= 25% of cells | partition 11.6% routed; top 18.7% after the tree | fc-route-b, top-cts-c |
+| SLVT share | <= 25% of cells | partition 11.6% routed; top 19.0% routed (14,103 of 74,178) | fc-route-b, top-route-a |
 | Cells, partition (limit 40,000) | 20,000 planned | 16,417 synthesis, 16,102 placed, 20,059 routed | fc-place-128b, fc-route-b |
-| Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 75,134 after the tree (miss) | top-place-3, top-cts-c |
+| Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 74,178 routed, 42,786 logic cells without buffers and ties (miss; the size check's bar of 54,000 passes) | top-place-3, top-signoff-a |
 | Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns, on RTL and on the placed top's netlist with the routed partition | `make switching`, `make switching-netlist` |
 | Scan shift | every chain | 2 partition chains on the routed partition; all 20 chains on the placed top with the routed partition | `make scan-shift`, `make scan-shift-top` |
 
@@ -68,23 +79,29 @@ lock,design,bench,coverage,mutants` at both levels (mutants 27 of 30 and 17 of 2
 in the partition, 26 of 30 and 19 of 20 at the top), coverage in CI, the
 four-state run, scan shift through every chain, the switching test on RTL and
 netlists, flat timing of the hierarchy (script, with planted faults), the
-partition's full sign-off, and the top through its clock trees with `signoff
---early` passing on the tree.
+partition's full sign-off, and the top's clock trees, global route without
+overflow, detailed route with no DRC or LVS error, GDS and first full sign-off
+run (top-signoff-a).
 
-Open: the top's detailed route, GDS, hand-off views and full sign-off in the
-three modes, and therefore its pending list; the top's hold after the tree
-(-197.6 ps in the flow's mode, 953 endpoints: code_data into the scorer, APB
-write data and scan inputs at the tail of the core tree), its setup (scan_in[19]
-into an APB bridge register's scan input, -369 ps against the 1 ns crossing
-bound in the functional modes), 17 clock pins over the slew limit after global
-route (macro clock taps), and its core_clk insertion (712.7 ps against 600 ps);
-flat timing (run on the tree of top-cts-c with placement parasitics, every mode
-fails), scan shift and netlist switching on the routed top; the top's cell
-count, which is above the 36,000 given as a ceiling in the locked limits (the
-sign-off size check allows 1.5 times that and passes on the synthesized
-netlist). The floorplan check's port strip item fails after the tree (940 ports
-whose first cell is not a strip buffer, among them the tied burst outputs),
-which is not yet understood. Known weak
+Open: the top's sign-off. Its routed misses stand in signoff/pending with
+their figures (run top-signoff-a): setup -243.1 ps at the slow corner, from
+code_valid into the scorer's clock gate clones at the root of the core tree;
+hold -162.0 ps (slow) and -123.2 ps (fast, 1,670 endpoints) on scan and data
+inputs of registers in the late tail of the core tree, since the hold repair
+on the routed guides was left out for its run time; core_clk port registers up
+to 102.6 ps from the mean and clock pins up to 252 ps of slew; 117 clock pins
+over the slew limit, mostly the macro clock taps; scan_clk without a port
+buffer; VSS drop 2.018% against 2.0%; and no recorded figures. A repair round
+on the routed database (make eco-cfe_top, flow/cfe_top/eco.tcl: port buffer,
+long clock wires, hold at both corners) is written and was not yet carried to
+a sign-off run. Also open: the core_clk insertion (670.1 ps mean against 600 ps)
+and skew over the hierarchy (263.6 ps against 100 ps), the channel clocks'
+latest arrival (six of eight up to 41.3 ps over 700 ps), scan shift and
+netlist switching on the routed top, hand-off views of the top, and the top's
+cell count above the 36,000 given as a ceiling in the locked limits. The
+floorplan check's port strip item fails after the tree because hold repair
+puts buffers on AXI read data port nets in the gaps between partitions,
+outside the strip. Known weak
 points of the benches are listed in runs/mutants.rst and in the design review.
 
 ## Use
