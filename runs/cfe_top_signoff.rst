@@ -79,3 +79,28 @@ before the switch registers were moved), and its latest arrival is 685.8 to
 741.3 ps (target 700): six of the eight partitions miss by up to 41.3 ps,
 since the pins were levelled to the latest and the switch registers sit 40 ps
 after the partitions' registers.
+
+Project checks on top-route-a
+=============================
+
+make scan-shift-top on the routed top's netlist with the routed partition:
+PASS, 20 chains, 45,600 flops, 3,876 shift cycles (991 s). make
+switching-netlist on the same netlists: PASS, 2,828 set-point switches, no lost
+or duplicated beat, shortest ch_clk pulses 0.500 ns high and low.
+
+Run top-eco-a
+=============
+
+make eco-cfe_top (flow/cfe_top/eco.tcl) on a copy of top-route-a's 5_route.odb,
+with its own extraction read at both corners (worst hold -162.0 ps, worst setup
+-317.3 ps in the flow's mode before the round). The scan_clk port buffer went in
+at (2.14, 103.21) um, repair_clock_nets buffered 59 long clock wires (108
+buffers), and hold repair inserted 3,538 buffers, leaving -10.0 ps (u_channel3
+axi_arready). The first try failed legalisation (DPL-0036, 264 cells) with the
+default displacement limits; the second used the flow's limits and placed
+them: 3,647 cells added, 6,882 moved or resized, wires of 13,316 nets removed.
+Its incremental global route then ran on one thread for over two hours without
+finishing and was stopped, so the round has no routed result and no sign-off
+run. The next step is to keep the guides of the unchanged nets smaller in
+number: fewer moved cells (unchanged cells locked around legalisation) and
+fewer destroyed wires.

@@ -67,8 +67,8 @@ commit that carries this README.
 | SLVT share | <= 25% of cells | partition 11.6% routed; top 19.0% routed (14,103 of 74,178) | fc-route-b, top-route-a |
 | Cells, partition (limit 40,000) | 20,000 planned | 16,417 synthesis, 16,102 placed, 20,059 routed | fc-place-128b, fc-route-b |
 | Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 74,178 routed, 42,786 logic cells without buffers and ties (miss; the size check's bar of 54,000 passes) | top-place-3, top-signoff-a |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns, on RTL and on the placed top's netlist with the routed partition | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | 2 partition chains on the routed partition; all 20 chains on the placed top with the routed partition | `make scan-shift`, `make scan-shift-top` |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns, on RTL and on the routed top's netlist with the routed partition | `make switching`, `make switching-netlist` |
+| Scan shift | every chain | 2 partition chains on the routed partition; all 20 chains (45,600 flops) on the routed top with the routed partition | `make scan-shift`, `make scan-shift-top` |
 
 ## Closed and open
 
@@ -93,11 +93,12 @@ to 102.6 ps from the mean and clock pins up to 252 ps of slew; 117 clock pins
 over the slew limit, mostly the macro clock taps; scan_clk without a port
 buffer; VSS drop 2.018% against 2.0%; and no recorded figures. A repair round
 on the routed database (make eco-cfe_top, flow/cfe_top/eco.tcl: port buffer,
-long clock wires, hold at both corners) is written and was not yet carried to
-a sign-off run. Also open: the core_clk insertion (670.1 ps mean against 600 ps)
+long clock wires, hold at both corners) is written; its first run (top-eco-a)
+repaired hold to -10.0 ps before routing and was stopped after two hours in
+the incremental global route, so no sign-off run has its result. Also open: the core_clk insertion (670.1 ps mean against 600 ps)
 and skew over the hierarchy (263.6 ps against 100 ps), the channel clocks'
-latest arrival (six of eight up to 41.3 ps over 700 ps), scan shift and
-netlist switching on the routed top, hand-off views of the top, and the top's
+latest arrival (six of eight up to 41.3 ps over 700 ps), hand-off views of
+the top, and the top's
 cell count above the 36,000 given as a ceiling in the locked limits. The
 floorplan check's port strip item fails after the tree because hold repair
 puts buffers on AXI read data port nets in the gaps between partitions,
