@@ -30,6 +30,8 @@ help:
 	@echo "make top-synth            top synthesis against those views"
 	@echo "make place-cfe_top        top flow through detailed placement"
 	@echo "make route-cfe_top        top clock trees, routing, fill and GDS against the routed partition"
+	@echo "make eco-cfe_top          repair round on the routed top: the final database, its report and GDS"
+	@echo "make handoff-cfe_top      hand-off views of the top (GDS, LEF, pin order, netlist, SPEF, Liberty and SDC per mode)"
 	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
 	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
 
@@ -108,17 +110,51 @@ route-cfe_top:
 # the flow's final report and GDS there.
 TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
 TOP_ECO        := build/cfe_top_eco
+# The repaired database is the top's final one
+TOP_FINAL_DIR  := $(TOP_ECO)/results/asap7/cfe_top/base
 TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
                   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 eco-cfe_top:
 	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_ECO)/results/asap7/cfe_top/base
+	mkdir -p $(TOP_ECO)/results/asap7/cfe_top/base $(TOP_ECO)/reports/asap7/cfe_top/base
+	cp $(TOP_BE)/reports/asap7/cfe_top/base/scan_chains.txt $(TOP_ECO)/reports/asap7/cfe_top/base/
 	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc route.guide 6_1_fill.sdc 6_final.sdc \
 	  $(PROJECT_ROOT)/$(TOP_ECO)/results/asap7/cfe_top/base/
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $(TOP_ECO)/results/asap7/cfe_top/base/5_eco.odb || { echo "eco-cfe_top: no 5_eco.odb written"; exit 1; }
+	$(MAKE) eco-route-cfe_top
+
+# The repair round's detailed route, fill, final report and GDS, from the
+# 5_eco.odb that eco-cfe_top wrote
+.PHONY: eco-route-cfe_top
+eco-route-cfe_top:
+	rm -f $(TOP_ECO)/results/asap7/cfe_top/base/6_*.odb
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	test -f $(TOP_ECO)/results/asap7/cfe_top/base/6_1_fill.odb || { echo "eco-cfe_top: no 6_1_fill.odb written"; exit 1; }
 	$(TOP_ECO_MAKE) do-6_report do-gds
+
+# Hand-off views of the top from the repaired routed database: GDS, LEF, pin
+# order, netlist, SPEF, and a timing model and SDC for each mode, one mode
+# and corner a session.
+TOP_HANDOFF     := build/handoff/cfe_top
+TOP_CLOCK_PORTS := core_clk mem_hi_clk mem_lo_clk apb_clk scan_clk
+.PHONY: handoff-cfe_top
+handoff-cfe_top:
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF)_logs
+	for mode in high low shift; do \
+	  for corner in slow typical fast; do \
+	    VIEW_DIR=$(PROJECT_ROOT)/$(TOP_HANDOFF) VIEW_MODE=$$mode VIEW_CLOCK_PORTS="$(TOP_CLOCK_PORTS)" \
+	    $(TOP_ECO_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
+	      RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner run \
+	      > $(TOP_HANDOFF)_logs/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	cp $(TOP_FINAL_DIR)/6_final.gds $(TOP_HANDOFF)/cfe_top.gds
+	cp $(TOP_FINAL_DIR)/6_final.v $(TOP_HANDOFF)/cfe_top.v
+	cp $(TOP_FINAL_DIR)/6_final.spef $(TOP_HANDOFF)/cfe_top.spef
+	ls -l $(TOP_HANDOFF)
 
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.
@@ -139,7 +175,7 @@ signoff:
 	scripts/signoff.sh --jobs $(JOBS)
 
 FC_FINAL  := $(FC_BE)/results/asap7/fetch_channel/base/6_final.odb
-TOP_FINAL := $(TOP_BE)/results/asap7/cfe_top/base/6_final.odb
+TOP_FINAL := $(TOP_FINAL_DIR)/6_final.odb
 SETTINGS_NAMES = print-MAX_ROUTING_LAYER print-IO_PLACER_H print-IO_PLACER_V \
                  print-SCAN_CHAIN_ROOTS print-SCAN_CHAIN_BITS
 

@@ -104,3 +104,39 @@ finishing and was stopped, so the round has no routed result and no sign-off
 run. The next step is to keep the guides of the unchanged nets smaller in
 number: fewer moved cells (unchanged cells locked around legalisation) and
 fewer destroyed wires.
+
+Run top-signoff-b
+=================
+
+signoff run signoff/cfe_top.toml -j 6 --record on the layout of top-route-a
+(unchanged since top-signoff-a), with the [[inserted]], [[allow]] and
+[[crossing]] entries in place: 25 checks passed, 4 not applicable (frozen,
+antenna, rebuilt, faults), about 57 minutes. The open items are ir, slack,
+clocks and electrical, each with its pending row; the only failure was the
+pending row of the record itself ("nothing fails under the pending row
+cfe_top:record"), since this run wrote the top's 18 figures to
+runs/signoff.csv. The row is removed. Figures are those of top-signoff-a:
+setup -0.24309 ns, hold -0.16201 ns, cell area 9,756.98 um2, power 204.484 mW,
+die 144,942 um2, wire length 1,350,020 um, 82,182 timed endpoints.
+
+Run top-eco-b
+=============
+
+make eco-cfe_top, 8 threads, with the unchanged cells locked around
+legalisation and the incremental global route limited to the flow's 10
+rip-up rounds. Before the round, in the flow's mode with both corners, setup
+was -317.3 ps (the worst a scan input, scan_in[19] into the APB bridge's
+u_apb_bridge/req_wdata[28] SI, which the sign-off modes do not time) and hold
+-162.0 ps. Setup repair (pin swaps left out) resized 439 cells, cloned 6 and
+left 43 of 123 endpoints, TNS -2,331.5 ps; hold repair inserted 3,543 buffers
+and left -10.0 ps at u_channel3/axi_arready. With the 73,918 unchanged cells
+locked, legalisation moved only the 3,912 new and resized cells (max 58.4 um);
+wires of 3,984 nets were removed and the global router routed 7,035 nets in
+about 20 minutes, 97 overflowing cells left. The detailed router, from the
+wires that the other nets kept, met 1.6 million violations by 60% of its first
+round (the full route of top-route-a had 10,416 at that point), and was
+stopped. The round's placement (5_eco.odb) was then routed in full: every
+signal wire removed, a new global route and a detailed route from scratch, as
+the flow does (ECO_ROUTE = full, now the default). A second copy of the round
+started with ECO_ROUTE = full in parallel was ended by the kernel's
+out-of-memory killer when both detailed routers ran (about 24 GB each).

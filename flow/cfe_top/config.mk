@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS        = $(SRAM_LEF) $(PARTITION_VIEWS)/fetch_channel.lef
 export ADDITIONAL_LIBS        = $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_slow.lib
 export SLOW_LIB_FILES        += $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_slow.lib
 export FAST_LIB_FILES        += $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_fast.lib
+export TYPICAL_LIB_FILES     += $(SRAM_LIB) $(PARTITION_VIEWS)/fetch_channel_typical.lib
 export GDS_ALLOW_EMPTY        = fakeram.*
 # The routed partition's layout goes into the top's GDS.
 PARTITION_GDS                ?= $(PROJECT_ROOT)/build/fetch_channel_be/results/asap7/fetch_channel/base/6_final.gds
@@ -167,3 +168,9 @@ export ECO_PORT_BUFFER        = BUFx12f_ASAP7_75t_L
 export ECO_CLOCK_WIRE_UM      = 100
 export ECO_HOLD_MARGIN        = 5
 export ECO_MAX_BUFFER_PERCENT = 10
+# Setup repair ahead of hold repair; pin swaps are left out, since they
+# change a cell's wiring without changing its footprint
+export ECO_REPAIR_SETUP       = 1
+export ECO_SETUP_ARGS         = -skip_pin_swap
+# incremental: only the changed nets are routed again; full: the whole top
+export ECO_ROUTE             ?= full

@@ -3,11 +3,9 @@
 # ============================================================================
 
 # Run by make eco-cfe_top through the flow's run target, in a work folder
-# that holds a copy of the routed 5_route.odb. It writes 6_1_fill.odb in
-# place of the flow's density fill step (which on this platform only copies
-# the database), so that the flow's final report and GDS steps follow
-# unchanged. It always starts from 5_route.odb, so a second run repeats the
-# first.
+# that holds a copy of the routed 5_route.odb. It writes the edited
+# 5_eco.odb; eco_route.tcl then routes it and writes 6_1_fill.odb. It
+# always starts from 5_route.odb, so a second run repeats the first.
 #
 # The round, against the first full sign-off of the routed top:
 #   - scan_clk gets an input buffer (electrical/port_buffers);
@@ -46,15 +44,42 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# Cells and places before the round, to find what it changes
+# Cells and places before the round, and each net's pins, to find what it
+# changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 
 remove_fillers
-read_guides $::env(RESULTS_DIR)/route.guide
-global_route -start_incremental
+# ECO_ROUTE incremental: the global router routes again only the nets that
+# the round changed, from the routed guides. ECO_ROUTE full: eco_route.tcl
+# removes every signal wire and routes the whole top again, as the flow's
+# routing stages do.
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$eco_route ni {incremental full}} {
+  utl::error FLW 939 "ECO: ECO_ROUTE must be incremental or full, not $eco_route."
+}
+if {$eco_route eq "incremental"} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -74,11 +99,39 @@ utl::info FLW 934 [format "scan_clk port buffer at %.2f %.2f um." $port_x $port_
 # Long clock wires
 repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE_UM)
 
-# Hold at every corner, with the routed parasitics
+# The worst setup path as this session sees it, for the record
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1
+
+# Setup, then hold at every corner, with the routed parasitics
+if {$::env(ECO_REPAIR_SETUP)} {
+  repair_timing -setup {*}$::env(ECO_SETUP_ARGS)
+  report_worst_slack -max -digits 1
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 
+# Only new and resized cells are legalised: every cell that the round left
+# unchanged is locked meanwhile, so that its wires stay valid
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 937 "ECO: [llength $locked] unchanged cells locked for legalisation."
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
@@ -106,6 +159,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets whose pins changed (new buffers, removed buffers, clones)
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+    incr repinned
+  }
+}
+utl::info FLW 938 "ECO: $repinned further nets changed their pins."
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -116,26 +185,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 935 "ECO: $added cells added, $moved moved or resized, wires of $destroyed nets removed."
 
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed route, fill, database
-# ----------------------------------------------------------------------------
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 936 "ECO: the design has unrouted nets."
+# With the default 50 rip-up rounds, each about two minutes on this die,
+# the incremental route ran for over two hours (run top-eco-a): the rounds
+# are limited as in the flow's global route
+if {$eco_route eq "incremental"} {
+  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-report_worst_slack -min -digits 1
-report_worst_slack -max -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
