@@ -30,7 +30,7 @@ help:
 	@echo "make top-synth            top synthesis against those views"
 	@echo "make place-cfe_top        top flow through detailed placement"
 	@echo "make route-cfe_top        top clock trees, routing, fill and GDS against the routed partition"
-	@echo "make eco-cfe_top          repair round on the routed top: the final database, its report and GDS"
+	@echo "make eco-cfe_top          repair round on the routed top, in a work folder of its own, to GDS"
 	@echo "make handoff-cfe_top      hand-off views of the top (GDS, LEF, pin order, netlist, SPEF, Liberty and SDC per mode)"
 	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
 	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
@@ -110,8 +110,10 @@ route-cfe_top:
 # the flow's final report and GDS there.
 TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
 TOP_ECO        := build/cfe_top_eco
-# The repaired database is the top's final one
-TOP_FINAL_DIR  := $(TOP_ECO)/results/asap7/cfe_top/base
+# The routed top stays the final database: the repair round made its timing
+# worse (runs top-eco-b and top-signoff-c in runs/cfe_top_signoff.rst).
+TOP_FINAL_DIR  := $(TOP_BE_RESULTS)
+TOP_FINAL_MAKE  = $(TOP_BE_MAKE)
 TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
                   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
@@ -134,7 +136,7 @@ eco-route-cfe_top:
 	test -f $(TOP_ECO)/results/asap7/cfe_top/base/6_1_fill.odb || { echo "eco-cfe_top: no 6_1_fill.odb written"; exit 1; }
 	$(TOP_ECO_MAKE) do-6_report do-gds
 
-# Hand-off views of the top from the repaired routed database: GDS, LEF, pin
+# Hand-off views of the top from its final database: GDS, LEF, pin
 # order, netlist, SPEF, and a timing model and SDC for each mode, one mode
 # and corner a session.
 TOP_HANDOFF     := build/handoff/cfe_top
@@ -146,7 +148,7 @@ handoff-cfe_top:
 	for mode in high low shift; do \
 	  for corner in slow typical fast; do \
 	    VIEW_DIR=$(PROJECT_ROOT)/$(TOP_HANDOFF) VIEW_MODE=$$mode VIEW_CLOCK_PORTS="$(TOP_CLOCK_PORTS)" \
-	    $(TOP_ECO_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
+	    $(TOP_FINAL_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
 	      RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner run \
 	      > $(TOP_HANDOFF)_logs/$${mode}_$$corner.log 2>&1 || exit 1; \
 	  done; \

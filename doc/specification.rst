@@ -950,8 +950,17 @@ of code_valid into the scorer's clock gate clones, which stand at the root of
 the core tree; hold on scan and data inputs of registers in the late tail of
 the core tree, which the skipped repair on the routed guides left; the clock
 tree's skew, insertion and slew (the macro taps are fed across the logic band);
-scan_clk's port buffer; and VSS drop 0.018 points over its limit. A repair round
-on the routed database (flow/cfe_top/eco.tcl) is written for the hold, the
-port buffer and the long clock wires. The code_valid path could also be cured
-in the RTL by registering the gate's enable; with the RTL frozen, its cure is a
-clock gate clone later in the tree.
+scan_clk's port buffer; and VSS drop 0.018 points over its limit. The code_valid
+path could also be cured in the RTL by registering the gate's enable; with the
+RTL frozen, its cure is a clock gate clone later in the tree.
+
+A repair round on the routed database (flow/cfe_top/eco.tcl and eco_route.tcl:
+the scan_clk port buffer, buffers on long clock wires, setup and then hold
+repair at both corners with the routed parasitics, legalisation of the new
+cells only, and a full reroute) was signed off in full (runs top-eco-b and
+top-signoff-c). It cured the port buffer and the VSS drop (1.758%) and halved
+the hold endpoints at the fast corner (732), but setup fell to -378.5 ps and
+the port registers' skew rose to 195.7 ps: the clock-wire buffers were small
+cells on the core tree, and the hold buffers were placed up to 58 um from
+their loads. The routed top of top-route-a therefore stays the final database,
+and the clock-wire step is off in the round's settings.

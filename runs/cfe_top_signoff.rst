@@ -1,6 +1,6 @@
-=============================================
+======================================================
 cfe_top: detailed route and sign-off (run top-signoff)
-=============================================
+======================================================
 
 Run top-route-a
 ===============
@@ -140,3 +140,44 @@ signal wire removed, a new global route and a detailed route from scratch, as
 the flow does (ECO_ROUTE = full, now the default). A second copy of the round
 started with ECO_ROUTE = full in parallel was ended by the kernel's
 out-of-memory killer when both detailed routers ran (about 24 GB each).
+
+The full route of top-eco-b (12 threads): global route 7 minutes, 511
+overflowing cells left after the 10 rip-up rounds (top-grt-e had none);
+detailed route in 64 rounds, about 80 minutes, 24 GB, one violation left
+(Metal spacing on M2 between net21552 and u_channel3's obstruction at
+(264.16, 11.80) um, a top net that passes 1 um inside the partition's edge);
+final report and GDS in the flow's steps.
+
+Run top-signoff-c
+=================
+
+signoff run signoff/cfe_top.toml -j 10 --record on top-eco-b's final
+database, about 55 minutes. Verdict SIGNOFF FAIL, 24 passed; failed: routing
+(the one spacing violation), ir (VSS now passes, 1.758%, so its pending row
+matched nothing) and electrical (two hold buffers over their capacitance
+limit, u_scorer/hold42540/Y 38.3 fF against 23.0 fF; the scan_clk port
+buffer passes); open: slack and clocks. The round made the top worse:
+
+==========================  ====================  ====================
+Figure                      top-signoff-a/b       top-signoff-c
+==========================  ====================  ====================
+Setup WNS, high, SS         -243.1 ps (145)       -378.5 ps (420)
+Hold WNS, high, FF          -123.2 ps (1,670)     -118.8 ps (732)
+Hold WNS, shift, SS         -                     -269.3 ps
+Port skew, core_clk, SS     102.6 ps (306)        195.7 ps (184)
+Clock pin slew, TT          252.3 ps (215)        348.5 ps (201)
+Electrical slew, SS         117 pins              203 pins
+IR drop, VSS                2.018%                1.758%
+Cell area                   9,757.0 um2           10,140.8 um2
+Power                       204.48 mW             205.14 mW
+==========================  ====================  ====================
+
+The worst setup path (u_scorer/active_code[210] to code_operand[18]) is
+launched through three of the 108 buffers that repair_clock_nets added on the
+core tree (max_length41442, wire41470, wire41434: BUFx3, 318 ps of slew at the
+scorer's clock gate u_active_gate/u_icg_part4), and flat timing of the
+repaired top (make flat-timing) gave core_clk insertion 1,009.8 ps against
+859.6 ps before and skew 368.3 ps against 263.6 ps. Its figures were not kept
+in runs/signoff.csv, which holds those of top-signoff-b. The clock-wire step
+is now off (ECO_CLOCK_WIRE_UM = 0), and top-eco-c repeats the round without it.
+make scan-shift-top on the repaired netlist passed (20 chains, 45,600 flops).

@@ -43,7 +43,7 @@ done
 # ----------------------------------------------------------------------------
 
 partition=$root/build/fetch_channel_be/results/asap7/fetch_channel/base
-top=$root/build/cfe_top_eco/results/asap7/cfe_top/base
+top=${FLAT_TOP_DIR:-$root/build/cfe_top_be/results/asap7/cfe_top/base}
 export FLAT_PARTITION_NETLIST=${FLAT_PARTITION_NETLIST:-$partition/6_final.v}
 export FLAT_PARTITION_SPEF=${FLAT_PARTITION_SPEF:-$partition/6_final.spef}
 export FLAT_SDC=${FLAT_SDC:-$root/constraints/cfe_top.sdc}

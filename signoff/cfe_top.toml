@@ -8,11 +8,15 @@ patience = 4
 
 [vars]
 partition = "build/fetch_channel_be/views"
+# The final database is the routed top's; -D
+# final=build/cfe_top_eco/results/asap7/cfe_top/base judges the repair
+# round's (make eco-cfe_top).
+final     = "build/cfe_top_be/results/asap7/cfe_top/base"
 
 [files]
 synth = "build/cfe_top_be/results/asap7/cfe_top/base/1_2_yosys.v"
-odb   = "build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb"
-gds   = "build/cfe_top_be/results/asap7/cfe_top/base/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

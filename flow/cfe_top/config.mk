@@ -165,7 +165,7 @@ export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/final_rc.tcl
 # ----------------------------------------------------------------------------
 
 export ECO_PORT_BUFFER        = BUFx12f_ASAP7_75t_L
-export ECO_CLOCK_WIRE_UM      = 100
+export ECO_CLOCK_WIRE_UM      = 0
 export ECO_HOLD_MARGIN        = 5
 export ECO_MAX_BUFFER_PERCENT = 10
 # Setup repair ahead of hold repair; pin swaps are left out, since they

@@ -9,9 +9,7 @@
 #
 # The round, against the first full sign-off of the routed top:
 #   - scan_clk gets an input buffer (electrical/port_buffers);
-#   - long clock wires get buffers (the macro tap nets and the switches'
-#     scan inputs, which were connected after the tree was built and broke
-#     the clock slew limit once routed);
+#   - long clock wires can get buffers (ECO_CLOCK_WIRE_UM, off: see below);
 #   - hold is repaired at both corners with the routed parasitics.
 # New and moved cells' nets lose their wires, and the global and detailed
 # routers route them again.
@@ -96,8 +94,14 @@ insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net scan_clk \
   -buffer_name eco_scan_clk_port -net_name eco_scan_clk_port
 utl::info FLW 934 [format "scan_clk port buffer at %.2f %.2f um." $port_x $port_y]
 
-# Long clock wires
-repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE_UM)
+# Long clock wires, with ECO_CLOCK_WIRE_UM above 0. In run top-eco-b this
+# put small buffers (BUFx3) on 59 root and branch nets of the core tree: the
+# scorer's clock gates then saw 318 ps of slew, core_clk's insertion over the
+# hierarchy rose from 860 to 1,010 ps and setup from -243 to -378 ps, so the
+# round leaves them out.
+if {$::env(ECO_CLOCK_WIRE_UM) > 0} {
+  repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE_UM)
+}
 
 # The worst setup path as this session sees it, for the record
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \

@@ -26,17 +26,22 @@ the placed partition in doc/images/fetch_channel_placed.png.
 The partition `fetch_channel` is **signed off**: the full `signoff run` on its
 routed database (run fc-route-b) gives SIGNOFF PASS, 27 checks passed and 7 not
 applicable. The top `cfe_top` is **not signed off**. It is routed with no DRC or
-LVS error and has a GDS (run top-route-a), and its first full `signoff run` in
-modes high, low and shift (run top-signoff-a, runs/cfe_top_signoff.rst) ends
-SIGNOFF FAIL with 21 checks passed. Four of its failures (equiv, rtl,
-structure, crossings) wanted configuration entries, and pass with them on the
-same layout; the others stand with their figures in signoff/pending: setup
-and hold slack, clock port skew and slew, electrical slew and the scan_clk port
-buffer, static IR drop on VSS (2.018% against 2.0%), and the unrecorded
-figures. RTL is frozen at commit 6090b24 (specification, section 13.1). Figures
-come from the runs named in runs/runs.csv and their records in runs/, all made
-at RTL commit 6090b24; the bench and coverage figures are from the tree of the
-commit that carries this README.
+LVS error and has a GDS (run top-route-a). Its full `signoff run` in modes
+high, low and shift with `--record` (run top-signoff-b, the same layout as the
+first full run top-signoff-a; runs/cfe_top_signoff.rst) wrote the top's figures
+to runs/signoff.csv and passed 25 checks. Every miss of that run stands with its
+figure in signoff/pending: setup and hold slack, clock port skew and slew,
+electrical slew and the scan_clk port buffer, and static IR drop on VSS (2.018%
+against 2.0%); its one further failure was the pending row of the then missing
+record, which is removed. A repair round on the routed database (`make
+eco-cfe_top`, run top-eco-b, fully signed off as top-signoff-c) fixed the port
+buffer and the IR drop and halved the hold endpoints at the fast corner, but
+made setup (-378.5 ps) and the clock tree worse, so the routed top of
+top-route-a stays the final database and the hand-off views come from it
+(`make handoff-cfe_top`). RTL is frozen at commit 6090b24 (specification,
+section 13.1). Figures come from the runs named in runs/runs.csv and their
+records in runs/, all made at RTL commit 6090b24; the bench and coverage
+figures are from the tree of the commit that carries this README.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -69,6 +74,8 @@ commit that carries this README.
 | Cells, top own logic (limit 36,000) | 18,000 planned | 45,717 synthesis, 74,178 routed, 42,786 logic cells without buffers and ties (miss; the size check's bar of 54,000 passes) | top-place-3, top-signoff-a |
 | Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,828 switches, no loss, shortest pulse 0.500 ns, on RTL and on the routed top's netlist with the routed partition | `make switching`, `make switching-netlist` |
 | Scan shift | every chain | 2 partition chains on the routed partition; all 20 chains (45,600 flops) on the routed top with the routed partition | `make scan-shift`, `make scan-shift-top` |
+| Top repair round (top-eco-b, full sign-off top-signoff-c) | - | setup -378.5 ps (420 endpoints), hold FF -118.8 ps (732), shift SS -269.3 ps, port skew 195.7 ps, clock slew 348.5 ps, IR VSS 1.758%, scan_clk buffered, one M2 spacing violation: worse than top-route-a, not adopted | top-eco-b, top-signoff-c |
+| Hand-off views of the top | GDS, LEF, Liberty and SDC per mode, pin order, netlist, SPEF | written from top-route-a's database (Liberty for 3 modes x 3 corners) | `make handoff-cfe_top` |
 
 ## Closed and open
 
@@ -80,30 +87,31 @@ in the partition, 26 of 30 and 19 of 20 at the top), coverage in CI, the
 four-state run, scan shift through every chain, the switching test on RTL and
 netlists, flat timing of the hierarchy (script, with planted faults), the
 partition's full sign-off, and the top's clock trees, global route without
-overflow, detailed route with no DRC or LVS error, GDS and first full sign-off
-run (top-signoff-a).
+overflow, detailed route with no DRC or LVS error, GDS, full sign-off runs
+(top-signoff-a, and top-signoff-b with the top's figures recorded in
+runs/signoff.csv), and the top's hand-off views.
 
 Open: the top's sign-off. Its routed misses stand in signoff/pending with
-their figures (run top-signoff-a): setup -243.1 ps at the slow corner, from
-code_valid into the scorer's clock gate clones at the root of the core tree;
-hold -162.0 ps (slow) and -123.2 ps (fast, 1,670 endpoints) on scan and data
-inputs of registers in the late tail of the core tree, since the hold repair
-on the routed guides was left out for its run time; core_clk port registers up
-to 102.6 ps from the mean and clock pins up to 252 ps of slew; 117 clock pins
-over the slew limit, mostly the macro clock taps; scan_clk without a port
-buffer; VSS drop 2.018% against 2.0%; and no recorded figures. A repair round
-on the routed database (make eco-cfe_top, flow/cfe_top/eco.tcl: port buffer,
-long clock wires, hold at both corners) is written; its first run (top-eco-a)
-repaired hold to -10.0 ps before routing and was stopped after two hours in
-the incremental global route, so no sign-off run has its result. Also open: the core_clk insertion (670.1 ps mean against 600 ps)
-and skew over the hierarchy (263.6 ps against 100 ps), the channel clocks'
-latest arrival (six of eight up to 41.3 ps over 700 ps), hand-off views of
-the top, and the top's
-cell count above the 36,000 given as a ceiling in the locked limits. The
-floorplan check's port strip item fails after the tree because hold repair
+their figures (runs top-signoff-a and top-signoff-b): setup -243.1 ps at the
+slow corner, from code_valid into the scorer's clock gate clones at the root of
+the core tree; hold -162.0 ps (slow) and -123.2 ps (fast, 1,670 endpoints) on
+scan and data inputs of registers in the late tail of the core tree;
+core_clk port registers up to 102.6 ps from the mean and clock pins up to
+252 ps of slew; 117 clock pins over the slew limit, mostly the macro clock
+taps; scan_clk without a port buffer; VSS drop 2.018% against 2.0%. The repair
+round (flow/cfe_top/eco.tcl and eco_route.tcl: port buffer, setup and hold
+repair at both corners with the routed parasitics, unchanged cells locked,
+full reroute) repaired hold to -10 ps in its own view before routing, but the
+routed result missed by more (top-signoff-c), mostly through the clock-wire
+buffers that it also added; a round without them (top-eco-c) is described in
+runs/cfe_top_signoff.rst. Also open: the core_clk insertion (670.1 ps mean
+against 600 ps) and skew over the hierarchy (263.6 ps against 100 ps), the
+channel clocks' latest arrival (six of eight up to 41.3 ps over 700 ps), and
+the top's cell count above the 36,000 given as a ceiling in the locked limits.
+The floorplan check's port strip item fails after the tree because hold repair
 puts buffers on AXI read data port nets in the gaps between partitions,
-outside the strip. Known weak
-points of the benches are listed in runs/mutants.rst and in the design review.
+outside the strip. Known weak points of the benches are listed in
+runs/mutants.rst and in the design review.
 
 ## Use
 
@@ -115,6 +123,8 @@ points of the benches are listed in runs/mutants.rst and in the design review.
 | `make place-fetch_channel`, `make place-cfe_top` | each level through detailed placement |
 | `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views (one session a corner) |
 | `make route-cfe_top` | the top's back end against the routed partition's views |
+| `make eco-cfe_top` | the repair round on the routed top, in a work folder of its own (build/cfe_top_eco), to GDS; `signoff run signoff/cfe_top.toml -D final=build/cfe_top_eco/results/asap7/cfe_top/base` judges it |
+| `make handoff-cfe_top` | the top's hand-off views from its final database, in build/handoff/cfe_top |
 | `make signoff` | both levels from a clean checkout to GDS, each level's full sign-off, and `make project-checks` |
 | `signoff run signoff/fetch_channel.toml` | the partition's full sign-off |
 | `make four-state`, `make scan-shift`, `make scan-shift-top`, `make switching`, `make switching-netlist`, `make flat-timing` | the project's own checks; each has a `-fault` target that shows it fails on a bad input |
