@@ -181,3 +181,20 @@ repaired top (make flat-timing) gave core_clk insertion 1,009.8 ps against
 in runs/signoff.csv, which holds those of top-signoff-b. The clock-wire step
 is now off (ECO_CLOCK_WIRE_UM = 0), and top-eco-c repeats the round without it.
 make scan-shift-top on the repaired netlist passed (20 chains, 45,600 flops).
+
+Run top-eco-c
+=============
+
+make eco-cfe_top TOP_ECO=build/cfe_top_eco_c, 10 threads, the round of
+top-eco-b without the clock-wire buffers (ECO_CLOCK_WIRE_UM = 0). Setup
+repair resized 446 cells and cloned 7 (flow-mode WNS -317.3 ps unchanged, on
+scan_in[19] into u_apb_bridge/req_wdata[28] SI, which the sign-off modes do not
+time); hold repair inserted 2,432 buffers, leaving -11.4 ps at
+u_scorer/code_q[92] D in its own view. Legalisation moved the 2,440 new and 255
+resized cells only (max 51.2 um), in 2.5 minutes. The full global route left
+798 overflowing cells after its 10 rounds (7 minutes).
+The detailed route was stopped in its 60th round after about 107 minutes,
+with 20 or 21 violations left since its 36th round (top-eco-b ended with
+one), so this round has no final database and no sign-off run. Its global
+route also left more overflow than top-eco-b's (798 cells against 511); where
+that overflow and the 20 violations lie was not read before the stop.

@@ -26,3 +26,4 @@ top-eco-a,2026-12-23 11:37,6090b24,cfe_top,repair round on the routed top (stopp
 top-signoff-b,2026-12-23 13:08,6090b24,cfe_top,full sign-off run with --record (top-route-a layout),-243.1,-9484,-243.1,-123.2,0,0,74178,9757.0,cfe_top_signoff.rst
 top-eco-b,2026-12-23 13:10,6090b24,cfe_top,repair round (incremental detailed route stopped; placement kept),-324.1 (flow mode),-2331.5 (flow mode),,-10.0 (flow mode, before routing),97,,,,cfe_top_signoff.rst
 top-signoff-c,2026-12-23 15:21,6090b24,cfe_top,full sign-off run of top-eco-b (SIGNOFF FAIL; worse than top-route-a),-378.5,,-378.5,-118.8,511,0,77836,10140.8,cfe_top_signoff.rst
+top-eco-c,2026-12-23 16:59,6090b24,cfe_top,repair round without clock-wire buffers (detailed route stopped at 20 violations),-317.3 (flow mode),,,-11.4 (flow mode, before routing),798,,,,cfe_top_signoff.rst

@@ -103,8 +103,9 @@ round (flow/cfe_top/eco.tcl and eco_route.tcl: port buffer, setup and hold
 repair at both corners with the routed parasitics, unchanged cells locked,
 full reroute) repaired hold to -10 ps in its own view before routing, but the
 routed result missed by more (top-signoff-c), mostly through the clock-wire
-buffers that it also added; a round without them (top-eco-c) is described in
-runs/cfe_top_signoff.rst. Also open: the core_clk insertion (670.1 ps mean
+buffers that it also added; a round without them (top-eco-c) was stopped in
+detailed route with 20 violations left and has no sign-off run
+(runs/cfe_top_signoff.rst). Also open: the core_clk insertion (670.1 ps mean
 against 600 ps) and skew over the hierarchy (263.6 ps against 100 ps), the
 channel clocks' latest arrival (six of eight up to 41.3 ps over 700 ps), and
 the top's cell count above the 36,000 given as a ceiling in the locked limits.
