@@ -1,7 +1,7 @@
 # cfe_top: the specification's limits for the top level
 kind = "block"
 kit = "asap7"
-cells = 36000                      # ceiling: twice the planned 18,000 cells of the top's own logic
+cells = 36000                      # twice the specification's 18,000 cells of the top's own logic; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                  # the top's share of the 3% static drop per rail
@@ -98,3 +98,8 @@ min = 95.0
 [[goal]]
 figure = "bench_score_cycles_per_cluster"
 max = 4.0
+
+# Outline, fixed at RTL freeze: 677.808 x 213.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 144943.0

@@ -1,7 +1,7 @@
 # fetch_channel: the specification's limits for the partition (placed eight times)
 kind = "block"
 kit = "asap7"
-cells = 40000                      # ceiling: twice the planned 20,000 cells
+cells = 40000                      # twice the specification's 20,000 cells; the size check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of the 3% static drop per rail
@@ -34,3 +34,8 @@ name = ["mem_lo_clk"]
 modes = ["low"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline, fixed at RTL freeze: 69.876 x 69.930 um, from 58% utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 4886.5
