@@ -173,17 +173,27 @@ or core_rst_n is asserted is withdrawn and never written.
 -------------------------
 
 A code is accepted by a handshake on code_valid and code_ready. code_layer selects
-the layer L, whose registers (section 5) are sampled at the handshake. The clusters
-of layer L are FIRST to FIRST + COUNT - 1, taken in that order, modulo 512. Cluster
-c's score is the sum over k = 0 to 31 of weight k of predictor row c times value k
-of the code, both signed INT8, as a signed 21-bit value. Weight k of a predictor row
-sits at row bits [8k+7:8k]. Cluster c is selected when its score is at least
-THRESHOLD (signed 32-bit compare) and fewer than BUDGET clusters of this layer have
-been selected. Every cluster of the layer is scored, even after the budget is used.
-Scoring proceeds at one cluster per 4 core cycles, and a selected cluster that cannot
-be broadcast stalls the scorer. No cluster is dropped except by a memory reset.
-code_ready is 0 while the code register holds a code that the scorer has not taken,
-and while the core side is in reset.
+the layer L, whose registers (section 5) are sampled when the code enters the code
+register (see below). The clusters of layer L are FIRST to FIRST + COUNT - 1, taken
+in that order, modulo 512. Cluster c's score is the sum over k = 0 to 31 of weight k
+of predictor row c times value k of the code, both signed INT8, as a signed 21-bit
+value. Weight k of a predictor row sits at row bits [8k+7:8k]. Cluster c is selected
+when its score is at least THRESHOLD (signed 32-bit compare) and fewer than BUDGET
+clusters of this layer have been selected. Every cluster of the layer is scored,
+even after the budget is used. Scoring proceeds at one cluster per 4 core cycles,
+and a selected cluster that cannot be broadcast stalls the scorer. No cluster is
+dropped except by a memory reset.
+
+An accepted code passes through an input register into the code register, which
+holds it until the scorer starts its layer. It enters the code register at the
+edge after the handshake when the code register is empty. A code accepted while
+the code register is full waits in the input register until the scorer has started
+the layer of the code ahead of it. At most two codes are therefore held behind the
+port, and codes are scored in the order of their handshakes. code_ready is driven
+from a register and does not depend on code_valid of the same cycle. It is 0 while
+the core side is in reset and while both registers hold a code. Because a handshake
+reaches the scorer one cycle after its edge, code_ready can also be 0 in every
+second cycle while the code register is full and the input register is empty.
 
 4.2 Fetch
 ---------
@@ -243,10 +253,10 @@ assertions in the top-level testbench.
 ===============================================  ==========================================
 Path                                             Bound
 ===============================================  ==========================================
-code handshake to axi_arvalid of the layer's     16 core cycles + 6 channel cycles
+code handshake to axi_arvalid of the layer's     17 core cycles + 6 channel cycles
 first selected cluster, at every channel
-(predictor row read to AR valid, plus the code
-register)
+(predictor row read to AR valid, plus the input
+and code registers)
 tile read request to tile_data at the pins       5 core cycles
 last beat of a cluster (at the last channel to   2 channel cycles + 17 core cycles
 deliver it) to tile_first of that cluster, the
@@ -285,8 +295,9 @@ already in the beat FIFO are written during the switch as usual.
 Registers are 32 bits wide, at byte addresses. Fields not listed read 0 and ignore
 writes. An address not in the table completes with apb_pslverr = 1, reads 0 and
 changes nothing. Every register is 0 after core_rst_n, and apb_rst_n alone changes
-none. Values are sampled by the core side when a code is accepted, so a write to a
-layer's registers takes effect from the next code for that layer.
+none. Values are sampled by the core side when a code enters the code register
+(section 4.1), so a write to a layer's registers takes effect from the next code
+for that layer that enters it.
 
 =====================  ======  ======  =======================================================
 Register               Offset  Access  Fields
@@ -331,8 +342,10 @@ Requests                               Outcome
 APB table write and scorer read of     Either the old or the new row is used: the order is
 the same predictor or map row          free. Software loads a layer's rows while that layer is
                                        idle.
-APB write to a layer register while    The code in progress keeps the values sampled at its
-that layer is scored                   handshake. The next code for the layer uses the new ones.
+APB write to a layer register while    The code in progress keeps the values sampled when it
+that layer is scored                   entered the code register. The next code for the layer
+                                       uses the new ones, also when it was accepted before the
+                                       write and still waits in the input register.
 APB write to ERRORS[c] in the cycle    The clear wins and that cycle's error is not counted.
 of an error count
 APB read of a counter in the cycle     Either value is returned: the order is free.

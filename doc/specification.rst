@@ -288,16 +288,16 @@ tile_rate_pct                workload     tile rows per core cycle        99.25 
                                           row, in percent
 score_cycles_per_cluster     score        steady-state core cycles        4.0 (<= 4.0)
                                           between scores
-low_rate_tile_rate_pct       low_rate     tile_rate_pct with every        49.62 (about half
+low_rate_tile_rate_pct       low_rate     tile_rate_pct with every        49.77 (about half
                                           channel on mem_lo_clk           of full rate)
 ===========================  ===========  ==============================  ===================
 
 6.2 Fixed latency budgets
 -------------------------
 
-The requirement fixes two latencies. The interface reference adds the code register
-to the first and bounds the path from the last beat to tile_first. They are split as
-follows, with the queues empty and a slot free.
+The requirement fixes two latencies. The interface reference adds the input and
+code registers to the first and bounds the path from the last beat to tile_first.
+They are split as follows, with the queues empty and a slot free.
 
 =================================  ========================  ===============================================
 Path                               Bound                     Budget
@@ -306,7 +306,8 @@ Predictor row read to axi_arvalid  15 core + 6 channel       read 1, register 1,
 at every partition                                           compare and select 1, descriptor 1, broadcast 2,
                                                              partition queue 1, FIFO write 1 (14 core);
                                                              synchronize 2, read 1, AR register 1 (4 channel)
-Code handshake to axi_arvalid      16 core + 6 channel       code register 1, then the path above
+Code handshake to axi_arvalid      17 core + 6 channel       input register 1, code register 1, then the path
+                                                             above
 Tile read request to tile_data     5 core                    SRAM 1, read register 1, two pipeline registers
                                                              toward the south edge, output register 1
 Last beat to tile_first            2 channel + 17 core       beat FIFO write, synchronizers, packer, write
@@ -323,14 +324,28 @@ given below.
 =========================  ===============================  ===========  =================
 Figure                     Bound                            Measured     Condition
 =========================  ===============================  ===========  =================
-code_to_ar_ns              16 core + 6 channel cycles       18.63 ns     high rate
-                           (22 ns at high rate)
+code_to_ar_ns              17 core + 6 channel cycles       20.63 ns     high rate
+                           (23 ns at high rate)
 last_beat_to_tile_ns       2 channel + 17 core cycles       13.37 ns     bench figure
                            (19 ns at high rate)
 =========================  ===============================  ===========  =================
 
 No testbench check covers the tile read path of 5 core cycles, because its start
 is not visible at the ports.
+
+The code ports drive nothing but the input register, so placement can keep it at
+the code pins. The code register in the scorer takes the code from it one cycle
+after the handshake, so the code input stage adds 1 core cycle from the pins to the
+first use of a code. The code-to-AR bound grows by that cycle from 16 to 17 core
+cycles, and the requirement's predictor-to-AR budget is unchanged.
+
+The input register and the code register form a two-entry slice with a registered
+code_ready. A code that arrives while the code register is full waits in the input
+register and moves on at the edge at which the code register would have accepted it
+from the port before, so the scoring rate and the interval between layers are
+unchanged.
+A skid register of its own would add no rate, because the code register frees at
+most once every 4 core cycles (a layer with no cluster).
 
 7 Floorplan
 ===========
@@ -435,6 +450,12 @@ Logic band          clock spine, 8 channel clock switches at the partitions' clo
                     bridge and register file                                                 margin
 SRAM row            all twelve fakeram7_256x256 (33.25 x 84 um), upright                     84 um
 ==================  =======================================================================  ============
+
+The gaps between partitions carry the engine slices from the logic band down to
+their port buffers in the strip and take no AXI wiring. Every cell between an AXI
+pin and its partition pin (port buffer, hold buffer or tie cell), and every cell on
+a rate pin's own net, stands in the strip, so that each AXI net runs straight up
+from its pin into its partition.
 
 Every SRAM stands upright, R0 or mirrored about the vertical axis (MY). None is
 turned R90, because the fins and gates of a FinFET process must run in one
@@ -835,11 +856,18 @@ the switching test passes.
 13.1 RTL freeze and outline
 ---------------------------
 
-The RTL is frozen at commit 6090b24, the last change to rtl/. The reports of the
-first full pass (section 13.4) call for no RTL change: their misses lie in the
-clock tree and in repair, which the flow scripts own. Any later change to rtl/
-needs a reason from a failing test, a review or a report, and is then an ECO in
-the sense of the requirements.
+The RTL was frozen at commit 6090b24. Any later change to rtl/ needs a reason
+from a failing test, a review or a report, and the full rebuild and sign-off of
+every level that it touches.
+
+One change was made after the freeze, for run top-signoff-a. Its worst setup path
+(-243.1 ps at the slow corner, 145 endpoints) started at the port code_valid, with
+its 450 ps input budget, and ran from the code pins in the middle of the south edge
+to the scorer in the west, where code_valid formed the enables of the scorer's clock
+gates. The code ports now drive only the scorer's input register, and every enable
+is formed from registers (section 6.2). The change is confined to the scorer and
+adds 1 core cycle to the code-to-AR latency. The partition's RTL is unchanged. The
+routed top of section 13.4 was built before the change.
 
 The outline is fixed with the RTL. It follows from the partition at 58%
 utilization with TRACKER_ENTRIES = 128 (section 7.1.1) and the 5% margin of
@@ -951,8 +979,7 @@ the core tree; hold on scan and data inputs of registers in the late tail of
 the core tree, which the skipped repair on the routed guides left; the clock
 tree's skew, insertion and slew (the macro taps are fed across the logic band);
 scan_clk's port buffer; and VSS drop 0.018 points over its limit. The code_valid
-path could also be cured in the RTL by registering the gate's enable; with the
-RTL frozen, its cure is a clock gate clone later in the tree.
+path is cured in the RTL by the input register of section 13.1.
 
 A repair round on the routed database (flow/cfe_top/eco.tcl and eco_route.tcl:
 the scan_clk port buffer, buffers on long clock wires, setup and then hold

@@ -55,11 +55,21 @@ module scorer (
   localparam int STAGES  = 9;
   localparam int CREDITS = 4;
 
+  // Input register
+  logic         input_valid;
+  logic         input_open;
+  logic         input_held;
+  logic         input_full;
+  logic         input_clk;
+  logic [255:0] input_code;
+  logic [2:0]   input_layer;
+
   // Code register
   logic         code_full;
   logic         code_started;
   logic         code_take;
   logic         code_accept;
+  logic         code_loaded;
   logic         code_clk;
   logic [255:0] code_q;
   logic [2:0]   code_layer_q;
@@ -108,40 +118,79 @@ module scorer (
   logic [20:0]  accumulator;
 
   // ------------------------------------------------------------------
+  // Input register
+  // ------------------------------------------------------------------
+
+  // Every code port drives a register and nothing else, so that no clock
+  // gate enable is formed from a port. input_valid has no reset because it
+  // counts only together with input_open, which has one.
+  always_ff @(posedge clk) begin
+    input_valid <= code_valid;
+  end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (code_ready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_code  <= code_data;
+    input_layer <= code_layer;
+  end
+
+  // A code arrived at the last edge if code_ready was 1 there. Otherwise the
+  // register still holds a code that waits for the code register.
+  assign input_full = input_open ? input_valid : input_held;
+
+  // ------------------------------------------------------------------
   // Code register
   // ------------------------------------------------------------------
 
-  assign code_accept = code_valid && code_ready;
+  assign code_accept = input_full && !code_full;
+  assign code_loaded = code_accept || (code_full && !code_take);
 
+  // The input register and the code register form a two-entry slice. A
+  // handshake is seen only one cycle after its edge, so while the code
+  // register stays full, code_ready rises again only after a cycle at 0 that
+  // left the input register empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      input_open   <= 1'b0;
+      input_held   <= 1'b0;
       code_full    <= 1'b0;
       code_started <= 1'b0;
       code_ready   <= 1'b0;
       layer_fetch  <= 1'b0;
     end else begin
+      input_open   <= code_ready;
+      input_held   <= input_full && code_full;
       layer_fetch  <= code_accept;
-      code_full    <= code_accept || (code_full && !code_take);
+      code_full    <= code_loaded;
       code_started <= !code_take && (code_started || start_layer);
-      code_ready   <= !(code_accept || (code_full && !code_take));
+      code_ready   <= !code_loaded || (!code_ready && !(input_full && code_full));
     end
   end
 
+  // The code register loads in every cycle in which it is empty, so that its
+  // gate enable comes straight from code_full and not from the input
+  // register's decode.
   clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (code_accept),
+    .enable      (!code_full),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
 
   always_ff @(posedge code_clk) begin
-    code_q       <= code_data;
-    code_layer_q <= code_layer;
+    code_q       <= input_code;
+    code_layer_q <= input_layer;
   end
 
   // Layer registers
-  // The layer is selected from the registered code_layer one cycle after the
-  // handshake, because the port's input delay leaves no time for the select.
+  // The layer's registers are selected from code_layer_q one cycle after the
+  // code enters the code register.
   clock_gate u_layer_gate (
     .clk         (clk),
     .enable      (layer_fetch),

@@ -5,14 +5,26 @@ Mutant runs and the remaining survivors
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level. The benches were extended until both bars held. The
 figures below are from the landing check run on commit 2008a2a
-(signoff --only mutants, -j 6).
+(signoff --only mutants, -j 6), and from the run after the scorer's code input
+register was added (Firozabad-CFE specification, section 13.1), with make
+mutants at -j 4.
 
-=============  ================  =================  ==================
-Level          All (bar 85%)     Control (bar 70%)  Run time
-=============  ================  =================  ==================
-fetch_channel  27 of 30, 90.0%   17 of 20, 85.0%    66 s
-cfe_top        26 of 30, 86.7%   19 of 20, 95.0%    456 s
-=============  ================  =================  ==================
+=============  ==============  ================  =================  ==========
+Level          RTL             All (bar 85%)     Control (bar 70%)  Run time
+=============  ==============  ================  =================  ==========
+fetch_channel  2008a2a         27 of 30, 90.0%   17 of 20, 85.0%    66 s
+fetch_channel  input register  27 of 30, 90.0%   17 of 20, 85.0%    102 s
+cfe_top        2008a2a         26 of 30, 86.7%   19 of 20, 95.0%    456 s
+cfe_top        input register  26 of 30, 86.7%   20 of 20, 100%     708 s
+=============  ==============  ================  =================  ==========
+
+The draw follows the synthesized design, so the top's draw changed with the
+scorer. Three mutants fell in the new input register and code_ready logic
+(code_ready stuck at 0, input_valid inverted, code_take stuck at 1 in the code
+register's next state), and the bench caught all three. The top's four survivors
+of the draw over all modules are the partition survivors listed below, and the
+tile_buffer.sv survivor of the earlier control draw was not drawn this time. The
+partition's RTL and bench are unchanged, and so are its draw and its survivors.
 
 Tests added against earlier survivors: every layer register written in two
 orders and read back, reset values after core_rst_n (which found the

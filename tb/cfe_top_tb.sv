@@ -570,9 +570,9 @@ module cfe_top_tb;
                    edge_time - probe_start, period);
         if (edge_time - probe_start > probe_worst)
           probe_worst = edge_time - probe_start;
-        if (edge_time - probe_start > 16.0 * core_period + 6.0 * period + 0.001)
+        if (edge_time - probe_start > 17.0 * core_period + 6.0 * period + 0.001)
           fail($sformatf("channel %0d: code to AR valid %.3f ns, bound %.3f ns", ch,
-                         edge_time - probe_start, 16.0 * core_period + 6.0 * period));
+                         edge_time - probe_start, 17.0 * core_period + 6.0 * period));
       end
 
       prev_arvalid = axi_arvalid[ch];
