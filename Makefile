@@ -192,15 +192,24 @@ floorplan-final:
 	  openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
-# The gap fault at the top, which passes only if the check fails on it
+# Planted faults at the top, each caught only when the check fails on the
+# item named after it
+TOP_FLOORPLAN_FAULTS := gap:partition_gaps pin_order:pin_order/south orientation:macro_orientation
+
 floorplan-final-fault:
-	@settings="$$($(TOP_BE_MAKE) -s $(SETTINGS_NAMES) | grep ': ')"; \
-	if CHECK_FAULT=gap CHECK_ODB=$(TOP_FINAL) CHECK_LEVEL=cfe_top CHECK_SETTINGS="$$settings" \
-	    openroad -exit -no_init scripts/check_floorplan.tcl > build/floorplan_gap_fault.log 2>&1; then \
-	  echo "floorplan-final-fault gap: NOT caught"; exit 1; \
-	else \
-	  echo "floorplan-final-fault gap: caught"; \
-	fi
+	@settings="$$($(TOP_BE_MAKE) -s $(SETTINGS_NAMES) | grep ': ')"; status=0; \
+	for case in $(TOP_FLOORPLAN_FAULTS); do \
+	  fault=$${case%%:*}; item=$${case#*:}; log=build/floorplan_$${fault}_fault.log; \
+	  if CHECK_FAULT=$$fault CHECK_ODB=$(TOP_FINAL) CHECK_LEVEL=cfe_top CHECK_SETTINGS="$$settings" \
+	      openroad -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "floorplan-final-fault $$fault: NOT caught"; status=1; \
+	  elif ! grep -q "^FAIL $$item " $$log; then \
+	    echo "floorplan-final-fault $$fault: NOT caught on $$item (see $$log)"; status=1; \
+	  else \
+	    echo "floorplan-final-fault $$fault: caught"; grep "^FAIL $$item " $$log | cut -c1-200; \
+	  fi; \
+	done; \
+	exit $$status
 
 # The project's own checks on the routed levels, each with its planted faults
 project-checks: four-state four-state-fault switching switching-fault \

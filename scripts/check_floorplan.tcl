@@ -131,6 +131,43 @@ proc port_bits {block name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
+proc swap_pin_shapes {first second} {
+  upvar #0 tech tech
+  set first_pin  [lindex [$first getBPins] 0]
+  set second_pin [lindex [$second getBPins] 0]
+  set first_box  [pin_box $first]
+  set second_box [pin_box $second]
+  set first_layer  [$tech findLayer [pin_layer $first]]
+  set second_layer [$tech findLayer [pin_layer $second]]
+  foreach old [$first_pin getBoxes] { odb::dbBox_destroy $old }
+  foreach old [$second_pin getBoxes] { odb::dbBox_destroy $old }
+  odb::dbBox_create $first_pin  $second_layer [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]
+  odb::dbBox_create $second_pin $first_layer  [$first_box xMin]  [$first_box yMin]  [$first_box xMax]  [$first_box yMax]
+}
+
+# AXI port list with the width of each field per channel
+set axi_fields {
+  axi_arvalid 1  axi_arready 1  axi_araddr 32  axi_arlen 8  axi_arsize 3  axi_arburst 2
+  axi_rvalid  1  axi_rready  1  axi_rdata 128  axi_rresp 2  axi_rlast 1
+}
+set axi_order [dict keys $axi_fields]
+
+# Top pins of channel i's AXI and rate group, or of engine slice i, in the
+# order in which they run west to east.
+proc south_group {block kind channel} {
+  upvar #0 axi_fields axi_fields
+  if {$kind eq "channel"} {
+    set fields [concat $axi_fields {rate_lo 1 rate_ack 1}]
+  } else {
+    set fields {tile_data 128 code_data 32 pos_data 32}
+  }
+  set pins {}
+  foreach {name width} $fields {
+    lappend pins {*}[lrange [port_bits $block $name] [expr {$width * $channel}] [expr {$width * ($channel + 1) - 1}]]
+  }
+  return $pins
+}
+
 proc layer_number {tech name} {
   return [[$tech findLayer $name] getRoutingLevel]
 }
@@ -216,18 +253,21 @@ switch -- $fault {
     puts "planted: [$victim getName] moved to the north edge"
   }
   pin_order {
-    set first  [lindex [port_bits $block axi_rlast] 0]
-    set second [lindex [port_bits $block axi_arvalid] 0]
-    set first_pin  [lindex [$first getBPins] 0]
-    set second_pin [lindex [$second getBPins] 0]
-    set first_box  [pin_box $first]
-    set second_box [pin_box $second]
-    set layer [$tech findLayer [pin_layer $first]]
-    foreach old [$first_pin getBoxes] { odb::dbBox_destroy $old }
-    foreach old [$second_pin getBoxes] { odb::dbBox_destroy $old }
-    odb::dbBox_create $first_pin  $layer [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]
-    odb::dbBox_create $second_pin $layer [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]
-    puts "planted: axi_arvalid and axi_rlast swapped"
+    if {$level eq "fetch_channel"} {
+      swap_pin_shapes [lindex [port_bits $block axi_rlast] 0] [lindex [port_bits $block axi_arvalid] 0]
+      puts "planted: axi_arvalid and axi_rlast swapped"
+    } else {
+      set west_group [south_group $block channel 2]
+      set east_group [south_group $block channel 5]
+      if {[llength $west_group] != 182 || [llength $east_group] != 182} {
+        puts "FAIL setup channel groups 2 and 5 incomplete"
+        exit 2
+      }
+      foreach west $west_group east $east_group {
+        swap_pin_shapes $west $east
+      }
+      puts "planted: AXI and rate pins of channels 2 and 5 swapped"
+    }
   }
   chain {
     foreach inst [$block getInsts] {
@@ -239,19 +279,31 @@ switch -- $fault {
     }
   }
   orientation {
-    set turned ""
+    set victim ""
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        $inst setOrient R90
-        set turned [$inst getName]
+      if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        set victim $inst
         break
       }
     }
-    if {$turned eq ""} {
-      puts "FAIL setup no macro to turn"
+    if {$victim eq ""} {
+      puts "FAIL setup no SRAM to turn"
       exit 2
     }
-    puts "planted: $turned turned R90"
+    # Macros stand FIRM, which odb refuses to turn. Turning moves the
+    # outline, so the SRAM goes back to its own footprint.
+    set status [$victim getPlacementStatus]
+    set old [$victim getOrient]
+    lassign [$victim getLocation] x y
+    $victim setPlacementStatus PLACED
+    $victim setOrient R180
+    $victim setLocation $x $y
+    $victim setPlacementStatus $status
+    if {[$victim getOrient] ne "R180"} {
+      puts "FAIL setup [$victim getName] stays [$victim getOrient]"
+      exit 2
+    }
+    puts "planted: [$victim getName] turned from $old to R180"
   }
   layer {
     dict set settings MAX_ROUTING_LAYER M7
@@ -415,25 +467,32 @@ result [expr {$crowded == 0}] macro_halo "$crowded cells within 2 um of a macro"
 # Macro orientation
 # ----------------------------------------------------------------------------
 
-# Fins and gates run one way, so a macro may only be mirrored about the
-# vertical axis; partitions stand R0.
+# Fins and gates run one way, so an SRAM may only be mirrored about the
+# vertical axis. Partitions stand R0.
+set sram_count_target [expr {$level eq "cfe_top" ? 12 : 0}]
+set sram_count 0
 set turned {}
 foreach macro $macros {
-  set allowed [expr {[string match u_channel* [$macro getName]] ? {R0} : {R0 MY}}]
+  set master [[$macro getMaster] getName]
+  if {$master eq "fakeram7_256x256"} {
+    incr sram_count
+    set allowed {R0 MY}
+  } elseif {$master eq "fetch_channel"} {
+    set allowed {R0}
+  } else {
+    lappend turned "[$macro getName]:unknown macro $master"
+    continue
+  }
   if {[$macro getOrient] ni $allowed} {
     lappend turned "[$macro getName]:[$macro getOrient]"
   }
 }
-result [expr {![llength $turned]}] macro_orientation "[llength $macros] macros, turned: $turned"
+result [expr {![llength $turned] && $sram_count == $sram_count_target}] macro_orientation \
+  "$sram_count SRAMs (target $sram_count_target) at R0 or MY, partitions at R0, [llength $macros] macros, off: $turned"
 
 # ----------------------------------------------------------------------------
 # Pin sides and order
 # ----------------------------------------------------------------------------
-
-set axi_order {
-  axi_arvalid axi_arready axi_araddr axi_arlen axi_arsize axi_arburst
-  axi_rvalid axi_rready axi_rdata axi_rresp axi_rlast
-}
 
 proc check_side {block prefixes side} {
   set wrong {}
@@ -489,37 +548,65 @@ if {$level eq "fetch_channel"} {
   check_side $block {axi_* rate_* code_* tile_* pos_*} south
   check_side $block {apb_* *_clk *_rst_n test_mode scan_en scan_in* scan_out*} west
 
-  # Channel i's AXI and rate pins, then engine slice i, west to east.
-  set groups {}
+  # Channel i's AXI and rate pins, then engine slice i, west to east, every
+  # pin in the order of its neighbour's port list
+  set sequence {}
+  set incomplete {}
   for {set channel 0} {$channel < 8} {incr channel} {
-    set channel_pins {}
-    foreach name [concat $axi_order rate_lo rate_ack] {
-      set bits [port_bits $block $name]
-      set width [expr {[llength $bits] / 8}]
-      lappend channel_pins {*}[lrange $bits [expr {$width * $channel}] [expr {$width * ($channel + 1) - 1}]]
+    foreach {kind size} {channel 182 slice 192} {
+      set group [south_group $block $kind $channel]
+      if {[llength $group] != $size} {
+        lappend incomplete "$kind $channel:[llength $group]/$size"
+        continue
+      }
+      foreach bterm $group {
+        lappend sequence [list $bterm "$kind $channel"]
+      }
+      set span($kind,$channel) [list [lindex [pin_position [lindex $group 0]] 0] [lindex [pin_position [lindex $group end]] 0]]
     }
-    set slice_pins {}
-    foreach {name width} {tile_data 128 code_data 32 pos_data 32} {
-      lappend slice_pins {*}[lrange [port_bits $block $name] [expr {$width * $channel}] [expr {$width * ($channel + 1) - 1}]]
-    }
-    lappend groups $channel_pins $slice_pins
   }
-  set previous_east -1
-  set ok 1
   set detail ""
-  foreach group $groups {
-    set xs [lmap bterm $group {lindex [pin_position $bterm] 0}]
-    if {![llength $xs]} {
-      continue
-    }
-    if {[tcl::mathfunc::min {*}$xs] <= $previous_east} {
-      set ok 0
-      set detail "group starting [[lindex $group 0] getName] overlaps the group before it"
+  if {[llength $incomplete]} {
+    set detail "groups short of pins: $incomplete"
+    set sequence {}
+  }
+  set previous ""
+  foreach entry $sequence {
+    lassign $entry bterm group
+    set x [lindex [pin_position $bterm] 0]
+    if {$previous ne "" && $x <= [lindex $previous 2]} {
+      set detail [format "%s (%s) at %.3f um lies west of %s (%s) at %.3f um" \
+        [$bterm getName] $group [um $x] [[lindex $previous 0] getName] [lindex $previous 1] [um [lindex $previous 2]]]
       break
     }
-    set previous_east [tcl::mathfunc::max {*}$xs]
+    set previous [list $bterm $group $x]
   }
-  result $ok pin_order/south_slices $detail
+
+  # Engine control pins within slice 3 or 4, between the channel groups
+  if {$detail eq ""} {
+    set strays {}
+    set control_count 0
+    foreach name {code_valid code_ready code_layer tile_valid tile_first pos_valid pos_last} {
+      foreach bterm [port_bits $block $name] {
+        incr control_count
+        set x [lindex [pin_position $bterm] 0]
+        set in_slice 0
+        foreach channel {3 4} {
+          if {$x > [lindex $span(channel,$channel) 1] && $x < [lindex $span(channel,[expr {$channel + 1}]) 0]} {
+            set in_slice 1
+          }
+        }
+        if {!$in_slice} {
+          lappend strays [$bterm getName]
+        }
+      }
+    }
+    if {[llength $strays] || $control_count != 9} {
+      set detail "$control_count engine control pins (target 9), outside slices 3 and 4: [lrange $strays 0 4]"
+    }
+  }
+  result [expr {$detail eq ""}] pin_order/south \
+    [expr {$detail eq "" ? "[llength $sequence] pins in 16 groups, channel 0 to slice 7" : $detail}]
 }
 
 # ----------------------------------------------------------------------------
@@ -538,21 +625,68 @@ if {$level eq "cfe_top"} {
   result [expr {[llength $partitions] == 8 && $strip_height >= 2.0 && $strip_height <= 5.0}] port_strip \
     [format "%d partitions, strip %.2f um high (2 to 5)" [llength $partitions] $strip_height]
 
+  # The gaps between partitions carry the engine slices from the logic band
+  # down to the strip and hold no AXI wiring. Every cell between an AXI pin
+  # and its partition pin (port buffer, hold buffer or tie cell) and every
+  # cell on a rate pin's own net stands in the strip under the partition row.
+  set row_top [$die yMin]
+  foreach macro $macros {
+    if {[string match u_channel* [$macro getName]]} {
+      set row_top [expr {max($row_top, [[$macro getBBox] yMax])}]
+    }
+  }
   set strays {}
+  set in_gaps 0
+  set kinds {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^(axi|rate)_} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} {
-        lappend strays "[$bterm getName]:unbuffered"
-      } elseif {[[$inst getBBox] yMax] > $strip_top} {
-        lappend strays "[$bterm getName]:[$inst getName]"
+    set nets [list [$bterm getNet]]
+    set cells {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          if {$index == 0} {
+            lappend strays "[$bterm getName]:unbuffered"
+          }
+          continue
+        }
+        if {$inst in $cells} {
+          continue
+        }
+        lappend cells $inst
+        if {[string match axi_* [$bterm getName]] && [is_buffer $inst]} {
+          set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "Y" : "A"}]]
+          if {[$other getNet] ne "NULL" && [$other getNet] ni $nets} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+    foreach inst $cells {
+      set box [$inst getBBox]
+      if {[$box yMax] <= $strip_top} {
+        continue
+      }
+      lappend strays "[$bterm getName]:[$inst getName]"
+      dict incr kinds [expr {[string match TIE* [[$inst getMaster] getName]] ? "tie" : [is_buffer $inst] ? "buffer" : "other"}]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set partition_column 0
+      foreach macro $macros {
+        set partition [$macro getBBox]
+        if {[string match u_channel* [$macro getName]] && $x >= [$partition xMin] && $x <= [$partition xMax]} {
+          set partition_column 1
+        }
+      }
+      if {!$partition_column && [$box yMin] < $row_top} {
+        incr in_gaps
       }
     }
   }
-  result [expr {![llength $strays]}] port_strip_buffers "[llength $strays] off the strip: [lrange $strays 0 4]"
+  result [expr {![llength $strays]}] port_strip_buffers \
+    "[llength $strays] cells of AXI and rate nets off the strip, $in_gaps in the gaps {$kinds}: [lrange $strays 0 4]"
 
   # Partitions in a row on one baseline
   set row_ok 1
