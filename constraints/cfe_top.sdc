@@ -104,6 +104,10 @@ if {$mode eq "flow" && $tree_built} {
   # stopped at both.
   set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
     [get_pins {u_channel*/ch_clk u_switch*/rate_ack*/CLK}]
+  # The APB tree's test mux takes its scan input from the core tree in the
+  # same way.
+  set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
+    [get_pins {u_apb_bridge/*/CLK u_apb_reset/*/CLK}]
 }
 
 # ----------------------------------------------------------------------------

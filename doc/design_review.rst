@@ -145,6 +145,44 @@ D3    Interface reference section 1 says that every   low       Fixed. The inter
       constants, and no table says so.
 ====  ==============================================  ========  ========================================  ========================================
 
+A review of the clock plan (specification, section 9), from the requirements and
+sections 3, 7, 9 and 10 alone, worked the outline's path lengths and the budget
+through it. Its findings are listed below.
+
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+K1    The budget does not close. The leaf lies at     high      Open in part. Gate copies are split by    Runs top-tree-f and top-cts-f (register
+      378 ps, and regional trees of 90 to 270 ps                region and by band (gaps, logic band,     arrivals by region and by tree, section
+      put the latest register at 648 ps (limit                  SRAM channels), take the stronger         13.5 of the specification)
+      600) and the spread at 180 ps (limit 100).                ICGx4 SLVT cell, and each region's roots
+      Nothing balances a region's trees against                 are fed from the trunk net, the leaf or
+      each other.                                               a net of the ungated tree that lands
+                                                                them nearest the mean.
+K2    The channel spines were assumed LVT, putting    high      No fault as built. Both spines use the    Run top-cts-f (ch_clk pins at 434 to
+      the AXI registers at 708 ps or later (limit               trunk's SLVT buffer, and the ch_clk pins  440 ps, AXI registers at about 668 ps)
+      700).                                                     arrive within 6 ps of each other.
+K3    The 40 ps register offset leaves the AXI        medium    Kept. It moves the AXI outputs' hold      Sign-off clocks:port_skew of mem_hi_clk
+      registers' early spread at most 10 ps of the              margin to the inputs, and sign-off's      and mem_lo_clk (run top-signoff-d)
+      50 ps port window.                                        port skew of the channel clocks passed
+                                                                with it (run top-signoff-a).
+K4    Regions of 84.7 um do not follow the            medium    Fixed. A region runs from the middle of   Run top-tree-e (SRAM taps 533 to 567 ps
+      partition pitch of 81.648 um: partition 7's               the gap west of its partition to the      against a mean of 548 ps)
+      pin falls in region 6, boundaries cut three               middle of the gap east of it, with its
+      gaps and two SRAM channels, and partitions 4              leaf over the partition's centre.
+      and 6 find no trunk net near their aim.
+K5    SRAM clock pins stand 109 um above the trunk,   medium    Fixed. Each SRAM tap has a second buffer  Run top-tree-e
+      so every SRAM tap hangs a stub of 84 um or                at the channel's foot that drives the
+      more on a regional net.                                   climb, and the tap is taken there.
+K6    By the premise that OpenSTA passes no edge      medium    No fault. The premise is the flow's:      Sign-off slack and clocks in mode shift
+      through a clock gate whose enable is held at              sign-off times those registers. The       (run top-signoff-d)
+      1, every gated register is unclocked in                   flow leaves scan_en free, so shift paths
+      shift.                                                    are timed and repaired there.
+K7    "Once more" for the SRAM-channel copies reads   low       Fixed in the text: one copy per region    Document only
+      as one copy per gate; "scan_clk drives every              and band; scan_clk enters at the root
+      root" is inaccurate.                                      muxes through its port buffer.
+====  ==============================================  ========  ========================================  ========================================
+
 2 Checked and found sound
 =========================
 
@@ -165,3 +203,11 @@ table write and read around the map grant, the re-derived top for the 69.9 um
 partition (pitch 81.648 um, gap 11.77 um, SRAM row 652.8 um, outline about
 690 x 212 um, 3.3 to 1), and the shift time of the split chains (3,676 cycles,
 36.8 us per load at 100 MHz, which no target limits).
+
+The review of the clock plan also checked these and found them sound: the trunk's
+geometry (about 640 um and eight buffers to every leaf, no segment over 90 um),
+the trunk and spine lines inside the logic band, the even loading of the trunk by
+the partition taps, the enable timing and glitch freedom of a gate clocked at its
+leaf, the channel switch's pulses and its matched sources, the case analysis of
+modes high, low and shift, the single entry of scan_clk through its port buffer,
+and the shift paths between the APB and core trees and into the partitions.

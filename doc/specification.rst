@@ -505,77 +505,126 @@ activity comes from the workload run of the top-level testbench.
 9 Clock structure
 =================
 
+9.1 Core clock
+--------------
+
 Clocks enter on the west edge. The root test muxes of core_clk and apb_clk are
-fixed beside their clock pins, so every tree starts where its clock enters. The
-tree builder then builds each clock's tree over the top's own registers and clock
-gates, estimated on M5 (19 ohm per um). Its top level runs from the west edge along
-the logic band to the die's centre and branches east and west from there.
+fixed beside their pins. The core clock is carried by a trunk that is placed and
+fixed before the tree builder runs (flow/cfe_top/clock_tree.tcl):
 
-Clock gates whose registers placement spread along the logic band are cloned
-before the tree is built, one copy for every 100 um of spread, so that each copy
-serves local registers and the main tree spans the distance. Without the clones
-these registers arrived up to 300 ps away from the rest.
+- a buffer beside the root mux, whose own gate is too weak for a long wire;
+- a buffered trunk along the centre line of the logic band (y = 102.06 um) to the
+  die's centre, with a repeater at least every 90 um;
+- a balanced binary tree along the same line to eight leaf drivers, one in the
+  middle of each region.
 
-The macros' clock pins are held off the tree while it is built, because the tree
-builder would put them on an early macro tree. Each then gets a clock buffer of its
-own beside the pin, fed from the tree net whose measured arrival brings the
-macro's registers nearest the mean arrival at the top's registers:
+A region is one partition pitch wide (81.648 um), from the middle of the gap west
+of its partition to the middle of the gap east of it, and the end regions reach the
+die's edges. It spans the die's full height, so it holds a slice of the logic
+band, the SRAM row's channels, the partition gaps and the port strip. Each leaf
+stands over its partition's centre. Every leaf lies about 640 um of wire and eight
+trunk buffers from the root mux. The trunk buffers are BUFx16f_ASAP7_75t_SL, the
+only SLVT buffers of the clock, because the trunk sets most of the insertion.
 
-- an SRAM is clocked at that mean, since its registers are at its clock pin, so
-  that its 3,192 inputs need few hold buffers;
-- a partition's core_clk pin is clocked its internal insertion earlier (the mean
-  of the shortest and longest clock paths in its timing view);
-- a partition's ch_clk pin stays on its switch's output, which stands beside it.
-  mem_hi_clk and mem_lo_clk get trees of the same shape to the eight switches,
-  whose gates stand side by side.
+Each leaf drives its region's clock gates, which stand beside it, and one buffer
+that roots the region's ungated tree. A clock gate is copied once for each region
+and band that holds its registers, the bands being the gaps and port strip (below
+76.95 um), the logic band and the SRAM row's channels (above 127.44 um), so that no
+gate's tree leaves its region and band. Every copy is an ICGx4_ASAP7_75t_SL,
+because it drives a tree of its own. The tree builder then grows only the regional
+trees: each region's ungated net, the net of each gate copy and the APB root.
 
-The channel clocks' registers at the top are the six of each switch (two
-synchronizers and the enable on each source clock, and rate_ack on the switched
-clock). The AXI ports' budgets count from their mean arrival, while the AXI
-registers sit inside the partitions, behind each partition's own channel clock
-tree. Straight from the spines the switch registers were clocked some 230 ps
-before the partitions' registers, so every AXI input missed hold at the top by
-about 100 ps and took hold buffers in the port buffer strip, which then could not
-be routed (cfe_top route record, run top-grt-c). Two steps bring the two sets
-together (flow/cfe_top/channel_clocks.tcl):
+The regional trees differ in size, so their insertions differ. After the build,
+each gate copy and each ungated buffer takes its clock from the trunk net one
+level above its leaf, from the leaf or from a net of its region's ungated tree,
+at the one that lands its registers nearest the mean arrival at the top's
+registers.
 
-- the partitions' ch_clk pins are levelled to the latest of them with delay
-  stages between each switch's output and its pin;
-- each switch's registers get delay stages of their own, so that they are clocked
-  at their partition's pin arrival plus the partition's channel clock insertion
-  from its slow view, plus an offset of 40 ps (CHANNEL_REGISTER_OFFSET_PS). The
-  offset moves part of the AXI outputs' hold margin, some 64 ps at the fast
-  corner with the registers level, to the inputs, whose own margin in the
-  partition's sign-off is a few ps.
+9.2 Macro taps
+--------------
 
-The switch's clock gates stay on the spine. The enables that they latch are then
-launched later than before, which the gates' setup, a whole period of the source
-clock, takes, and their hold gains.
+The SRAM clk pins and the partitions' core_clk pins are held off the tree while it
+is built. Each then gets a BUFx12f_ASAP7_75t_L beside the pin, fed from a net of
+its region, which may be a trunk net on its leaf's path, the leaf or a net of the
+region's ungated tree. An SRAM's clock pin stands at the north end of its channel,
+some 110 um above the trunk, so a second buffer at the channel's foot drives the
+climb and the tap is taken there. Only nets that pass within 40 um of the tap are
+candidates (70 um for a partition, whose pin lies 25 um below the trunk and up to
+35 um west of its leaf), or else the three nearest, so that no tap hangs a long
+stub on the trunk. The net is chosen whose measured arrival lands the macro's
+registers nearest the mean arrival at the top's registers:
 
-In shift, scan_clk drives every root. Two further measures keep the shift paths
-within one balanced tree:
+- an SRAM's pin is clocked at that mean, since its registers are at the pin;
+- a partition's core_clk pin is clocked its internal insertion earlier, the mean
+  of the shortest and longest clock paths in its slow view (186 ps, run
+  fc-route-b).
 
-- each switch's test mux takes its scan input from the core tree, at the net that
-  brings the channel clock pin level with the partition's core_clk pin, because the
-  partition was closed in shift with both pins clocked together. The core tree
-  carries scan_clk whenever test_mode selects that input, so the function is
-  unchanged;
-- the APB tree, which is small, gets a chain of delay buffers at its root that
-  brings it level with the core tree, so the fourth top chain and the APB
-  crossings do not need strings of hold buffers.
+The taps of a step are placed together. A second round corrects each tap's
+estimate by the error measured in the first (flow/cfe_top/macro_clocks.tcl).
 
-The scripts are flow/cfe_top/cts_pre.tcl, flow/cfe_top/macro_clocks.tcl and
-flow/cfe_top/channel_clocks.tcl.
+9.3 Channel clocks
+------------------
 
-The clock targets are given below.
+mem_hi_clk and mem_lo_clk each run from a buffer at their west pin along a line of
+their own (y = 84.24 and 87.48 um) to a binary tree of the same shape, with one
+leaf at each switch. Both sources therefore reach every switch through the same
+buffers and the same wire length, and the eight ch_clk pins need no levelling
+stages.
+
+The AXI ports' budgets count from the mean arrival of the channel clock at the
+top's registers on it, which are the switches' registers. The partitions' AXI
+registers lie behind the switch and each partition's own channel clock tree
+(231 ps at SS, run fc-route-b), some 330 ps after the spine's leaf. No level of the
+spine lies that late, so each switch's registers still get delay stages of their
+own that clock them at their partition's pin arrival plus that insertion, plus an
+offset of 40 ps (CHANNEL_REGISTER_OFFSET_PS, flow/cfe_top/channel_clocks.tcl).
+Straight from the spine, every AXI input missed hold at the top by about 100 ps
+(run top-grt-c). This is an open item of the clock plan (section 13.5).
+
+9.4 Shift
+---------
+
+In shift, scan_clk enters at the root muxes through its port buffer. Two measures
+keep the shift paths inside one balanced tree:
+
+- each switch's test mux takes its scan input from the core tree of its region, at
+  the net that brings the channel clock pin level with the partition's core_clk
+  pin, because the partition was closed in shift with both pins clocked together;
+- the APB tree's root test mux takes its scan input from region 0 of the core tree,
+  at the net that brings the APB registers level with the core registers. The APB
+  bridge stands at the west pins, so its own tree is far shorter.
+
+The core tree carries scan_clk whenever test_mode selects these inputs, so the
+function is unchanged. The constraints stop core_clk at both in the flow's mode.
+
+9.5 Budget
+----------
+
+The insertion follows from the die's width, because every leaf must lie as far
+from the root as the farthest register. The figures below were measured at SS with
+the 5% derate on the tree's placement estimate (run top-tree-b).
+
+=====================================  ============
+Stage                                  Delay
+=====================================  ============
+Root mux and its buffer                about 40 ps
+Trunk, four segments to the centre     about 170 ps
+Binary tree, four levels to the leaf   about 170 ps
+Leaf (arrival at the leaf net)         378 ps
+Regional tree, gate and buffers        90 to 270 ps
+=====================================  ============
+
+The targets of the clock plan over the hierarchy at SS are given below.
 
 ==================================  =========
 Target                              Limit
 ==================================  =========
+Latest core register                600 ps
 Skew, core_clk over the hierarchy   100 ps
+Port registers from the mean        50 ps
+Clock pin slew at TT                60 ps
+Latest AXI register (via switch)    700 ps
 Skew, each channel clock            80 ps
-Insertion, core_clk                 600 ps
-Insertion, channel clock (switch)   700 ps
 Shortest pulse on ch_clk            0.5 ns
 ==================================  =========
 

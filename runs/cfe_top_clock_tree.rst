@@ -141,3 +141,47 @@ core-to-APB crossing bound (1 ns, counted from the port's reference arrival
 of about 737 ps) cannot meet; its scan input is deselected in high and low.
 The trial numbers come from the same script run in a separate session on
 the tree of top-cts-c.
+
+Runs top-tree-a to top-tree-g: designed distribution
+=====================================================
+
+The tree of top-cts-d was replaced by the distribution of the specification,
+section 9 (flow/cfe_top/clock_tree.tcl, macro_clocks.tcl): a fixed trunk and
+binary tree to eight leaves, regional clock gate copies beside the leaves,
+regional trees by the tree builder, and macro, test and root taps chosen by
+measured arrival. The trials ran the clock tree stage alone on a copy of the
+top's placement (RTL 6090b24 for top-tree-a to top-tree-d, the scorer's input
+register from top-tree-e on). Arrivals are rising, late, at SS with the 5%
+derates on placement parasitics, before repair.
+
+=========  ==========================================================  ===========  ===========  ================
+Run        Change                                                      Leaf         Mean         Registers
+=========  ==========================================================  ===========  ===========  ================
+top-tree-a LVT BUFx16f trunk, repeaters every 90 um                    450-461 ps   625 ps       555-671 ps (a)
+top-tree-b SLVT trunk, first buffer beside the root mux                377-386 ps   549 ps       473-665 ps
+top-tree-c Gates amid their registers, leaf tree over gates too        370-374 ps   595 ps       463-725 ps
+top-tree-d As b, SRAM-channel copies, SLVT regional buffers (trial)    377-389 ps   535 ps       465-646 ps
+top-tree-e Regions on the partition pitch, SRAM taps at channel foot   376-385 ps   548 ps       468-751 ps
+top-tree-f ICGx4 SLVT copies, gap band, roots fed by measured arrival  379-386 ps   526 ps       431-659 ps
+top-tree-g One gate copy per partition gap, at the gap's head          377-385 ps   521 ps       424-589 ps
+=========  ==========================================================  ===========  ===========  ================
+
+(a) Ungated registers only; the sampling of gated registers failed on bracketed
+names in that trial.
+
+Each 85 um trunk segment costs about 50 ps with LVT buffers and 43 ps with
+SLVT, and the root mux's AO21x2 alone took 54 ps on its first segment, so the
+trunk sets some 380 ps of the insertion. A gate and its tree are slower than the
+ungated buffer and its tree. With the gates amid their registers (top-tree-c),
+the tree builder did not balance the gates against the ungated registers, so
+that layout was dropped. The registers of the scorer's code input, code and
+active state stand in the partition gaps near the code pins, 25 to 95 um below
+the trunk. A region's south part holds two half gaps 70 um apart, and their gate
+copies' trees reached 570 to 660 ps (top-tree-f). One copy per gap brought the
+latest register to 589 ps (top-tree-g). The macro taps came within 10 to 40 ps
+of their aims for the SRAMs and 0 to 48 ps for the partitions in top-tree-f.
+
+Run top-cts-e stopped in hold repair after the tree of top-tree-e: 13,806
+endpoints under the 20 ps margin at the start, RSZ-0060 after 14,359 buffers,
+hold WNS -120.8 ps at u_scorer/input_code[52] (a code input register in a gap).
+The stage now keeps what repair inserted and goes on (flow/cfe_top/cts_post.tcl).

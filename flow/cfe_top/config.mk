@@ -111,13 +111,25 @@ export SCAN_CHAIN_BITS        = 16 17 18 19
 
 # Port budgets count from the built tree, so the constraints are read again
 # after it and timing is repaired there instead of by the stock step.
-# The macros' clock pins leave their nets for the tree build and get taps of
-# their own after it (cts_pre.tcl, macro_clocks.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(SDC_FILE)
-export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+
+# Trunks, spines and regional clock gates are placed ahead of the tree
+# builder, which grows only the regional trees (clock_tree.tcl). Macro and
+# test clock taps follow the tree (macro_clocks.tcl, channel_clocks.tcl).
+# The trunk alone is SLVT: it sets most of the insertion, and the top's
+# SLVT share is at its limit.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree.tcl
+export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_SPAN_UM    = 90
+export CLOCK_GATES_AT         = leaf
+export CLOCK_GATE_SPLIT_Y_UM  = 76.95 127.44
+export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
+export CLOCK_TRUNK_Y_UM       = 102.06
+export CHANNEL_SPINE_Y_UM     = 84.24 87.48
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
-export APB_DELAY_STAGE_PS     = 16
+export TAP_REACH_UM           = 40
+export PARTITION_TAP_REACH_UM = 70
 export CHANNEL_DELAY_STAGE_PS = 16
 export CHANNEL_REGISTER_OFFSET_PS = 40
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
@@ -145,10 +157,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_pre.tcl
 # The stock timing repair on the routed guides took over 10 minutes on setup
 # (84 endpoints left, the worst a scan input that it cannot reach) and then
 # met 4,843 hold endpoints, about a hundred buffers a minute (run top-grt-d),
-# so the stage keeps only the electrical repair of POST_GLOBAL_ROUTE_TCL and
-# the rest is left to sign-off's figures and an ECO on the routed database.
+# so the stage repairs hold alone in POST_GLOBAL_ROUTE_TCL, then slew and
+# capacitance once more.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/common/global_route_post.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route_post.tcl
+export GRT_HOLD_MAX_BUFFER_PERCENT = 5
 
 # The clock muxes select a clock ahead of the ports' reference pins, where
 # the stock metrics' report_checks -from does not end.

@@ -1,14 +1,12 @@
 # ============================================================================
-# macro_clocks.tcl : partition and SRAM clock pins onto the built tree
+# macro_clocks.tcl : macro and test clock taps on the built regional trees
 # ============================================================================
 
-# cts_pre.tcl took the macros' clock pins off their nets, so the tree builder
-# saw only the top's registers and clock gates. Each pin now gets a clock
-# buffer of its own beside it, fed from the tree net whose arrival brings the
-# macro's registers nearest the mean arrival at the top's registers: an
-# SRAM's registers are at its clock pin, a partition's are its internal
-# insertion (from its timing view) after its pin. A partition's channel clock
-# pin goes back onto its switch's output, which stands beside it.
+# Each SRAM and partition clock pin gets a buffer of its own beside it, fed
+# from the net of its region whose measured arrival lands the macro's
+# registers nearest the mean arrival at the top's registers. An SRAM's
+# registers are at its pin, and a partition's lie its internal insertion
+# (from its slow view) after the pin.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -22,15 +20,6 @@ estimate_parasitics -placement
 
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc iterm_point {iterm} {
@@ -137,7 +126,6 @@ proc distance_to {net x y} {
 # ----------------------------------------------------------------------------
 
 set clock core_clk
-set root_net [$block findNet [lindex [lindex $::macro_clock_pins 0] 2]]
 
 set sum 0.0
 set count 0
@@ -158,19 +146,295 @@ if {$count == 0} {
 set mean [expr {$sum / $count}]
 utl::info FLW 982 [format "Mean arrival of %s at %d sampled registers: %.1f ps." $clock $count $mean]
 
-set candidates [tree_nets $root_net $clock]
-utl::info FLW 983 "[llength $candidates] nets in the ungated $clock tree."
+# ----------------------------------------------------------------------------
+# Candidate nets by region
+# ----------------------------------------------------------------------------
+
+# A region offers the trunk nets on its leaf's path, the leaf itself and the
+# nets of its ungated tree, each with its measured arrival.
+set trunk_candidates {}
+set tree_candidates {}
+dict for {region entry} $::core_leaves {
+  lassign $entry leaf_net path
+  set trunk {}
+  foreach net $path {
+    set time [arrival [iterm_name [driver_of $net]] $clock]
+    if {$time ne ""} {
+      lappend trunk [list $net $time]
+    }
+  }
+  dict set trunk_candidates $region $trunk
+  set times {}
+  foreach item $trunk {
+    lappend times [format %.1f [lindex $item 1]]
+  }
+  utl::info FLW 993 "Region $region trunk arrivals: [join $times {, }] ps."
+  dict set tree_candidates $region [concat [lrange $trunk end end] \
+    [tree_nets [dict get $::ungated_nets $region] $clock]]
+}
+
+# The clock gate above a tree net, or "" if the net is on an ungated tree
+proc behind_gate {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![is_tree_cell $inst]} {
+      return ""
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+}
+
+# Mean arrival at each region's ungated registers and at its gated ones
+foreach region [lsort -integer [dict keys $::ungated_nets]] {
+  set ungated {}
+  set gated {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [region_of [lindex [$inst getLocation] 0]] != $region} {
+      continue
+    }
+    if {[llength $ungated] + [llength $gated] > 400} {
+      break
+    }
+    set time [pin_arrival $pin $clock]
+    if {$time eq ""} {
+      continue
+    }
+    if {[behind_gate [[$inst findITerm CLK] getNet]] eq ""} {
+      lappend ungated $time
+    } else {
+      lappend gated $time
+    }
+  }
+  foreach kind {ungated gated} {
+    set values [set $kind]
+    if {[llength $values] == 0} {
+      continue
+    }
+    set sorted [lsort -real $values]
+    utl::info FLW 994 [format "Region %d %s: %d registers sampled, %.1f to %.1f ps, mean %.1f ps." \
+      $region $kind [llength $values] [lindex $sorted 0] [lindex $sorted end] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 
 # Delay of the new buffer and of the wire to it, a linear estimate that
-# ranks the candidate nets. The best few are tried in turn and the one whose
-# measured arrival comes nearest the aim is kept.
-set buffer_delay 35.0
-set wire_delay   0.6
-set tries        4
+# picks a candidate net for each tap. All taps of a step are placed at once.
+# The second round corrects each tap's estimate by the error measured in the
+# first, and a tap goes back to its first choice if that came nearer.
+set ::tap_buffer_delay 35.0
+set ::tap_wire_delay   0.6
+set buffer_delay $::tap_buffer_delay
+
+# Candidates are limited to nets that pass within TAP_REACH_UM of the tap,
+# or the three nearest, so that no tap hangs a long stub on the trunk.
+proc near_candidates {candidates x y reach} {
+  set measured {}
+  foreach candidate $candidates {
+    lappend measured [list {*}$candidate [distance_to [lindex $candidate 0] $x $y]]
+  }
+  set measured [lsort -real -index 2 $measured]
+  set near {}
+  foreach candidate $measured {
+    if {[lindex $candidate 2] <= $reach || [llength $near] < 3} {
+      lappend near [lrange $candidate 0 1]
+    }
+  }
+  return $near
+}
+
+proc best_candidate {candidates x y target extra} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time
+    set predicted [expr {$time + $extra + $::tap_wire_delay * [distance_to $net $x $y]}]
+    set error [expr {abs($predicted - $target)}]
+    if {$best eq "" || $error < [lindex $best 2]} {
+      set best [list $net $predicted $error]
+    }
+  }
+  return $best
+}
+
+# items: dicts of input (iterm), candidates, x, y, extra, target and measure
+# (a command returning the arrival to aim). Returns the items with choice
+# (net) and time.
+proc batch_taps {items} {
+  set placed {}
+  foreach item $items {
+    dict set item candidates [near_candidates [dict get $item candidates] [dict get $item x] [dict get $item y] \
+                                [dict get $item reach]]
+    lassign [best_candidate [dict get $item candidates] [dict get $item x] [dict get $item y] \
+               [dict get $item target] [dict get $item extra]] net predicted
+    [dict get $item input] connect $net
+    dict set item first $net
+    dict set item predicted $predicted
+    lappend placed $item
+  }
+  estimate_parasitics -placement
+  set corrected {}
+  foreach item $placed {
+    set time [{*}[dict get $item measure]]
+    if {$time eq ""} {
+      utl::error FLW 987 "No arrival at [dict get $item measure]."
+    }
+    dict set item first_time $time
+    set extra [expr {[dict get $item extra] + $time - [dict get $item predicted]}]
+    set net [lindex [best_candidate [dict get $item candidates] [dict get $item x] [dict get $item y] \
+                       [dict get $item target] $extra] 0]
+    [dict get $item input] connect $net
+    dict set item choice $net
+    lappend corrected $item
+  }
+  estimate_parasitics -placement
+  set result {}
+  set reverted 0
+  foreach item $corrected {
+    set time [{*}[dict get $item measure]]
+    set target [dict get $item target]
+    if {$time eq "" || abs([dict get $item first_time] - $target) < abs($time - $target)} {
+      [dict get $item input] connect [dict get $item first]
+      dict set item choice [dict get $item first]
+      set time [dict get $item first_time]
+      set reverted 1
+    }
+    dict set item time $time
+    lappend result $item
+  }
+  if {$reverted} {
+    estimate_parasitics -placement
+  }
+  return $result
+}
+
+# ----------------------------------------------------------------------------
+# Regional roots
+# ----------------------------------------------------------------------------
+
+# Each region's gate copies and its ungated buffer take their clock from the
+# trunk net one level up (the leaf buffer's input), the leaf or a net of the
+# region's ungated tree, at the one that lands their registers nearest the
+# mean. The gated trees differ in size, so they differ in insertion.
+proc tree_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend pins [iterm_name $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+proc sample_mean {names clock} {
+  set sum 0.0
+  set count 0
+  foreach name $names {
+    set time [arrival $name $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+set roots {}
+dict for {region entry} $::core_leaves {
+  lassign $entry leaf_net path
+  set parent [lindex $path end-1]
+  set leaf_time [arrival [iterm_name [driver_of $leaf_net]] $clock]
+  set parent_time [arrival [iterm_name [driver_of $parent]] $clock]
+  set gate_candidates [concat [list [list $parent $parent_time]] [dict get $tree_candidates $region]]
+  set buffer_candidates [list [list $parent $parent_time] [list $leaf_net $leaf_time]]
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    # The ungated buffer cannot take a net of its own tree.
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm GCLK] getNet]
+      set candidates $gate_candidates
+    } elseif {[string match clkbuf_core_ungated* [$inst getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      set candidates $buffer_candidates
+    } else {
+      continue
+    }
+    set registers [tree_registers $out]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set step [expr {max(1, [llength $registers] / 24)}]
+    set sample {}
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+      lappend sample [lindex $registers $index]
+    }
+    set now [sample_mean $sample $clock]
+    if {$now eq ""} {
+      continue
+    }
+    lassign [iterm_point $iterm] x y
+    lappend roots [dict create input $iterm candidates $candidates x $x y $y \
+                     extra [expr {$now - $leaf_time}] target $mean reach $::env(TAP_REACH_UM) \
+                     measure [list sample_mean $sample $clock] label [$inst getName]]
+  }
+}
+set moved 0
+foreach root [batch_taps $roots] {
+  if {[dict get $root choice] ne [lindex [lindex [dict get $root candidates] 0] 0]} {
+    incr moved
+  }
+}
+utl::info FLW 997 "[llength $roots] regional roots, $moved fed one level up."
+
+set sum 0.0
+set count 0
+set index 0
+foreach pin [all_registers -clock $clock -clock_pins] {
+  if {[incr index] % 8 != 0} {
+    continue
+  }
+  set time [pin_arrival $pin $clock]
+  if {$time ne ""} {
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+}
+set mean [expr {$sum / $count}]
+utl::info FLW 998 [format "Mean arrival of %s after the roots: %.1f ps." $clock $mean]
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set taps {}
@@ -179,27 +443,20 @@ foreach entry $::macro_clock_pins {
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
 
-  if {[[$inst getMaster] getName] eq "fetch_channel" && $pin_name ne "core_clk"} {
+  if {$pin_name eq "ch_clk"} {
     $iterm connect [$block findNet $net_name]
     continue
   }
-  if {$net_name ne [$root_net getName]} {
-    utl::error FLW 984 "$inst_name/$pin_name was on $net_name, not on [$root_net getName]."
-  }
 
+  lassign [iterm_point $iterm] x y
+  set region [region_of $x]
   if {[[$inst getMaster] getName] eq "fetch_channel"} {
     set target [expr {$mean - [view_insertion $pin_name]}]
+    set candidates [concat [dict get $trunk_candidates $region] [dict get $tree_candidates $region]]
   } else {
     set target $mean
+    set candidates [dict get $tree_candidates $region]
   }
-  lassign [iterm_point $iterm] x y
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net time
-    set length [distance_to $net $x $y]
-    lappend ranked [list $net [expr {abs($time + $buffer_delay + $wire_delay * $length - $target)}]]
-  }
-  set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]]
 
   # Buffer just outside the macro, at its clock pin
   set name [string map {/ _} $inst_name]_$pin_name
@@ -223,57 +480,62 @@ foreach entry $::macro_clock_pins {
   lassign [lindex [lsort -real -index 0 $sides] 0] - buffer_x buffer_y
   $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
+  set extra $buffer_delay
 
-  set best ""
-  set best_error 0
-  foreach choice $ranked {
-    set tap [lindex $choice 0]
-    $input connect $tap
-    estimate_parasitics -placement
-    set time [arrival $inst_name/$pin_name $clock]
-    if {$time eq ""} {
-      continue
+  # An SRAM's clock pin is at the north end of its channel, some 110 um above
+  # the trunk, so a second buffer at the channel's foot drives the climb and
+  # the tap is taken there.
+  if {[[$inst getMaster] getName] ne "fetch_channel"} {
+    set foot [odb::dbInst_create $block $buffer_master clkbuf_foot_$name]
+    set climb [odb::dbNet_create $block clknet_foot_$name]
+    $climb setSigType CLOCK
+    foreach pin [$foot getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin connect $climb
+      } elseif {[$pin isInputSignal]} {
+        set foot_input $pin
+      }
     }
-    set error [expr {abs($time - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
+    $input connect $climb
+    set input $foot_input
+    set y [expr {[$box yMin] - 2 * $dbu}]
+    $foot setLocation $x $y
+    $foot setPlacementStatus PLACED
+    set extra [expr {2 * $buffer_delay + 20.0}]
   }
-  if {$best eq ""} {
-    utl::error FLW 987 "No tap reaches $inst_name/$pin_name."
+
+  if {[[$inst getMaster] getName] eq "fetch_channel"} {
+    set reach $::env(PARTITION_TAP_REACH_UM)
+  } else {
+    set reach $::env(TAP_REACH_UM)
   }
-  $input connect $best
-  lappend taps [list $inst_name $pin_name $target [$best getName]]
+  lappend taps [dict create input $input candidates $candidates x $x y $y extra $extra reach $reach \
+                  target $target measure [list arrival $inst_name/$pin_name $clock] label $inst_name/$pin_name]
 }
+set taps [batch_taps $taps]
 
 detailed_placement
 global_connect
 
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-
 estimate_parasitics -placement
 foreach tap $taps {
-  lassign $tap inst_name pin_name target net_name
-  set time [arrival $inst_name/$pin_name $clock]
-  utl::info FLW 985 [format "%s/%s from %s: arrival %s ps, aim %.1f ps." \
-    $inst_name $pin_name $net_name $time $target]
+  set time [{*}[dict get $tap measure]]
+  utl::info FLW 985 [format "%s from %s: arrival %s ps, aim %.1f ps." \
+    [dict get $tap label] [[dict get $tap choice] getName] $time [dict get $tap target]]
 }
 
 # ----------------------------------------------------------------------------
-# APB tree
+# Scan clock of the APB tree
 # ----------------------------------------------------------------------------
 
 # In shift, scan_clk drives the APB tree and the core tree alike, and the
-# top's fourth chain runs from core registers into the APB bridge's. The APB
-# tree is small and some 600 ps earlier than the core tree, which would cost
-# each shift and crossing path between them a string of hold buffers, so a
-# chain of delay buffers at its root brings it level with the core tree.
-set apb_clock  apb_clk
-set apb_root   [$block findNet apb_root_clk]
-set apb_pins   [all_registers -clock $apb_clock -clock_pins]
+# top's fourth chain runs between core and APB bridge registers. The APB
+# bridge stands at the west pins, so its tree is far shorter than the core
+# tree. Its root test mux therefore takes scan_clk from region 0 of the core
+# tree, which carries scan_clk whenever test_mode selects that input, at the
+# net that brings the APB registers level with the core registers. The scan
+# path is measured with core_clk, which the same tree carries outside test
+# mode.
 proc mean_arrival {pins clock} {
   set sum 0.0
   set count 0
@@ -285,72 +547,27 @@ proc mean_arrival {pins clock} {
     }
   }
   if {$count == 0} {
-    utl::error FLW 988 "No register arrival of $clock."
+    return ""
   }
   return [expr {$sum / $count}]
 }
-set apb_mean [mean_arrival $apb_pins $apb_clock]
 
-set delay_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
-set stage_delay  $::env(APB_DELAY_STAGE_PS)
-
-# Delay stages are inserted between the chain's last net and the tree, in
-# two rounds: the second takes the stage delay measured in the first.
-set ::apb_chain_end   $apb_root
-set ::apb_chain_count 0
-set ::apb_delay_master $delay_master
-proc extend_chain {stages} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set driver [driver_of $::apb_chain_end]
-  lassign [iterm_point $driver] x y
-  set loads {}
-  foreach iterm [$::apb_chain_end getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
+set scan_net [$block findNet clknet_scan_clk_port]
+set apb_input ""
+foreach iterm [$scan_net getITerms] {
+  if {[string match u_apb_clk_mux/* [[$iterm getInst] getName]]} {
+    set apb_input $iterm
   }
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set count $::apb_chain_count
-    set buffer [odb::dbInst_create $block $::apb_delay_master clkbuf_apb_delay_$count]
-    set net [odb::dbNet_create $block clknet_apb_delay_$count]
-    $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $::apb_chain_end
-      } elseif {[$pin isOutputSignal]} {
-        $pin connect $net
-      }
-    }
-    $buffer setLocation [expr {$x + (1 + $count % 8) * $dbu}] [expr {$y + ($count / 8 + 1) * round(0.27 * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set ::apb_chain_end $net
-    incr ::apb_chain_count
-  }
-  foreach iterm $loads {
-    $iterm connect $::apb_chain_end
-  }
-  estimate_parasitics -placement
 }
-
-set before $apb_mean
-for {set round 0} {$round < 2} {incr round} {
-  set stages [expr {int(round(($mean - $before) / $stage_delay))}]
-  if {$stages <= 0} {
-    break
-  }
-  extend_chain $stages
-  set after [mean_arrival $apb_pins $apb_clock]
-  set stage_delay [expr {max(5.0, ($after - $before) / $stages)}]
-  set before $after
+if {$apb_input eq ""} {
+  utl::error FLW 988 "No scan_clk input in u_apb_clk_mux."
 }
-if {$::apb_chain_count > 0} {
-  detailed_placement
-  global_connect
-  estimate_parasitics -placement
-}
-utl::info FLW 989 [format "APB tree: mean arrival %.1f ps before, %d delay stages, %.1f ps after (core %.1f ps)." \
-  $apb_mean $::apb_chain_count [mean_arrival $apb_pins $apb_clock] $mean]
+set ::apb_registers [all_registers -clock apb_clk -clock_pins]
+lassign [iterm_point $apb_input] x y
+set tap [lindex [batch_taps [list [dict create input $apb_input candidates [dict get $tree_candidates 0] \
+  x $x y $y extra 90.0 reach $::env(TAP_REACH_UM) target $mean measure [list mean_arrival $::apb_registers $clock]]]] 0]
+utl::info FLW 989 [format "APB scan input from %s: APB registers at %.1f ps, core %.1f ps." \
+  [[dict get $tap choice] getName] [dict get $tap time] $mean]
 
 # ----------------------------------------------------------------------------
 # Channel clock registers of the top level
@@ -363,15 +580,11 @@ source $::env(PROJECT_ROOT)/flow/cfe_top/channel_clocks.tcl
 # ----------------------------------------------------------------------------
 
 # In shift, each switch's test mux puts scan_clk on its partition's channel
-# clock pin. Straight from the scan_clk port, it would reach that pin some
-# 500 ps before the core tree brings scan_clk to the partition's core_clk
-# pin, while the partition was closed in shift with both pins clocked
-# together. The test mux's scan input is therefore fed from the core tree,
-# which carries scan_clk whenever test_mode selects that input, at the net
-# that brings the channel clock pin level with the core clock pin. Here the
-# scan path is measured with core_clk, which the same tree carries outside
-# test mode.
-set scan_net [$block findNet scan_clk]
+# clock pin, while the partition was closed in shift with both pins clocked
+# together. The test mux's scan input is therefore fed from the core tree of
+# its region at the net that brings the channel clock pin level with the core
+# clock pin, measured with core_clk as above.
+set scan_taps {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   if {$pin_name ne "ch_clk"} {
@@ -389,35 +602,14 @@ foreach entry $::macro_clock_pins {
   }
   set target [arrival $inst_name/core_clk $clock]
   lassign [iterm_point $scan_input] x y
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate net time
-    set length [distance_to $net $x $y]
-    lappend ranked [list $net [expr {abs($time + 2 * $buffer_delay + $wire_delay * $length - $target)}]]
-  }
-  set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$tries - 1}]]
-  set best ""
-  set best_error 0
-  foreach choice $ranked {
-    set tap [lindex $choice 0]
-    $scan_input connect $tap
-    estimate_parasitics -placement
-    set time [arrival $inst_name/ch_clk $clock]
-    if {$time eq ""} {
-      continue
-    }
-    set error [expr {abs($time - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $tap
-      set best_error $error
-      set best_time $time
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 991 "No tap reaches the scan input of u_switch$channel."
-  }
-  $scan_input connect $best
-  utl::info FLW 992 [format "u_switch%s scan input from %s: %s/ch_clk at %.1f ps, core_clk at %.1f ps." \
-    $channel [$best getName] $inst_name $best_time $target]
+  set region [region_of $x]
+  set candidates [concat [dict get $trunk_candidates $region] [dict get $tree_candidates $region]]
+  lappend scan_taps [dict create input $scan_input candidates $candidates x $x y $y \
+                       extra [expr {2 * $buffer_delay}] target $target reach $::env(TAP_REACH_UM) \
+                       measure [list arrival $inst_name/ch_clk $clock] label u_switch$channel]
+}
+foreach tap [batch_taps $scan_taps] {
+  utl::info FLW 992 [format "%s scan input from %s: ch_clk at %.1f ps, core_clk at %.1f ps." \
+    [dict get $tap label] [[dict get $tap choice] getName] [dict get $tap time] [dict get $tap target]]
 }
 estimate_parasitics -placement

@@ -16,14 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 
-# M8 and M9 cover the whole die and carry the supply pins. M5 and M6 start
+# M8 and M9 cover the whole die and carry the supply pins. M5 straps stand
+# at half the M6 pitch, since the scorer's dense cluster dropped 2.0% on VSS
+# with both at 10.8 um (run top-signoff-a). M5 and M6 start
 # 1.0 um above the core edge, so that one pair of each lies in the port buffer
 # strip under the partitions and ties its rails to the M7 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8  -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4   -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8  -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6  -offset 4.0

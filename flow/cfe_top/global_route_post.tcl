@@ -1,0 +1,19 @@
+# ============================================================================
+# global_route_post.tcl : hold repair on the global routes of cfe_top
+# ============================================================================
+
+# The stock repair on the routed guides is skipped for its setup run time,
+# so hold alone is repaired here with the guides' parasitics at both
+# corners, and the AXI cells are kept in the port strip.
+source $::env(PROJECT_ROOT)/flow/cfe_top/legalize_limits.tcl
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -max_buffer_percent $::env(GRT_HOLD_MAX_BUFFER_PERCENT) -verbose
+source $::env(PROJECT_ROOT)/flow/cfe_top/strip_cells.tcl
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
+global_connect
+
+source $::env(PROJECT_ROOT)/flow/common/global_route_post.tcl
