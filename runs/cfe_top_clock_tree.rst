@@ -163,7 +163,7 @@ top-tree-c Gates amid their registers, leaf tree over gates too        370-374 p
 top-tree-d As b, SRAM-channel copies, SLVT regional buffers (trial)    377-389 ps   535 ps       465-646 ps
 top-tree-e Regions on the partition pitch, SRAM taps at channel foot   376-385 ps   548 ps       468-751 ps
 top-tree-f ICGx4 SLVT copies, gap band, roots fed by measured arrival  379-386 ps   526 ps       431-659 ps
-top-tree-g One gate copy per partition gap, at the gap's head          377-385 ps   521 ps       424-589 ps
+top-tree-g One gate copy per gap, at its head (CLOCK_GAP_COPIES = 1)  377-385 ps   521 ps       424-589 ps
 =========  ==========================================================  ===========  ===========  ================
 
 (a) Ungated registers only; the sampling of gated registers failed on bracketed
@@ -178,7 +178,10 @@ that layout was dropped. The registers of the scorer's code input, code and
 active state stand in the partition gaps near the code pins, 25 to 95 um below
 the trunk. A region's south part holds two half gaps 70 um apart, and their gate
 copies' trees reached 570 to 660 ps (top-tree-f). One copy per gap brought the
-latest register to 589 ps (top-tree-g). The macro taps came within 10 to 40 ps
+latest register to 589 ps (top-tree-g), and the hold WNS after the stage's
+repair from -119.7 ps (top-cts-f, the tree of top-tree-f) to -59.0 ps, with
+11,882 hold buffers against 12,225. It came after the routed run had started,
+so CLOCK_GAP_COPIES stays 0 until it is routed. The macro taps came within 10 to 40 ps
 of their aims for the SRAMs and 0 to 48 ps for the partitions in top-tree-f.
 
 Run top-cts-e stopped in hold repair after the tree of top-tree-e: 13,806

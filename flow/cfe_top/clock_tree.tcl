@@ -210,9 +210,10 @@ foreach iterm $root_sinks {
 
 # Registers in the SRAM row's channels (above the second
 # CLOCK_GATE_SPLIT_Y_UM) get gate copies of their own, apart from the logic
-# band's. Those in the partition gaps and the port strip (below the first)
-# get one copy for each gap, at the gap's head, since a region's south part
-# holds two half gaps 70 um apart. No gate's tree then spans two of them.
+# band's, and so do those in the partition gaps and the port strip (below
+# the first). With CLOCK_GAP_COPIES, the latter get one copy for each gap, at
+# the gap's head, since a region's south part holds two half gaps 70 um
+# apart.
 set ::gap_xs [list [expr {([$core xMin] + [lindex $partitions 0 0]) / 2.0}]]
 for {set index 1} {$index < [llength $partitions]} {incr index} {
   lappend ::gap_xs [expr {([lindex $partitions [expr {$index - 1}] 1] + [lindex $partitions $index 0]) / 2.0}]
@@ -243,7 +244,7 @@ foreach gate $gates {
     foreach split $split_ys {
       incr level [expr {$y >= $split}]
     }
-    if {$level == 0} {
+    if {$level == 0 && $::env(CLOCK_GAP_COPIES)} {
       dict lappend by_region [list gap [nearest_gap $x]] $iterm
     } else {
       dict lappend by_region [list [region_of $x] $level] $iterm

@@ -125,6 +125,7 @@ export CLOCK_TRUNK_SPAN_UM    = 90
 export CLOCK_GATES_AT         = leaf
 export CLOCK_GATE_SPLIT_Y_UM  = 76.95 127.44
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
+export CLOCK_GAP_COPIES       = 0
 export CLOCK_TRUNK_Y_UM       = 102.06
 export CHANNEL_SPINE_Y_UM     = 84.24 87.48
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
