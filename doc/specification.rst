@@ -531,9 +531,8 @@ that roots the region's ungated tree. A clock gate is copied once for each regio
 and band that holds its registers, the bands being the gaps and port strip (below
 76.95 um), the logic band and the SRAM row's channels (above 127.44 um), so that no
 gate's tree leaves its region and band. A region's part of the gaps holds two half
-gaps about 70 um apart. With CLOCK_GAP_COPIES = 1 a gate gets one copy for each
-gap instead, at the gap's head (run top-tree-g), which is not yet in the routed
-top. Every copy is an ICGx4_ASAP7_75t_SL,
+gaps about 70 um apart. A gate therefore gets one copy for each gap instead, at
+the gap's head (CLOCK_GAP_COPIES, run top-tree-g). Every copy is an ICGx4_ASAP7_75t_SL,
 because it drives a tree of its own. The tree builder then grows only the regional
 trees: each region's ungated net, the net of each gate copy and the APB root.
 

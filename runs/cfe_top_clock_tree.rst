@@ -180,8 +180,11 @@ the trunk. A region's south part holds two half gaps 70 um apart, and their gate
 copies' trees reached 570 to 660 ps (top-tree-f). One copy per gap brought the
 latest register to 589 ps (top-tree-g), and the hold WNS after the stage's
 repair from -119.7 ps (top-cts-f, the tree of top-tree-f) to -59.0 ps, with
-11,882 hold buffers against 12,225. It came after the routed run had started,
-so CLOCK_GAP_COPIES stays 0 until it is routed. The macro taps came within 10 to 40 ps
+11,882 hold buffers against 12,225. The run from top-tree-e's tree (top-cts-f) then
+stopped in hold repair on the global routes (RSZ-0060 after 4,207 buffers,
+hold WNS -123.8 ps at u_scorer/code_q[117] SI), so the routed run
+top-route-b continues from top-tree-g's tree, and the stage keeps what repair
+inserted (flow/cfe_top/global_route_post.tcl, at most 3% buffers). The macro taps came within 10 to 40 ps
 of their aims for the SRAMs and 0 to 48 ps for the partitions in top-tree-f.
 
 Run top-cts-e stopped in hold repair after the tree of top-tree-e: 13,806

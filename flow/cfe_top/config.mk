@@ -125,7 +125,7 @@ export CLOCK_TRUNK_SPAN_UM    = 90
 export CLOCK_GATES_AT         = leaf
 export CLOCK_GATE_SPLIT_Y_UM  = 76.95 127.44
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
-export CLOCK_GAP_COPIES       = 0
+export CLOCK_GAP_COPIES       = 1
 export CLOCK_TRUNK_Y_UM       = 102.06
 export CHANNEL_SPINE_Y_UM     = 84.24 87.48
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
@@ -162,7 +162,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/global_route_pre.tcl
 # capacitance once more.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/global_route_post.tcl
-export GRT_HOLD_MAX_BUFFER_PERCENT = 5
+export GRT_HOLD_MAX_BUFFER_PERCENT = 3
 
 # The clock muxes select a clock ahead of the ports' reference pins, where
 # the stock metrics' report_checks -from does not end.

@@ -8,8 +8,11 @@
 source $::env(PROJECT_ROOT)/flow/cfe_top/legalize_limits.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -max_buffer_percent $::env(GRT_HOLD_MAX_BUFFER_PERCENT) -verbose
+# Repair that runs out of buffers (RSZ-0060) keeps what it inserted.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+              -max_buffer_percent $::env(GRT_HOLD_MAX_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 946 "Hold repair on the global routes stopped: $message"
+}
 source $::env(PROJECT_ROOT)/flow/cfe_top/strip_cells.tcl
 detailed_placement
 global_route -end_incremental \
