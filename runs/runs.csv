@@ -27,3 +27,13 @@ top-signoff-b,2026-12-23 13:08,6090b24,cfe_top,full sign-off run with --record (
 top-eco-b,2026-12-23 13:10,6090b24,cfe_top,repair round (incremental detailed route stopped; placement kept),-324.1 (flow mode),-2331.5 (flow mode),,-10.0 (flow mode, before routing),97,,,,cfe_top_signoff.rst
 top-signoff-c,2026-12-23 15:21,6090b24,cfe_top,full sign-off run of top-eco-b (SIGNOFF FAIL; worse than top-route-a),-378.5,,-378.5,-118.8,511,0,77836,10140.8,cfe_top_signoff.rst
 top-eco-c,2026-12-23 16:59,6090b24,cfe_top,repair round without clock-wire buffers (detailed route stopped at 20 violations),-317.3 (flow mode),,,-11.4 (flow mode, before routing),798,,,,cfe_top_signoff.rst
+top-tree-a,2026-12-23 18:25,6090b24,cfe_top,designed clock distribution: LVT trunk (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
+top-tree-b,2026-12-23 18:35,6090b24,cfe_top,designed clock distribution: SLVT trunk (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
+top-tree-c,2026-12-23 18:40,6090b24,cfe_top,gates amid their registers (tree stage only; dropped),,,,,,,,,cfe_top_clock_tree.rst
+top-tree-d,2026-12-23 18:50,6090b24,cfe_top,SRAM-channel gate copies (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
+top-cts-e,2026-12-23 19:10,13043e2,cfe_top,clock tree and repair (stopped RSZ-0060 in hold repair),,,,-120.8 (flow mode),,,,,cfe_top_clock_tree.rst
+top-tree-e,2026-12-23 19:27,13043e2,cfe_top,regions on the partition pitch and SRAM foot taps (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
+top-tree-f,2026-12-23 19:35,13043e2,cfe_top,ICGx4 SLVT gate copies and root taps (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
+top-cts-f,2026-12-23 19:50,13043e2,cfe_top,clock tree and repair on top-tree-f's tree,-151.6 (high),-479.3,,-119.7,,,,,cfe_top_clock_tree.rst
+top-grt-f,2026-12-23 20:40,13043e2,cfe_top,global route and hold repair (stopped RSZ-0060 after 4207 buffers),,,,-123.8 (flow mode),0,,,,cfe_top_clock_tree.rst
+top-tree-g,2026-12-23 19:52,13043e2,cfe_top,one gate copy per partition gap; tree and repair,,,,-59.0 (flow mode),,,,,cfe_top_clock_tree.rst

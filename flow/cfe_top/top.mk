@@ -31,3 +31,18 @@ top-picture: $(PICTURE_ODB)
 	openroad -no_init -exit <(echo 'read_db $(PICTURE_ODB); write_def build/cfe_top/picture.def')
 	klayout -zz -r scripts/layout_picture.py -rd def=build/cfe_top/picture.def \
 	  -rd png=$(PICTURE_PNG) -rd lefs="$(TOP_LEFS)" -rd width=1800
+
+# Picture of the clock distribution: trunk (red), channel spines (blue),
+# regional gates' trees (orange) and other tree nets (green), each net drawn
+# from its driver to every load (doc/images/cfe_top_clock.png is the top back
+# end's 4_1_tree.odb)
+CLOCK_PICTURE_ODB ?= build/cfe_top_be/results/asap7/cfe_top/base/4_1_tree.odb
+CLOCK_PICTURE_PNG ?= build/cfe_top/clock.png
+
+.PHONY: clock-picture
+clock-picture: $(CLOCK_PICTURE_ODB)
+	mkdir -p build/cfe_top
+	SEGMENT_ODB=$(CLOCK_PICTURE_ODB) SEGMENT_OUT=build/cfe_top/clock_segments.txt \
+	  openroad -exit -no_init scripts/clock_segments.tcl
+	klayout -zz -r scripts/clock_picture.py -rd segments=build/cfe_top/clock_segments.txt \
+	  -rd png=$(CLOCK_PICTURE_PNG) -rd width=1800
