@@ -1042,3 +1042,31 @@ the port registers' skew rose to 195.7 ps: the clock-wire buffers were small
 cells on the core tree, and the hold buffers were placed up to 58 um from
 their loads. The routed top of top-route-a therefore stays the final database,
 and the clock-wire step is off in the round's settings.
+
+13.5 Closure on the designed clock
+----------------------------------
+
+The top was rebuilt with the scorer's input register and the clock structure of
+section 9 (run top-route-b, signed off without drc and the function checks as
+run top-signoff-d). The designed distribution met the insertion targets over the
+hierarchy (core_clk 577.6 ps, channel clocks 632.0 to 668.4 ps, each channel
+clock's skew under 27 ps) and cut the hold endpoints at FF from 1,670 to 51. The
+M5 straps at half pitch brought VSS drop to 0.92%. The results are compared below.
+
+===================================  =====================  =====================
+Figure                               top-route-a            top-route-b
+===================================  =====================  =====================
+Setup WNS at SS, high                -243.1 ps              -202.4 ps
+Hold WNS at FF, high                 -123.2 ps              -33.1 ps
+core_clk skew over the hierarchy     263.6 ps               124.9 ps
+Port registers from the mean (SS)    102.6 ps               57.5 ps
+Clock pin slew at TT                 252.3 ps               63.4 ps
+VSS drop                             2.018%                 0.92%
+===================================  =====================  =====================
+
+The misses that remain are listed in the pending list with their causes. The
+largest are a setup path inside the scorer from its token_valid registers into its
+code operand registers, shift hold into the APB bridge, whose scan tap lands its
+registers 114 ps after the core mean, and core_clk skew over the hierarchy, where
+the regional trees still differ by up to 165 ps before the root taps. The
+channel clocks' switch registers keep their delay stages (section 9.3).

@@ -1,6 +1,6 @@
-=================================
+==================================
 cfe_top: clock tree (runs top-cts)
-=================================
+==================================
 
 All runs start from the top's placement in build/cfe_top_be, against the routed
 partition's views (run fc-route-b). Arrivals are rising, late, at the slow corner
@@ -154,17 +154,17 @@ top's placement (RTL 6090b24 for top-tree-a to top-tree-d, the scorer's input
 register from top-tree-e on). Arrivals are rising, late, at SS with the 5%
 derates on placement parasitics, before repair.
 
-=========  ==========================================================  ===========  ===========  ================
-Run        Change                                                      Leaf         Mean         Registers
-=========  ==========================================================  ===========  ===========  ================
-top-tree-a LVT BUFx16f trunk, repeaters every 90 um                    450-461 ps   625 ps       555-671 ps (a)
-top-tree-b SLVT trunk, first buffer beside the root mux                377-386 ps   549 ps       473-665 ps
-top-tree-c Gates amid their registers, leaf tree over gates too        370-374 ps   595 ps       463-725 ps
-top-tree-d As b, SRAM-channel copies, SLVT regional buffers (trial)    377-389 ps   535 ps       465-646 ps
-top-tree-e Regions on the partition pitch, SRAM taps at channel foot   376-385 ps   548 ps       468-751 ps
-top-tree-f ICGx4 SLVT copies, gap band, roots fed by measured arrival  379-386 ps   526 ps       431-659 ps
-top-tree-g One gate copy per gap, at its head (CLOCK_GAP_COPIES = 1)  377-385 ps   521 ps       424-589 ps
-=========  ==========================================================  ===========  ===========  ================
+==========  ==========================================================  ===========  ===========  ================
+Run         Change                                                      Leaf         Mean         Registers
+==========  ==========================================================  ===========  ===========  ================
+top-tree-a  LVT BUFx16f trunk, repeaters every 90 um                    450-461 ps   625 ps       555-671 ps (a)
+top-tree-b  SLVT trunk, first buffer beside the root mux                377-386 ps   549 ps       473-665 ps
+top-tree-c  Gates amid their registers, leaf tree over gates too        370-374 ps   595 ps       463-725 ps
+top-tree-d  As b, SRAM-channel copies, SLVT regional buffers (trial)    377-389 ps   535 ps       465-646 ps
+top-tree-e  Regions on the partition pitch, SRAM taps at channel foot   376-385 ps   548 ps       468-751 ps
+top-tree-f  ICGx4 SLVT copies, gap band, roots fed by measured arrival  379-386 ps   526 ps       431-659 ps
+top-tree-g  One gate copy per gap, at its head (CLOCK_GAP_COPIES = 1)  377-385 ps   521 ps       424-589 ps
+==========  ==========================================================  ===========  ===========  ================
 
 (a) Ungated registers only; the sampling of gated registers failed on bracketed
 names in that trial.

@@ -37,3 +37,7 @@ top-tree-f,2026-12-23 19:35,13043e2,cfe_top,ICGx4 SLVT gate copies and root taps
 top-cts-f,2026-12-23 19:50,13043e2,cfe_top,clock tree and repair on top-tree-f's tree,-151.6 (high),-479.3,,-119.7,,,,,cfe_top_clock_tree.rst
 top-grt-f,2026-12-23 20:40,13043e2,cfe_top,global route and hold repair (stopped RSZ-0060 after 4207 buffers),,,,-123.8 (flow mode),0,,,,cfe_top_clock_tree.rst
 top-tree-g,2026-12-23 19:52,13043e2,cfe_top,one gate copy per partition gap; tree and repair,,,,-59.0 (flow mode),,,,,cfe_top_clock_tree.rst
+top-cts-g,2026-12-23 19:58,13043e2,cfe_top,clock tree (top-tree-g) and repair,-343.3 (flow mode),,,-59.0 (flow mode),,,,,cfe_top_closure.rst
+top-grt-g,2026-12-23 21:18,13043e2,cfe_top,global route and hold repair (3% bar),,,,-47.5 (flow mode),0,,,,cfe_top_closure.rst
+top-route-b,2026-12-23 22:15,13043e2,cfe_top,detailed route and GDS,-202.4 (flat),-4442.3 (flat),-202.4 (flat),-101.5 (flat),0,,70942,9772.3,cfe_top_closure.rst
+top-signoff-d,2026-12-23 22:40,13043e2,cfe_top,sign-off without drc and function checks (SIGNOFF FAIL),-202.4,,-202.4,-33.1,0,,70942,9772.3,cfe_top_closure.rst

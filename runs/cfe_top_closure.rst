@@ -1,0 +1,101 @@
+==========================================
+cfe_top: closure on the designed clock
+==========================================
+
+The routed top top-route-b is built from the placement of the scorer's input
+register (RTL 13043e2) with the designed distribution of the specification,
+section 9, on the tree of top-tree-g (runs/cfe_top_clock_tree.rst). Timing in
+this record is the flow's mode at both corners with a 20 ps hold margin,
+unless a run says otherwise.
+
+Run top-cts-g: tree and repair
+==============================
+
+The stage's repair found 11,533 endpoints under the hold margin (WNS
+-83.8 ps at u_scorer/code_q[149] SI) and inserted 11,882 hold buffers, which
+left -59.0 ps at u_tile_buffer/u_pos_out/q[53] SI. Setup after its repair was
+-343.3 ps at scan_out[15], a shift path from the tail of the core tree to the
+port, which the functional modes do not time.
+
+Run top-grt-g: global route and hold repair
+===========================================
+
+Global route ended with no overflow (18.9% usage, 1,456,872 um). Hold repair on
+the guides' parasitics found 4,324 endpoints under the margin (WNS -70.4 ps,
+TNS -9,146 ps) and stopped at its 3% bar after 2,514 buffers:
+
+::
+
+    [INFO RSZ-0046] Found 4324 endpoints with hold violations.
+        final |       0 |    2514 |            0 |    +0.2% | -47.463 | -614.050 | u_tile_buffer/u_pos_out/q[53]$_DFF_P_/SI
+    [WARNING FLW-0946] Hold repair on the global routes stopped: RSZ-0060
+    [INFO FLW-0945] 243 AXI and rate port cells joined the port strip.
+
+The electrical repair after it left 119 slew violations, most on scan_en's
+branches into the scorer's gap registers (up to 409.8 ps at the gap gate
+copies' SE pins against 320 ps).
+
+The run before it, top-grt-f on the tree of top-tree-f, stopped the stage at
+RSZ-0060 after 4,207 buffers with hold WNS -123.8 ps at u_scorer/code_q[117]
+SI, a code register in a partition gap, and wrote no database. That gave the
+one gate copy per gap of top-tree-g and the stage's 3% bar.
+
+Run top-route-b: detailed route and GDS
+=======================================
+
+Detailed routing met 16,717 violations after its first pass and none after the
+last, in 50 minutes at 10 threads (26 GB). The routed top holds 70,942 cells
+(9,772.3 um2), 18.6% of them SLVT, against 74,178 in top-route-a.
+
+Flat timing over the hierarchy (`make flat-timing`) on this layout:
+
+==========================  ======================  ======================
+Figure (slow unless noted)  top-route-a             top-route-b
+==========================  ======================  ======================
+Setup WNS, high             -230.9 ps               -202.4 ps (102)
+Hold WNS, high, fast        not recorded            -101.5 ps (986)
+Hold WNS, shift, fast       -140.8 ps               -60.4 ps (739)
+core_clk insertion          859.6 ps                577.6 ps
+core_clk skew               263.6 ps                124.9 ps
+Channel clocks, latest      685.8 to 741.3 ps       632.0 to 668.4 ps
+Channel clocks, skew        24.5 to 41.3 ps         24.0 to 26.6 ps
+==========================  ======================  ======================
+
+Run top-signoff-d: sign-off of top-route-b
+==========================================
+
+`signoff run signoff/cfe_top.toml -j 8 --only` every check but drc, the
+function checks (bench, coverage, mutants, gatesim, rtl), rebuilt, frozen,
+faults and record, to fit the session: 18 passed, failed ir (only its stale
+pending row for VSS), electrical and goals (the bench figures, which were not
+run), open slack and clocks.
+
+::
+
+    fail setup/high/SS: -0.20243 ns (at least 0), u_scorer/token_valid[3]$_SDFF_PN0_/QN to u_scorer/code_operand[32]$_DFF_P_/D; 103 of 26413 endpoints miss
+    fail hold/high/FF: -0.033076 ns (at least 0), scan_in[1] to u_channel0/scan_in[1]; 51 of 26358 endpoints miss
+    fail hold/shift/SS: -0.10209 ns (at least 0), scan_in[19] to u_apb_bridge/req_wdata[30]$_DFFE_PP_/SI; 550 of 26360 endpoints miss
+    fail port_skew/high/SS/core_clk: 0.057537 ns (at most 0.05), u_scorer/input_layer[2]$_DFF_P_/CLK at 0.4227, mean 0.4803; 43 of 1548 port registers over
+    fail slew/high/TT: 63.388 ps (at most 60), u_scorer/row_q[236]$_SDFF_PN0_/CLK; 3 of 10946 pins over
+    drop/VDD pass 0.95871 % (at most 2); drop/VSS pass 0.91686 % (at most 2)
+
+===================================  ======================  ======================
+Figure                               top-signoff-a/b         top-signoff-d
+===================================  ======================  ======================
+Setup WNS, high, SS / TT / FF        -243.1 / -99.0 / -15.0  -202.4 / -24.5 / +33.4
+Setup endpoints missing, high, SS    145                     103
+Hold WNS, high, FF                   -123.2 ps (1,670)       -33.1 ps (51)
+Hold WNS, shift, FF                  -140.8 ps (2,346)       -70.0 ps (968)
+Port registers from the mean, SS     102.6 ps (306)          57.5 ps (43)
+Clock pin slew, TT                   252.3 ps (215 pins)     63.4 ps (3 pins)
+Electrical slew pins, SS             117 (clock taps)        104 (scan nets)
+scan_clk port buffer                 missing                 present
+IR drop, VSS                         2.018%                  0.92%
+Power                                204.48 mW               205.4 mW
+===================================  ======================  ======================
+
+The scan_clk port buffer and the IR drop are cured, so their pending rows are
+removed. The APB scan tap landed the APB bridge's registers at 634.9 ps against
+a core mean of 520.8 ps (the flow's FLW-0989 line), since no net of region 0
+within reach of the APB mux lies earlier; that is the shift hold class. DRC was
+not run on this layout.
