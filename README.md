@@ -77,8 +77,8 @@ from it.
 | Cells, partition (limit 40,000) | 20,000 planned | 16,417 synthesis, 20,059 routed | fc-place-128b, fc-route-b |
 | Cells, top own logic (size check at 54,000) | - | 46,108 synthesis, 70,942 routed | top-signoff-d |
 | Top cell area | - | 9,772.3 um2 | top-signoff-d |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches on RTL, shortest pulse 0.500 ns; netlist run on top-route-a's netlist, not yet on top-route-b's | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains on top-route-a's netlist; not yet run on top-route-b | `make scan-shift-top` |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on top-route-b's netlist with the routed partition | `make switching`, `make switching-netlist` |
+| Scan shift | every chain | all 20 chains (45,862 flops, 3,876 shift cycles) on top-route-b's netlist with the routed partition | `make scan-shift-top` |
 
 ## Closed and open
 
@@ -87,7 +87,8 @@ rounds on the plan, the later changes and the clock plan (K1 to K7), two Murphi
 models (`make model`), the Python reference model, full-size RTL of both levels,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (mutants
 27 of 30 and 17 of 20 in the partition, 26 of 30 and 20 of 20 at the top),
-coverage in CI, the four-state run, the switching test on RTL, flat timing of
+coverage in CI, the four-state run, the switching test on RTL and on
+top-route-b's netlist, scan shift through all 20 chains of top-route-b, flat timing of
 the hierarchy (script, with planted faults), the partition's full sign-off, the
 floorplan check at the top with its planted faults, and for the top: the
 designed clock distribution, routing without violations, LVS, IR drop, the
@@ -103,9 +104,8 @@ slew pins on scan nets and one capacitance pin, and core_clk skew over the
 hierarchy (124.9 ps against 100 ps). The switch registers of the channel clocks
 are still placed at their partitions' AXI registers by delay stages (424
 buffers), since no level of the spines lies that late (specification, section
-9.3). A full sign-off run with drc and --record on top-route-b, the switching
-test and scan shift on its netlist, and a clean-checkout `make signoff` are not
-yet done. Known weak points of the benches are listed in runs/mutants.rst and
+9.3). A full sign-off run with drc and --record on top-route-b and a clean-checkout
+`make signoff` are not yet done. Known weak points of the benches are listed in runs/mutants.rst and
 in the design review.
 
 ## Use
