@@ -33,6 +33,7 @@ help:
 	@echo "make eco-cfe_top          repair round on the routed top, in a work folder of its own, to GDS"
 	@echo "make handoff-cfe_top      hand-off views of the top (GDS, LEF, pin order, netlist, SPEF, Liberty and SDC per mode)"
 	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
+	@echo "make model-compare        hand-off timing models against flat timing (-fault: planted faults)"
 	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
 
 # ----------------------------------------------------------------------------
@@ -166,6 +167,7 @@ include model/model.mk
 -include flow/cfe_top/top.mk
 -include tests/tests.mk
 -include flow/flat_timing.mk
+-include flow/model_compare.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of both levels

@@ -77,6 +77,11 @@ if {$mode in {high low}} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   # The tester holds scan_clk low outside shift.
   set_case_analysis 0 [get_ports scan_clk]
+  # scan_in reaches only scan inputs, which scan_en deselects in these modes,
+  # and the test controller holds it low while test_mode is 0 (Firozabad-CFE
+  # integration notes, section 6). Timed as a 450 ps input, its wires to the far
+  # partitions missed setup by up to 150 ps (run top-cts-h).
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 } elseif {$mode eq "flow" && !$tree_built} {
   # scan_clk joins the flow's constraints only once the tree is built; until
   # then it is held low like a functional mode's.
@@ -230,10 +235,13 @@ if {$mode eq "flow"} {
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
+# Their bound below ignores clock latency, so they launch at the clock's
+# source edge. Counted from a register's arrival, as the port budgets are,
+# the bound lost that arrival (some 800 ps for mem_rst_n, run top-cts-h).
 set async_inputs [get_ports {core_rst_n mem_rst_n apb_rst_n rate_lo[*]}]
-set_input_delay {*}$channel_reference 0 [get_ports {mem_rst_n rate_lo[*]}]
-set_input_delay {*}$core_reference 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_reference 0 [get_ports apb_rst_n]
+set_input_delay -clock $channel_clock 0 [get_ports {mem_rst_n rate_lo[*]}]
+set_input_delay -clock $core_clock 0 [get_ports core_rst_n]
+set_input_delay -clock $apb_clock 0 [get_ports apb_rst_n]
 
 # The resets and rate_lo are asynchronous and each enters two-flop
 # synchronizers, so only the delay to their first stages is bounded.

@@ -99,3 +99,103 @@ removed. The APB scan tap landed the APB bridge's registers at 634.9 ps against
 a core mean of 520.8 ps (the flow's FLW-0989 line), since no net of region 0
 within reach of the APB mux lies earlier; that is the shift hold class. DRC was
 not run on this layout.
+
+Run full-a: make signoff on a clean clone
+=========================================
+
+`make signoff JOBS=8` ran on a fresh clone of commit 685cba4 in a build folder
+of its own, on a new machine with no earlier build. The partition and the top
+were rebuilt from synthesis. Each step's time is given below.
+
+==========================  =========  ===============================================
+Step                        Time       Result
+==========================  =========  ===============================================
+fetch_channel to GDS        1,919 s    run fc-route-c
+fetch_channel views         63 s       one session a corner
+fetch_channel sign-off      339 s      SIGNOFF PASS, 27 passed, record within limits
+cfe_top to GDS              6,766 s    run top-route-c
+cfe_top hand-off views      590 s      nine Liberty models, LEF, SDC, pin order
+cfe_top sign-off            3,257 s    run top-signoff-e, SIGNOFF FAIL (record)
+==========================  =========  ===============================================
+
+Both levels came out identical to the runs that they repeat. The partition's
+sign-off figures equal those of fc-route-b in runs/signoff.csv. The top's
+detailed route met 16,717 violations after its first pass, as top-route-b did,
+and every timing figure of top-signoff-e equals top-signoff-d's to the
+picosecond (setup -202.4 ps at SS, hold -33.1 ps at FF and -102.1 ps in shift,
+port skew 57.5 ps, clock slew 63.4 ps). top-signoff-e is the first full run on
+this layout. Its drc check passed (0 violations beyond the stock classes,
+137,588 stock markers), as did LVS, IR drop (0.96%), routing, gatesim,
+equivalence, crossings, coverage (100% lines and branches) and mutants (86.7%).
+It failed only record, since runs/signoff.csv still held the figures of
+top-route-a, and left slack, clocks and electrical open on their pending rows.
+
+::
+
+    PASS  drc          3 of 3 items passed, 3257 s
+    FAIL  record       15 of 20 items passed, 0 s
+            fail setup_slack_ns: -0.20243, recorded as -0.24309 (within 0.02)
+    SIGNOFF FAIL cfe_top (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The bench reported code_to_ar_ns as 24.96 ns, against 23.83 ns in the record
+of top-route-a and 20.63 ns at the high rate in the specification's latency
+table (section 6.2), whose bound is 23 ns. Which of the bench's runs gave 24.96 ns
+has not yet been read, so this stands as an open question on the latency
+figure.
+
+Run top-cts-h: APB scan tap on the trunk, scan_in held outside shift
+====================================================================
+
+Three changes were judged at the tree, on the placement of the same netlist.
+
+The APB mux's scan input was offered only region 0's tree nets, all of which
+land the APB registers late. With the trunk's nets on region 0's path offered as
+well, the tap moved from region 0's ungated tree to the trunk net one level
+above the leaf:
+
+::
+
+    top-cts-g  [INFO FLW-0989] APB scan input from clknet_0_clknet_core_ungated0: APB registers at 634.9 ps, core 520.8 ps.
+    top-cts-h  [INFO FLW-0989] APB scan input from clknet_core_cww: APB registers at 527.7 ps, core 520.8 ps.
+
+In the functional modes scan_in reaches only scan inputs that scan_en
+deselects. Timed as a 450 ps input, its wires from the west edge to the far
+partitions and to the tile buffer's first chain flop missed setup by up to
+128 ps. The functional modes now hold scan_in at 0 by case analysis, which the
+integration notes state as a rule for the test controller. The resets and
+rate_lo, which are bounded by a 1 ns set_max_delay that ignores clock latency,
+had their input delay counted from a register's arrival. The bound then lost
+that arrival, some 800 ps for mem_rst_n, and the reset wires to the east
+partitions missed by up to 118 ps. They now launch at the clock's source edge.
+`signoff run --early` on the tree passed sdc, constrained and exceptions with
+these constraints.
+
+Setup in mode high at SS on this tree (placement parasitics, clock wires as M5):
+
+================================  ==================  ==================
+Figure                            constraints before  constraints after
+================================  ==================  ==================
+Setup WNS                         -128.4 ps           -4.3 ps
+Setup TNS                         -675.3 ps           -21.7 ps
+Worst endpoint                    u_channel7/scan_in  u_channel7/axi_rvalid
+================================  ==================  ==================
+
+Trial top-place-op-a: operand registers in a region
+===================================================
+
+The routed scorer path of top-route-b and top-route-c runs from token_valid[3]
+through the operand multiplexer of code_operand[32], whose three stages stand
+up to 150 um apart. The active code register followed the code input register
+along the whole south edge (x from 92 to 665 um), and each multiplexer stage was
+placed near one of its far inputs. A region of 40 x 12 um beside the multipliers
+for the 320 active code and operand registers was tried at placement. Global
+placement found no free area for it and the timing-driven repair inside it
+stopped:
+
+::
+
+    [WARNING GPL-0302] Target density 0.5500 is too low for the available free area.
+    [CRITICAL RSZ-2008] buffering pin wire5353/Y: wire step options empty
+
+The trial wrote no placement, and the region was not kept. The path's cause
+stands, and the next attempt is to give the region rows of its own.

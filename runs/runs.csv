@@ -41,3 +41,8 @@ top-cts-g,2026-12-23 19:58,13043e2,cfe_top,clock tree (top-tree-g) and repair,-3
 top-grt-g,2026-12-23 21:18,13043e2,cfe_top,global route and hold repair (3% bar),,,,-47.5 (flow mode),0,,,,cfe_top_closure.rst
 top-route-b,2026-12-23 22:15,13043e2,cfe_top,detailed route and GDS,-202.4 (flat),-4442.3 (flat),-202.4 (flat),-101.5 (flat),0,,70942,9772.3,cfe_top_closure.rst
 top-signoff-d,2026-12-23 22:40,13043e2,cfe_top,sign-off without drc and function checks (SIGNOFF FAIL),-202.4,,-202.4,-33.1,0,,70942,9772.3,cfe_top_closure.rst
+fc-route-c,2026-12-24 03:18,685cba4,fetch_channel,clean-clone rebuild to GDS and full sign-off (make signoff; SIGNOFF PASS; repeats fc-route-b),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
+top-route-c,2026-12-24 05:17,685cba4,cfe_top,clean-clone rebuild to GDS (make signoff; repeats top-route-b),-202.4,-4248,-202.4,-33.1,0,0,70942,9772.3,cfe_top_closure.rst
+top-signoff-e,2026-12-24 06:29,685cba4,cfe_top,full sign-off of top-route-c with drc (SIGNOFF FAIL on record),-202.4,-4248,-202.4,-33.1,0,0,70942,9772.3,cfe_top_closure.rst
+top-cts-h,2026-12-24 04:04,685cba4+,cfe_top,clock tree with APB scan tap on the trunk and scan_in held outside shift,-4.3 (high),-21.7,,-59.0 (flow mode),,,,,cfe_top_closure.rst
+top-place-op-a,2026-12-24 05:35,685cba4+,cfe_top,operand registers in a placement region (stopped RSZ-2008),,,,,,,,,cfe_top_closure.rst

@@ -55,8 +55,9 @@ vars = { SIGNOFF_MODE = "shift" }
 # Port budgets of the project's own
 # ----------------------------------------------------------------------------
 
-# Outside shift, scan_in reaches only deselected scan inputs and scan_out is
-# held at 0 by scan_en; the code port's budget stands in for them.
+# Outside shift, scan_in reaches only deselected scan inputs and the functional
+# modes hold it at 0 by case analysis, and scan_out is held at 0 by scan_en.
+# The code port's budget stands in for their delays.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["high", "low"]

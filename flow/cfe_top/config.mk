@@ -145,6 +145,12 @@ export MAX_ROUTING_LAYER      = M7
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
 
+# The last electrical repair runs on the global routes, and the routed scan
+# nets came out up to 38% over the slew limit and one net 3% over its
+# capacitance limit (run top-signoff-d), so that repair aims below both.
+export GRT_SLEW_MARGIN        = 20
+export GRT_CAP_MARGIN         = 10
+
 # Timing repair on the routed guides can leave high-fanout nets over the slew
 # limit, so the electrical repair runs once more after it.
 # Horizontal capacity ends at the partitions, whose obstructions reach M6,

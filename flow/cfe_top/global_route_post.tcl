@@ -19,4 +19,6 @@ global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_hold.rpt
 global_connect
 
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(GRT_CAP_MARGIN)
 source $::env(PROJECT_ROOT)/flow/common/global_route_post.tcl

@@ -564,7 +564,11 @@ if {$apb_input eq ""} {
 }
 set ::apb_registers [all_registers -clock apb_clk -clock_pins]
 lassign [iterm_point $apb_input] x y
-set tap [lindex [batch_taps [list [dict create input $apb_input candidates [dict get $tree_candidates 0] \
+# The trunk's nets on region 0's path are offered as well as its tree: from
+# the tree alone the APB registers landed 114 ps after the core mean (run
+# top-route-b), from the trunk 7 ps after it (run top-cts-h).
+set candidates [concat [dict get $trunk_candidates 0] [dict get $tree_candidates 0]]
+set tap [lindex [batch_taps [list [dict create input $apb_input candidates $candidates \
   x $x y $y extra 90.0 reach $::env(TAP_REACH_UM) target $mean measure [list mean_arrival $::apb_registers $clock]]]] 0]
 utl::info FLW 989 [format "APB scan input from %s: APB registers at %.1f ps, core %.1f ps." \
   [[dict get $tap choice] getName] [dict get $tap time] $mean]
