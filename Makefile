@@ -213,9 +213,14 @@ floorplan-final-fault:
 	done; \
 	exit $$status
 
-# The project's own checks on the routed levels, each with its planted faults
+# The project's own checks on the routed levels, each with its planted faults.
+# Scan shift is a prerequisite of its own, so that make -k still runs it when
+# another check fails.
+.PHONY: scan-checks
 project-checks: four-state four-state-fault switching switching-fault \
                 switching-netlist switching-netlist-fault flat-timing flat-timing-fault \
-                floorplan-final floorplan-final-fault
+                floorplan-final floorplan-final-fault scan-checks
+
+scan-checks:
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(PROJECT_ROOT)/$(FC_FINAL)
 	$(MAKE) scan-shift-top scan-shift-top-fault

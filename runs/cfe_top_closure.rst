@@ -199,3 +199,110 @@ stopped:
 
 The trial wrote no placement, and the region was not kept. The path's cause
 stands, and the next attempt is to give the region rows of its own.
+
+Check model-a: hand-off timing models against flat timing
+=========================================================
+
+`make model-compare MODEL_COMPARE_BUILD=...` compared the nine hand-off models
+that full-a wrote from top-route-c with flat timing of the same routed
+hierarchy, in every mode at the slow and fast corners. Both sessions get the
+same port constraints (the mode's SDC without its derates, which the models
+already carry), and the difference of each port's worst setup and hold slack,
+model minus flat, is the model's error (positive means the model is
+optimistic). A group fails beyond 10 ps. Every group with arcs failed except
+apb_in at the fast corner. The largest differences in mode high are given
+below (low is within 2 ps of high).
+
+==============  ================  ================  ================  ================
+Port group      Setup, slow       Hold, slow        Setup, fast       Hold, fast
+==============  ================  ================  ================  ================
+axi_in          +35.4 ps          +75.3 ps          +29.2 ps          +37.3 ps
+axi_out         +34.3 ps          +98.4 ps          +21.7 ps          +65.8 ps
+code_in         +31.8 ps          +43.5 ps          +21.4 ps          +27.1 ps
+engine_out      +28.9 ps          +86.1 ps          +21.2 ps          +54.4 ps
+tile_data       +27.8 ps          +82.6 ps          +20.8 ps          +55.2 ps
+pos_data        +32.5 ps          +85.4 ps          +25.1 ps          +56.4 ps
+apb_in          +16.4 ps          +13.8 ps          +9.9 ps           +7.8 ps
+apb_out         -13.1 ps          +54.6 ps          -4.5 ps           +28.6 ps
+async_in        +616.0 ps         none              +428.2 ps         none
+==============  ================  ================  ================  ================
+
+The models are optimistic by 20 to 35 ps in setup and 30 to 100 ps in hold in
+the functional modes. In shift the scan_in group reaches 71.1 ps in setup and
+axi_out 105.3 ps in hold.
+The same comparison on the partition's views, traced arc by arc, found their
+input arcs equal to flat timing without the derates (371.08 against 371.11 ps
+at one AXI input), their hold arcs taken from the early capture clock, and one
+late table on each output serving hold as well. The top's models are written
+by the same script, so the differences above are taken to have those causes.
+The asynchronous inputs fail by the capture clock's latency, since a model
+cannot express a bound that ignores clock latency. Until write_views.tcl writes
+views that agree within 10 ps, the models are for chip floorplanning and early
+timing only, and chip-level sign-off uses the netlist and parasitics (Firozabad-CFE
+integration notes, section 8). Both planted faults of `make
+model-compare-fault` were caught, each on the missing arc in its own group:
+
+::
+
+    model-compare-fault code_ready: caught on engine_out
+    model-compare-fault code_valid/setup_rising: caught on code_in
+
+Runs top-grt-h, top-route-d and top-signoff-f: the routed top with these changes
+=================================================================================
+
+The back end ran from synthesis on the constraints of top-cts-h, with the
+APB scan tap on the trunk and the last electrical repair aiming 20% below the
+slew limit and 10% below the capacitance limit. Global route ended without
+overflow (18.9% usage). Its hold repair found 4,142 endpoints under the margin
+and stopped at its 3% bar after 2,514 buffers, as in top-grt-g, still at
+u_tile_buffer/u_pos_out/q[53] SI (-47.4 ps in the flow's mode). The electrical
+repair with its margins found 312 slew and 3 capacitance violations and
+inserted 573 buffers (119, 2 and 223 in top-grt-g). Detailed routing met
+17,040 violations after its first pass and none after the eighth, in 58
+minutes at 8 threads (25.4 GB). A first attempt of the detailed route was
+ended by the kernel's out-of-memory killer while the sign-off of full-a ran
+beside it, and the stage was run again.
+
+top-signoff-f is `signoff run signoff/cfe_top.toml --record` on this layout
+with every check but coverage, mutants, gatesim and rtl, whose inputs (RTL and
+synthesized netlist) are those of top-signoff-e, where they passed. The figures
+against the layout of top-route-c are given below.
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-e           top-signoff-f
+=====================================  ======================  ======================
+Setup WNS, high, SS                    -202.4 ps (103)         -179.2 ps (80)
+Setup WNS, high, TT / FF               -24.5 / +33.4 ps        met / met
+Hold WNS, high, FF                     -33.1 ps (51)           -28.2 ps (39)
+Hold WNS, shift, SS                    -102.1 ps (550)         -67.7 ps (505)
+Hold WNS, shift, FF                    -70.0 ps (968)          -67.3 ps (926)
+Port registers from the mean, SS       57.5 ps (43)            56.9 ps (28)
+Clock pin slew, TT                     63.4 ps (3 pins)        62.5 ps (3 pins)
+Electrical slew pins, SS               104                     20
+Capacitance pins                       1                       0
+=====================================  ======================  ======================
+
+The scan_in and reset classes left setup, and the worst setup path is again the
+scorer's operand multiplexer (token_valid[3] to code_operand[34]). The shift
+hold into the APB bridge is gone. Shift hold is now led by the AXI inputs
+(axi_rdata[8] to u_channel0), which were the fast corner's class before too.
+The capacitance pin is repaired. The slew pins left are the scan enables of the
+scorer's input gate copies in gaps 7 and 8 (453 ps at SS), which the repair
+with its margin left over the limit; why it skips them is not yet read. The crossings check failed once on the entry for
+scan_in into the partitions, which the case analysis had made stale, and the
+entry was removed.
+
+::
+
+    fail setup/high/SS: -0.17922 ns (at least 0), u_scorer/token_valid[3]$_SDFF_PN0_/QN to u_scorer/code_operand[34]$_DFF_P_/D; 80 of 26393 endpoints miss
+    fail hold/high/FF: -0.028165 ns (at least 0), u_tile_buffer/u_pos_out/q[48]$_DFF_P_/QN to u_tile_buffer/u_pos_out/q[53]$_DFF_P_/SI; 39 of 26338 endpoints miss
+    fail hold/shift/SS: -0.067694 ns (at least 0), axi_rdata[8] to u_channel0/axi_rdata[8]; 505 of 26360 endpoints miss
+    fail slew/high/SS: 20 pins over; worst u_scorer/u_input_gate/u_icg_region7_gap8/SE 0.453 ns (at most 0.32)
+
+Over the hierarchy (`make flat-timing` on this layout), core_clk skew is 121.3 ps
+(124.9 before) with insertion 573.0 ps, and the channel clocks arrive at 638.8
+to 668.6 ps with 24.0 to 26.7 ps of skew. Flat setup is -179.2 ps (high, slow),
+flat hold -103.7 ps (high, fast), -48.1 ps (shift, slow) and -53.1 ps (shift,
+fast). The floorplan check passes every item, the switching test on this
+netlist passes (2,840 switches, shortest pulse 0.500 ns), and scan shift
+passes through all 20 chains.

@@ -46,3 +46,7 @@ top-route-c,2026-12-24 05:17,685cba4,cfe_top,clean-clone rebuild to GDS (make si
 top-signoff-e,2026-12-24 06:29,685cba4,cfe_top,full sign-off of top-route-c with drc (SIGNOFF FAIL on record),-202.4,-4248,-202.4,-33.1,0,0,70942,9772.3,cfe_top_closure.rst
 top-cts-h,2026-12-24 04:04,685cba4+,cfe_top,clock tree with APB scan tap on the trunk and scan_in held outside shift,-4.3 (high),-21.7,,-59.0 (flow mode),,,,,cfe_top_closure.rst
 top-place-op-a,2026-12-24 05:35,685cba4+,cfe_top,operand registers in a placement region (stopped RSZ-2008),,,,,,,,,cfe_top_closure.rst
+top-grt-h,2026-12-24 05:10,5fe5873,cfe_top,global route with hold repair (3% bar) and electrical repair with margins,,,,-47.4 (flow mode),0,,,,cfe_top_closure.rst
+top-route-d,2026-12-24 06:50,5fe5873,cfe_top,detailed route and GDS,-179.2,-2922,-179.2,-28.2,0,0,,,cfe_top_closure.rst
+top-signoff-f,2026-12-24 07:30,5fe5873,cfe_top,sign-off of top-route-d with drc and --record (function checks from top-signoff-e),-179.2,-2940,-179.2,-28.2,0,,,,cfe_top_closure.rst
+model-a,2026-12-24 06:45,5fe5873,cfe_top,hand-off models of top-route-c against flat timing (FAIL: models optimistic by up to 105 ps in hold),,,,,,,,,cfe_top_closure.rst

@@ -156,10 +156,3 @@ from   = ["mem_rst_n"]
 to     = ["u_mem_reset.u_sync.meta"]
 modes  = ["high", "low"]
 reason = "asynchronous memory reset, synchronized on core_clk for the flush control"
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-to     = ["u_channel*.scan_in"]
-modes  = ["high", "low"]
-reason = "outside shift scan_en is 0 and every partition's scan input is deselected; the tester holds scan_in"
