@@ -265,7 +265,14 @@ beside it, and the stage was run again.
 
 top-signoff-f is `signoff run signoff/cfe_top.toml --record` on this layout
 with every check but coverage, mutants, gatesim and rtl, whose inputs (RTL and
-synthesized netlist) are those of top-signoff-e, where they passed. The figures
+synthesized netlist) are those of top-signoff-e, where they passed. drc passed
+(0 beyond the stock classes, 138,134 stock markers), as did LVS, routing and IR
+drop. levels failed, because the partition's own sign-off had run only in the
+clean clone's build folder, and power read 135.9 mW without gatesim's activity.
+After `signoff run signoff/fetch_channel.toml` in this build folder (SIGNOFF
+PASS, 28 checks), a second pass with `--record --only
+levels,crossings,gatesim,power,ir,record` passed all five: gatesim 24 of 24,
+power 205.4 mW, IR drop VDD 0.90% and VSS 0.91%, and levels. The figures
 against the layout of top-route-c are given below.
 
 =====================================  ======================  ======================
