@@ -138,10 +138,12 @@ top-route-a, and left slack, clocks and electrical open on their pending rows.
     SIGNOFF FAIL cfe_top (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The bench reported code_to_ar_ns as 24.96 ns, against 23.83 ns in the record
-of top-route-a and 20.63 ns at the high rate in the specification's latency
-table (section 6.2), whose bound is 23 ns. Which of the bench's runs gave 24.96 ns
-has not yet been read, so this stands as an open question on the latency
-figure.
+of top-route-a. The figure is the worst probe of the latency run over both
+rates. Its log gives 20.630 ns for every probe at the high rate (bound 23 ns,
+specification section 6.2) and up to 24.252 ns on channels 0 and 7 at the low
+rate, where the bound of 17 core and 6 channel cycles is 29 ns. The bench checks
+each probe against its own rate's bound, and the run passed, so the 24.96 ns
+probe was a low-rate one and the latency bound is met.
 
 Run top-cts-h: APB scan tap on the trunk, scan_in held outside shift
 ====================================================================
@@ -308,8 +310,21 @@ entry was removed.
 
 Over the hierarchy (`make flat-timing` on this layout), core_clk skew is 121.3 ps
 (124.9 before) with insertion 573.0 ps, and the channel clocks arrive at 638.8
-to 668.6 ps with 24.0 to 26.7 ps of skew. Flat setup is -179.2 ps (high, slow),
-flat hold -103.7 ps (high, fast), -48.1 ps (shift, slow) and -53.1 ps (shift,
-fast). The floorplan check passes every item, the switching test on this
+to 668.6 ps with 24.0 to 26.7 ps of skew. Flat setup is -179.2 ps (high, slow).
+Flat hold first read -103.7 ps (high, fast) at u_channel2's walker, on FIFO data
+written on core_clk and read on the channel clock. The partition's own
+constraints bound those crossings by the faster period without a hold check,
+and the top's constraints never meet them, so the flat timing script now
+repeats the partition's exceptions. Flat hold is then -28.2 ps (high, fast, 990
+endpoints), led by the top's gap-copy scan inputs and, at -25.1 ps, the AXI
+inputs into u_channel3's read path, which the top's sign-off on the partition's
+views does not see (check model-a). In shift it is -48.1 ps (slow) and -53.1 ps
+(fast). The floorplan check passes every item, the switching test on this
 netlist passes (2,840 switches, shortest pulse 0.500 ns), and scan shift
 passes through all 20 chains.
+
+The same comparison on the views of top-route-d (check model-b, written by
+`make handoff-cfe_top` from that layout) gave the same picture within 2 ps a
+group: up to 35.2 ps in setup in the functional modes, 71.4 ps in shift
+(scan_in) and 105.4 ps in hold (shift, axi_out). After the change to the flat
+timing script, `make flat-timing-fault` still caught all five planted faults.

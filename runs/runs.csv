@@ -50,3 +50,4 @@ top-grt-h,2026-12-24 05:10,5fe5873,cfe_top,global route with hold repair (3% bar
 top-route-d,2026-12-24 06:50,5fe5873,cfe_top,detailed route and GDS,-179.2,-2922,-179.2,-28.2,0,0,,,cfe_top_closure.rst
 top-signoff-f,2026-12-24 07:30,5fe5873,cfe_top,sign-off of top-route-d with drc and --record (function checks from top-signoff-e),-179.2,-2940,-179.2,-28.2,0,,,,cfe_top_closure.rst
 model-a,2026-12-24 06:45,5fe5873,cfe_top,hand-off models of top-route-c against flat timing (FAIL: models optimistic by up to 105 ps in hold),,,,,,,,,cfe_top_closure.rst
+model-b,2026-12-24 08:04,5fe5873,cfe_top,hand-off models of top-route-d against flat timing (FAIL: up to 105.4 ps optimistic in hold),,,,,,,,,cfe_top_closure.rst

@@ -229,6 +229,20 @@ if {[regexp -line {^Warning.*(not found|no valid objects|matches nothing).*$} $s
   stop constraints "a constraint matches nothing: $line"
 }
 
+# Inside each partition, core_clk and its channel clock meet only in Gray
+# FIFOs and reset handshakes, which the partition's own constraints bound by
+# the faster period without a hold check. The top's constraints see no such
+# crossing at their level, so the partition's exceptions are repeated here.
+# Timed as ordinary paths, the FIFO data read behind synchronized pointers
+# missed hold by up to 104 ps (run top-route-d).
+if {$mode ne "shift"} {
+  set channel_clock [expr {$mode eq "low" ? "mem_lo_clk" : "mem_hi_clk"}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $channel_clock]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $channel_clock] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $channel_clock]
+  set_false_path -hold -from [get_clocks $channel_clock] -to [get_clocks core_clk]
+}
+
 # The SDC sets port loads after the parasitics were read, and OpenSTA times a
 # later load wrongly until the SPEF is read again, so the top's is re-read.
 if {$top_spef ne "none"} {

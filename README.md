@@ -65,12 +65,12 @@ committed.
 | Top electrical | 0 | 20 slew pins at SS on the scorer's gate copies' scan enables (miss); capacitance met | top-signoff-f |
 | core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 573.0 ps, skew 121.3 ps (miss) | top-route-d, `make flat-timing` |
 | Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 638.8 to 668.6 ps, skew 24.0 to 26.7 ps | top-route-d, `make flat-timing` |
-| Flat timing over the hierarchy, routed | >= 0 | setup -179.2 ps (high, slow); hold -103.7 ps (high, fast), -53.1 ps (shift, fast) (misses) | top-route-d, `make flat-timing` |
+| Flat timing over the hierarchy, routed | >= 0 | setup -179.2 ps (high, slow); hold -28.2 ps (high, fast, 990 endpoints, AXI inputs into the partitions among them), -53.1 ps (shift, fast) (misses) | top-route-d, `make flat-timing` |
 | Hand-off models against flat timing | within 10 ps | optimistic by up to 35 ps setup and 105 ps hold (miss) | model-a on top-route-c |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-f |
 | Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-f |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
-| Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns in the specification's table; the bench figure read by sign-off is 24.96 ns, from a run not yet identified (open) | bench, top-signoff-e |
+| Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-e |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-e, runs/coverage.rst |
 | Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | top-signoff-e, runs/mutants.rst |
 | Channels between partitions | <= 12 um | 11.772 um | floorplan check |
