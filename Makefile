@@ -32,6 +32,7 @@ help:
 	@echo "make route-cfe_top        top clock trees, routing, fill and GDS against the routed partition"
 	@echo "make eco-cfe_top          repair round on the routed top, in a work folder of its own, to GDS"
 	@echo "make handoff-cfe_top      hand-off views of the top (GDS, LEF, pin order, netlist, SPEF, Liberty and SDC per mode)"
+	@echo "make views-commit         copy the hand-off LEF, Liberty, SDC and pin order into views/cfe_top (committed)"
 	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
 	@echo "make model-compare        hand-off timing models against flat timing (-fault: planted faults)"
 	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
@@ -158,6 +159,20 @@ handoff-cfe_top:
 	cp $(TOP_FINAL_DIR)/6_final.v $(TOP_HANDOFF)/cfe_top.v
 	cp $(TOP_FINAL_DIR)/6_final.spef $(TOP_HANDOFF)/cfe_top.spef
 	ls -l $(TOP_HANDOFF)
+
+# The hand-off views that stay under version control (views/cfe_top: LEF,
+# Liberty and SDC of each mode, pin order), copied from the hand-off folder.
+# The sign-off's [[rebuilt]] entries hold them equal to the ones that
+# handoff-cfe_top builds; GDS, netlist and SPEF stay in the build folder.
+TOP_VIEWS := views/cfe_top
+.PHONY: views-commit
+views-commit:
+	test -f $(TOP_HANDOFF)/cfe_top.lef || { echo "views-commit: run make handoff-cfe_top first"; exit 1; }
+	mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/*
+	cp $(TOP_HANDOFF)/cfe_top.lef $(TOP_HANDOFF)/cfe_top_pins.csv $(TOP_HANDOFF)/cfe_top_*.lib \
+	  $(TOP_HANDOFF)/cfe_top_*.sdc $(TOP_VIEWS)/
+	ls -l $(TOP_VIEWS)
 
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.

@@ -347,6 +347,14 @@ unchanged.
 A skid register of its own would add no rate, because the code register frees at
 most once every 4 core cycles (a layer with no cluster).
 
+The code operand register holds the 256-bit code of the cluster in flight. It
+loads from the code register for a layer's first cluster and from the active code
+register for the others, on the edge that starts the cluster's first multiply, and
+then shifts one 64-bit group per cycle, so that each multiplier input bit comes
+from one register bit. Its load selects are registered one cycle ahead from
+stage 0 of the token pipeline: they equal the stage 1 terms that they replace in
+every cycle after reset, so no latency is added.
+
 7 Floorplan
 ===========
 
@@ -919,6 +927,17 @@ gates. The code ports now drive only the scorer's input register, and every enab
 is formed from registers (section 6.2). The change is confined to the scorer and
 adds 1 core cycle to the code-to-AR latency. The partition's RTL is unchanged. The
 routed top of section 13.4 was built before the change.
+
+A second change was made for run top-signoff-f. Its worst setup path (-179.2 ps at
+the slow corner, 80 endpoints) ran from the token_valid registers through the
+select of the scorer's code operand multiplexer, which took each operand bit from
+four places 64 bits apart along the code register, and so across up to 150 um of
+the south edge. The code operand register now holds the whole code of a cluster
+and shifts one 64-bit group per cycle into the multipliers, as the row register
+does, and its two load selects are registered from stage 0 of the token pipeline,
+which stage 1 repeats on the next edge (section 6.2). The change adds no latency:
+the bench's figures are those of the previous RTL (score cycles per cluster 4,
+code-to-AR 24.96 ns, tile rate 99.25%). It adds 194 registers to the scorer.
 
 The outline is fixed with the RTL. It follows from the partition at 58%
 utilization with TRACKER_ENTRIES = 128 (section 7.1.1) and the 5% margin of

@@ -110,6 +110,9 @@ module scorer (
   logic [255:0] active_code;
   logic         operand_clk;
   logic         operand_enable;
+  logic         operand_new;
+  logic         operand_active;
+  logic [255:0] operand_q;
   logic [63:0]  code_operand;
   logic         product_clk;
   logic         product_enable;
@@ -377,7 +380,24 @@ module scorer (
     active_code <= code_q;
   end
 
-  assign operand_enable = mac[1] || mac[2] || mac[3] || mac[4];
+  // The operand register holds the whole code of a cluster and shifts one
+  // 64-bit group per cycle into the multipliers, as the row register does, so
+  // that no operand bit is selected from four places along the code register.
+  // Its two load selects are registered one stage ahead from stage 0 of the
+  // token pipeline, which stage 1 repeats on the next edge: operand_new is
+  // mac[1] && token_new[1] and operand_active is mac[1] && !token_new[1] in
+  // every cycle, with no added latency.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_new    <= 1'b0;
+      operand_active <= 1'b0;
+    end else begin
+      operand_new    <= token_valid[0] && !token_end[0] && token_new[0];
+      operand_active <= token_valid[0] && !token_end[0] && !token_new[0];
+    end
+  end
+
+  assign operand_enable = operand_new || operand_active || mac[2] || mac[3] || mac[4];
 
   clock_gate u_operand_gate (
     .clk         (clk),
@@ -389,16 +409,16 @@ module scorer (
   // The first group of a new layer comes from the code register, on the edge
   // that moves the code into the active register.
   always_ff @(posedge operand_clk) begin
-    if (mac[1]) begin
-      code_operand <= token_new[1] ? code_q[63:0] : active_code[63:0];
-    end else if (mac[2]) begin
-      code_operand <= active_code[127:64];
-    end else if (mac[3]) begin
-      code_operand <= active_code[191:128];
+    if (operand_new) begin
+      operand_q <= code_q;
+    end else if (operand_active) begin
+      operand_q <= active_code;
     end else begin
-      code_operand <= active_code[255:192];
+      operand_q <= {64'b0, operand_q[255:64]};
     end
   end
+
+  assign code_operand = operand_q[63:0];
 
   // ------------------------------------------------------------------
   // Multiply and accumulate

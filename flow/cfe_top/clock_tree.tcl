@@ -235,6 +235,8 @@ foreach split $::env(CLOCK_GATE_SPLIT_Y_UM) {
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set ::regional_gates {}
 set clones 0
+set enable_master [[ord::get_db] findMaster $::env(GAP_ENABLE_BUFFER)]
+set enable_buffers 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set by_region {}
@@ -282,12 +284,36 @@ foreach gate $gates {
       }
       incr clones
     }
+    # A gap's gate stands some 50 um down the gap from the logic band, where
+    # no repeater of its scan enable can stand beside the partitions: the
+    # wire to three gaps' gates reached 500 ps of slew (run top-route-d). Its
+    # scan enable is buffered at the gap's head, in the logic band's reach.
+    if {$place ne {}} {
+      set enable [$copy findITerm SE]
+      set enable_net [$enable getNet]
+      if {$enable_net ne "NULL"} {
+        set buffer [odb::dbInst_create $block $enable_master [$copy getName]_se_buf]
+        set net [odb::dbNet_create $block [$copy getName]_se]
+        foreach pin [$buffer getITerms] {
+          if {[$pin isOutputSignal]} {
+            $pin connect $net
+          } elseif {[$pin isInputSignal]} {
+            $pin connect $enable_net
+          }
+        }
+        $enable connect $net
+        $buffer setLocation {*}$place
+        $buffer setPlacementStatus PLACED
+        incr enable_buffers
+      }
+    }
     # Each copy drives its own tree, so it takes the stronger gate.
     $copy swapMaster $gate_master
     lappend ::regional_gates [list $region $copy $copy_net $place]
   }
 }
 utl::info FLW 962 "[llength $gates] clock gates, $clones regional copies added."
+utl::info FLW 910 "$enable_buffers gap gates' scan enables buffered at the gaps' heads."
 
 # ----------------------------------------------------------------------------
 # Core trunk

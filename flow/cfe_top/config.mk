@@ -131,6 +131,17 @@ export CHANNEL_SPINE_Y_UM     = 84.24 87.48
 export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export TAP_REACH_UM           = 40
 export PARTITION_TAP_REACH_UM = 70
+# Regional roots still more than ROOT_BALANCE_PS from the core mean after
+# their taps get up to ROOT_BALANCE_BUFFERS clock buffers in front of their
+# gate (macro_clocks.tcl): the small gated trees landed up to 70 ps early
+# (run top-route-d, hierarchy skew 121.3 ps). One buffer there adds some
+# 50 ps at the slow corner (run top-cts-i).
+export ROOT_BALANCE_BUFFER    = BUFx4f_ASAP7_75t_L
+export ROOT_BALANCE_PS        = 30
+export ROOT_BALANCE_DELAY_PS  = 50
+export ROOT_BALANCE_BUFFERS   = 2
+# Buffer of each gap gate's scan enable, at the gap's head (clock_tree.tcl)
+export GAP_ENABLE_BUFFER      = BUFx4f_ASAP7_75t_L
 export CHANNEL_DELAY_STAGE_PS = 16
 export CHANNEL_REGISTER_OFFSET_PS = 40
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl

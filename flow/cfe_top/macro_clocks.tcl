@@ -413,28 +413,122 @@ dict for {region entry} $::core_leaves {
   }
 }
 set moved 0
-foreach root [batch_taps $roots] {
+set placed_roots [batch_taps $roots]
+foreach root $placed_roots {
   if {[dict get $root choice] ne [lindex [lindex [dict get $root candidates] 0] 0]} {
     incr moved
   }
 }
 utl::info FLW 997 "[llength $roots] regional roots, $moved fed one level up."
 
-set sum 0.0
-set count 0
-set index 0
-foreach pin [all_registers -clock $clock -clock_pins] {
-  if {[incr index] % 8 != 0} {
+
+proc sampled_mean {clock} {
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[incr index] % 8 != 0} {
+      continue
+    }
+    set time [pin_arrival $pin $clock]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set mean [sampled_mean $clock]
+utl::info FLW 998 [format "Mean arrival of %s after the roots: %.1f ps." $clock $mean]
+
+# A small gated tree can land early even from the latest net within reach,
+# since its gate and its one or two tree levels are all that follow. Each
+# root still more than ROOT_BALANCE_PS before the mean after the roots gets
+# a clock buffer in front of its gate (or ungated buffer), at most
+# ROOT_BALANCE_BUFFERS in all, where one buffer's delay (about
+# ROOT_BALANCE_DELAY_PS) brings it nearer the mean. A root that lands as late
+# is offered its candidates once more with the measured error. The mean is
+# then measured again for the macro taps. With a 20 ps bar and a 35 ps
+# estimate, the buffers (some 50 ps each) overshot and the roots' spread
+# stayed as it was (run top-cts-i).
+set balance_master [[ord::get_db] findMaster $::env(ROOT_BALANCE_BUFFER)]
+set balance_limit  $::env(ROOT_BALANCE_PS)
+set balanced_roots {}
+foreach root $placed_roots {
+  dict set root buffers 0
+  lappend balanced_roots $root
+}
+for {set round 1} {$round <= $::env(ROOT_BALANCE_BUFFERS)} {incr round} {
+  set changed 0
+  set next {}
+  foreach root $balanced_roots {
+    set time [{*}[dict get $root measure]]
+    if {$time ne "" && $mean - $time > $balance_limit \
+          && abs($time + $::env(ROOT_BALANCE_DELAY_PS) - $mean) < $mean - $time} {
+      set input [dict get $root input]
+      set source [$input getNet]
+      set label [string map {/ _ [ _ ] _ \\ {}} [dict get $root label]]_$round
+      set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$label]
+      set net [odb::dbNet_create $block clknet_balance_$label]
+      $net setSigType CLOCK
+      foreach pin [$buffer getITerms] {
+        if {[$pin isOutputSignal]} {
+          $pin connect $net
+        } elseif {[$pin isInputSignal]} {
+          set buffer_input $pin
+        }
+      }
+      $input connect $net
+      $buffer_input connect $source
+      $buffer setLocation [expr {round([dict get $root x])}] [expr {round([dict get $root y])}]
+      $buffer setPlacementStatus PLACED
+      dict set root input $buffer_input
+      dict incr root buffers
+      incr changed
+    } elseif {$time ne "" && $time - $mean > $balance_limit && [dict get $root buffers] == 0} {
+      # The estimate's error at the present net corrects it for the others.
+      set current [[dict get $root input] getNet]
+      foreach candidate [dict get $root candidates] {
+        lassign $candidate net net_time
+        if {$net eq $current} {
+          set extra [expr {$time - $net_time \
+                             - $::tap_wire_delay * [distance_to $net [dict get $root x] [dict get $root y]]}]
+          lassign [best_candidate [dict get $root candidates] [dict get $root x] [dict get $root y] \
+                     $mean $extra] choice predicted
+          if {$choice ne $current && abs($predicted - $mean) < $time - $mean} {
+            [dict get $root input] connect $choice
+            incr changed
+          }
+          break
+        }
+      }
+    }
+    lappend next $root
+  }
+  set balanced_roots $next
+  if {$changed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  utl::info FLW 908 "Root balance round $round: $changed roots delayed or moved."
+}
+set early 0
+set late 0
+foreach root $balanced_roots {
+  set time [{*}[dict get $root measure]]
+  if {$time eq ""} {
     continue
   }
-  set time [pin_arrival $pin $clock]
-  if {$time ne ""} {
-    set sum [expr {$sum + $time}]
-    incr count
+  if {$mean - $time > $balance_limit} {
+    incr early
+  } elseif {$time - $mean > $balance_limit} {
+    incr late
   }
 }
-set mean [expr {$sum / $count}]
-utl::info FLW 998 [format "Mean arrival of %s after the roots: %.1f ps." $clock $mean]
+utl::info FLW 909 "After the root balance: $early roots more than $balance_limit ps early, $late as late."
+set mean [sampled_mean $clock]
+utl::info FLW 998 [format "Mean arrival of %s after the root balance: %.1f ps." $clock $mean]
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set taps {}
