@@ -353,7 +353,10 @@ register for the others, on the edge that starts the cluster's first multiply, a
 then shifts one 64-bit group per cycle, so that each multiplier input bit comes
 from one register bit. Its load selects are registered one cycle ahead from
 stage 0 of the token pipeline: they equal the stage 1 terms that they replace in
-every cycle after reset, so no latency is added.
+every cycle after reset, so no latency is added. The register is built of 32
+slices of 8 bits (one multiplier lane of one group), and each slice registers a
+copy of the two selects of its own, so that no select net spans the register; a
+central pair forms the enable of the register's clock gate.
 
 7 Floorplan
 ===========
@@ -937,7 +940,12 @@ and shifts one 64-bit group per cycle into the multipliers, as the row register
 does, and its two load selects are registered from stage 0 of the token pipeline,
 which stage 1 repeats on the next edge (section 6.2). The change adds no latency:
 the bench's figures are those of the previous RTL (score cycles per cluster 4,
-code-to-AR 24.96 ns, tile rate 99.25%). It adds 194 registers to the scorer.
+code-to-AR 24.96 ns, tile rate 99.25%). A single pair of load selects, fanned
+out over the 256 bits, missed setup by 358.2 ps at global route in run top-grt-i,
+so each 8-bit slice of the register now registers its own copy of the selects.
+The change adds 258 registers to the scorer (the 256-bit register, 64 slice
+selects and the central pair that enables its clock gate, less the 64-bit
+operand register that it replaces).
 
 The outline is fixed with the RTL. It follows from the partition at 58%
 utilization with TRACKER_ENTRIES = 128 (section 7.1.1) and the 5% margin of

@@ -110,6 +110,8 @@ module scorer (
   logic [255:0] active_code;
   logic         operand_clk;
   logic         operand_enable;
+  logic         stage0_new;
+  logic         stage0_active;
   logic         operand_new;
   logic         operand_active;
   logic [255:0] operand_q;
@@ -383,17 +385,21 @@ module scorer (
   // The operand register holds the whole code of a cluster and shifts one
   // 64-bit group per cycle into the multipliers, as the row register does, so
   // that no operand bit is selected from four places along the code register.
-  // Its two load selects are registered one stage ahead from stage 0 of the
-  // token pipeline, which stage 1 repeats on the next edge: operand_new is
+  // Its load selects are registered one stage ahead from stage 0 of the token
+  // pipeline, which stage 1 repeats on the next edge: operand_new is
   // mac[1] && token_new[1] and operand_active is mac[1] && !token_new[1] in
-  // every cycle, with no added latency.
+  // every cycle, with no added latency. This pair forms the gate's enable;
+  // each slice of the register holds a copy of its own.
+  assign stage0_new    = token_valid[0] && !token_end[0] && token_new[0];
+  assign stage0_active = token_valid[0] && !token_end[0] && !token_new[0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_new    <= 1'b0;
       operand_active <= 1'b0;
     end else begin
-      operand_new    <= token_valid[0] && !token_end[0] && token_new[0];
-      operand_active <= token_valid[0] && !token_end[0] && !token_new[0];
+      operand_new    <= stage0_new;
+      operand_active <= stage0_active;
     end
   end
 
@@ -406,15 +412,28 @@ module scorer (
     .gated_clk   (operand_clk)
   );
 
-  // The first group of a new layer comes from the code register, on the edge
-  // that moves the code into the active register.
-  always_ff @(posedge operand_clk) begin
-    if (operand_new) begin
-      operand_q <= code_q;
-    end else if (operand_active) begin
-      operand_q <= active_code;
-    end else begin
-      operand_q <= {64'b0, operand_q[255:64]};
+  // Group 0 holds the operand of the present cycle; each group shifts into
+  // the one below it, and the first group of a new layer comes from the code
+  // register, on the edge that moves the code into the active register.
+  for (genvar group = 0; group < 4; group++) begin : gen_group
+    for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
+      logic [7:0] shift_in;
+      if (group == 3) begin : gen_last
+        assign shift_in = 8'b0;
+      end else begin : gen_next
+        assign shift_in = operand_q[64*(group+1) + 8*lane +: 8];
+      end
+      operand_slice u_slice (
+        .clk         (clk),
+        .gated_clk   (operand_clk),
+        .rst_n       (rst_n),
+        .load_new    (stage0_new),
+        .load_active (stage0_active),
+        .code        (code_q[64*group + 8*lane +: 8]),
+        .active      (active_code[64*group + 8*lane +: 8]),
+        .shift_in    (shift_in),
+        .q           (operand_q[64*group + 8*lane +: 8])
+      );
     end
   end
 

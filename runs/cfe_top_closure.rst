@@ -328,3 +328,54 @@ The same comparison on the views of top-route-d (check model-b, written by
 group: up to 35.2 ps in setup in the functional modes, 71.4 ps in shift
 (scan_in) and 105.4 ps in hold (shift, axi_out). After the change to the flat
 timing script, `make flat-timing-fault` still caught all five planted faults.
+
+Runs top-cts-i and top-cts-j: regional roots balanced
+=====================================================
+
+Both runs build the tree of RTL 4714644, in which the scorer's code operand is
+a 256-bit shift register with one registered pair of load selects. The macro
+clock script now measures the mean arrival of the regional roots' sinks after
+the roots are placed (FLW-0998) and gives each root more than 30 ps from that
+mean up to two balance buffers (BUFx4f), re-picking the late roots after each
+round (FLW-0908, FLW-0909). Arrivals below are read at the slow corner on the
+placement parasitics with the high mode's constraints.
+
+top-cts-i estimated each buffer at 35 ps against a 20 ps bar; the buffers added
+45 to 60 ps and overshot. The roots' means rose from 620.7-767.1 ps to
+644.5-793.3 ps, and the sinks' mean from 525.1 to 542.8 ps. The run was stopped.
+
+top-cts-j balanced with a 50 ps delay estimate. FLW-0908 found 44 roots out of
+the window and then 13; FLW-0909 left 1 early and 15 late (beyond 30 ps), and
+the mean after balance was 529.1 ps. The roots' means spread over 642.2 to
+778.9 ps (10th to 90th percentile 664 to 740 ps, against 656 to 733 ps in
+top-route-d). The latest roots are the large trees of 256 sinks (the table
+write registers, the APB staging registers and region 2 of the table read),
+fed from one trunk net. The flow's repair after the tree left setup at
+-292.5 ps (scan_out[15], a shift path; -343.3 ps in top-route-d's tree) and
+hold at -57.2 ps. The gap gates' scan enables were buffered at the gaps' heads
+(34 buffers, FLW-0910).
+
+Run top-grt-i: global route of the single-select operand register
+=================================================================
+
+Global route took 55 minutes. Hold repair on the guides' parasitics stopped at
+-19.3 ps (u_scorer/operand_q[53] SI; -47.4 ps in top-grt-h) with its TNS
+constant at -196.6 ps while buffers rose to the cap (RSZ-0060), and 590 AXI and
+rate port cells joined the port strip (88 before). One slew pin was left, the
+enable of the scorer's region 1 gap gate (364.8 ps at SS); the gap gates' scan
+enables were met.
+
+Setup on the guides' parasitics (high mode, slow corner) was -358.2 ps, TNS
+-9.88 ns, led by the operand register: operand_active to operand_q[151] D, with
+about 1 ns of the single select pair's distribution over the 256 bits, and the
+whole operand_q class at -175 to -358 ps. The AXI inputs missed setup by
+22.8 ps (u_channel4/axi_rvalid). This decided the next RTL change: each 8-bit
+slice of the operand register holds its own copy of the selects (module
+operand_slice, specification section 6.2). The bench passes with unchanged
+figures (tile rate 99.25%, score cycles per cluster 4, code-to-AR 24.96 ns).
+A per-instance module was needed because synthesis merged the duplicate
+select registers of one module even when they were marked to be kept.
+
+Its detailed route (top-route-e) was under way when the machine that ran it
+stopped, and it left no database; top-route-d stays the last routed top of
+the single-select register's predecessor.

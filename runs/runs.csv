@@ -51,3 +51,6 @@ top-route-d,2026-12-24 06:50,5fe5873,cfe_top,detailed route and GDS,-179.2,-2922
 top-signoff-f,2026-12-24 07:30,5fe5873,cfe_top,sign-off of top-route-d with drc and --record (function checks from top-signoff-e),-179.2,-2940,-179.2,-28.2,0,,,,cfe_top_closure.rst
 model-a,2026-12-24 06:45,5fe5873,cfe_top,hand-off models of top-route-c against flat timing (FAIL: models optimistic by up to 105 ps in hold),,,,,,,,,cfe_top_closure.rst
 model-b,2026-12-24 08:04,5fe5873,cfe_top,hand-off models of top-route-d against flat timing (FAIL: up to 105.4 ps optimistic in hold),,,,,,,,,cfe_top_closure.rst
+top-cts-i,2026-12-24 09:26,4714644,cfe_top,clock tree with regional root balance (stopped: buffers overshot),,,,,,,,,cfe_top_closure.rst
+top-cts-j,2026-12-24 09:35,4714644,cfe_top,clock tree with regional root balance and gap scan-enable buffers,-292.5 (flow mode),,,-57.2 (flow mode),,,,,cfe_top_closure.rst
+top-grt-i,2026-12-24 10:35,4714644,cfe_top,global route with hold and electrical repair (decided the operand slices),-358.2,-9880,,-19.3 (flow mode),0,,,,cfe_top_closure.rst
