@@ -6,7 +6,7 @@ SHELL        := /bin/bash
 export TMPDIR := /tmp
 
 PROJECT_ROOT := $(CURDIR)
-JOBS         ?= 6
+JOBS         ?= 8
 FLOW_MAKE     = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/build/$(1) \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk NUM_CORES=$(JOBS) \
                 DONT_USE_CELLS="$(DONT_USE)"

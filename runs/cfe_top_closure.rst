@@ -379,3 +379,84 @@ select registers of one module even when they were marked to be kept.
 Its detailed route (top-route-e) was under way when the machine that ran it
 stopped, and it left no database; top-route-d stays the last routed top of
 the single-select register's predecessor.
+
+Run top-route-f: the sliced operand register, routed
+====================================================
+
+This run rebuilt both levels on a new machine from commit 6c2dc60 (the operand
+register in 32 slices with their own selects) with `make route-fetch_channel`,
+`make views-fetch_channel` and `make route-cfe_top`, at 8 threads. The
+partition (run fc-route-d) repeated fc-route-b's figures, and its sign-off gave
+SIGNOFF PASS (28 checks) with setup +13.6 ps and hold +8.4 ps.
+
+Synthesis kept 32 copies of operand_slice, each with its own select registers.
+The tree (flow mode, placement parasitics) left setup at -301.7 ps on the shift
+path to scan_out[15] and repaired hold at 12,196 endpoints (12,646 buffers,
+-50.1 ps left at u_scorer/input_code[39]). After the root balance the mean
+arrival of core_clk was 528.1 ps (FLW-0998; 0 roots more than 30 ps early,
+21 late). Global route (45 minutes) ended with no overflow; hold repair on its
+parasitics stopped at -14.0 ps (u_tile_buffer/u_pos_pipe2/q[56] SI) at the
+buffer cap, no AXI or rate port cell had to join the port strip, and the
+electrical repair inserted 561 buffers on 318 nets. Detailed routing ended
+with 0 violations in 47 minutes (25.7 GB).
+
+Run top-signoff-g is `signoff run signoff/cfe_top.toml --record` on this
+layout, every check included. Lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
+IR, DRC, LVS, corners, parasitics, constraints, exceptions, levels and goals
+passed. Its verdict was SIGNOFF FAIL only because the clocks check found
+nothing under the pending rows for port skew and clock slew, which are met
+now; the rows were removed. Setup, hold and electrical stay open.
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-f           top-signoff-g
+=====================================  ======================  ======================
+Setup WNS, high and low, SS            -179.2 ps (80)          -6.2 ps (4)
+Setup WNS, high, TT / FF               met / met               +148.5 / +221.4 ps
+Hold WNS, high and low, FF             -28.2 ps (39)           -14.1 ps (17)
+Hold WNS, shift, SS / TT / FF          -67.7 / - / -67.3 ps    -66.8 / -61.0 / -63.9 ps
+Port registers from the mean, SS       56.9 ps (28)            36.2 ps (0)
+Clock pin slew, TT                     62.5 ps (3 pins)        46.8 ps (0)
+Electrical slew pins, SS               20                      13
+IR drop VDD / VSS                      0.90% / 0.91%           0.97% / 0.96%
+Power, workload, TT                    205.4 mW                206.1 mW
+Synthesized cells                      46,108                  47,797
+DRC                                    0 (138,134 stock)       0 (138,346 stock)
+=====================================  ======================  ======================
+
+::
+
+    fail setup/high/SS: -0.006211 ns (at least 0), u_tile_buffer/table_upper$_DFF_P_/QN to u_tile_buffer/u_table_read/q[170]$_DFF_P_/D; 4 of 26932 endpoints miss, by 0.01216 ns in all
+    fail hold/high/FF: -0.014124 ns (at least 0), u_tile_buffer/gen_pair[1].u_write/u_data/q[191]$_DFF_P_/QN to u_tile_buffer/gen_pair[1].u_write/write_addr[3]$_DFFE_PP_/SI; 17 of 26877 endpoints miss
+    fail hold/shift/SS: -0.066798 ns (at least 0), axi_rdata[106] to u_channel0/axi_rdata[106]; 485 of 26899 endpoints miss
+    fail slew/high/SS: 13 pins over; worst u_apb_bridge/_546_/A1 0.3871 ns (at most 0.32), u_tile_buffer/gen_row[0].u_out/q[131]$_DFF_P_/SI 0.3505 ns (at most 0.32)
+
+The scorer's operand class is gone: the sliced register's selects each drive
+8 bits, and the worst setup path is now the table read register's upper-half
+select (table_upper) at -6.2 ps with the selector's order counters behind it.
+Shift hold is the AXI inputs' class, unchanged in cause.
+
+Over the hierarchy (`make flat-timing` on this layout, run flat-f), core_clk
+skew is 104.1 ps (121.3 before) with insertion 574.8 ps, and the channel clocks
+arrive at 631.3 to 663.7 ps with 24.0 to 26.6 ps of skew. Flat setup is
+-6.2 ps (high and low, slow, 4 endpoints). Flat hold is -25.8 ps (high, fast,
+969 endpoints), led by the partitions' packer outputs into the tile buffer's
+write data registers: u_channel5's wr_data[255] launches at 299.7 ps and the
+capturing register's clock arrives at 401.2 ps, a path that the top's sign-off
+times on the partition's view. In shift it is -49.6 ps (slow) and -36.6 ps
+(fast), on the AXI inputs into the partitions' read path.
+
+The floorplan check passes every item at both levels (the port strip holds no
+AXI or rate cell off the strip and none in the gaps), and its planted gap,
+pin_order and orientation faults were caught. Scan shift passes through all 20
+chains of this netlist (46,120 flops, 3,876 shift cycles) and its planted cut
+and swap faults were caught at the partition. The switching test on this
+netlist passes (2,840 switches, shortest ch_clk pulse 0.500 ns high and low)
+and its planted cut_peer fault was caught.
+
+The hand-off views of this layout (`make handoff-cfe_top`, committed by `make
+views-commit` into views/cfe_top) compared against flat timing (check model-c)
+fail as model-b did, by up to 35.9 ps in setup and 99.4 ps in hold in the
+functional modes, and in a new group, the asynchronous inputs: mem_rst_n reads
++373.9 ps of setup slack flat into the partitions' reset synchronizers and
+1,002.2 ps in the model (628.3 ps apart). Its cause is not yet read.

@@ -54,3 +54,8 @@ model-b,2026-12-24 08:04,5fe5873,cfe_top,hand-off models of top-route-d against 
 top-cts-i,2026-12-24 09:26,4714644,cfe_top,clock tree with regional root balance (stopped: buffers overshot),,,,,,,,,cfe_top_closure.rst
 top-cts-j,2026-12-24 09:35,4714644,cfe_top,clock tree with regional root balance and gap scan-enable buffers,-292.5 (flow mode),,,-57.2 (flow mode),,,,,cfe_top_closure.rst
 top-grt-i,2026-12-24 10:35,4714644,cfe_top,global route with hold and electrical repair (decided the operand slices),-358.2,-9880,,-19.3 (flow mode),0,,,,cfe_top_closure.rst
+fc-route-d,2026-12-24 11:44,6c2dc60,fetch_channel,rebuild to GDS and full sign-off on a new machine (SIGNOFF PASS; repeats fc-route-b),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
+top-route-f,2026-12-24 13:44,6c2dc60,cfe_top,detailed route and GDS of the sliced operand register,-6.2,-12.2,-6.2,-14.1,0,0,73598,,cfe_top_closure.rst
+top-signoff-g,2026-12-24 15:04,6c2dc60,cfe_top,full sign-off of top-route-f with --record (SIGNOFF FAIL on two stale pending rows; setup hold electrical open),-6.2,-12.2,-6.2,-14.1,0,0,73598,10000,cfe_top_closure.rst
+flat-f,2026-12-24 14:20,6c2dc60,cfe_top,flat timing of top-route-f (skew 104.1 ps; hold -25.8 ps fast),-6.2,-12.1,-6.2,-25.8,,,,,cfe_top_closure.rst
+model-c,2026-12-24 14:45,6c2dc60,cfe_top,hand-off models of top-route-f against flat timing (FAIL: up to 99.4 ps in hold; async inputs 628 ps),,,,,,,,,cfe_top_closure.rst

@@ -156,3 +156,23 @@ from   = ["mem_rst_n"]
 to     = ["u_mem_reset.u_sync.meta"]
 modes  = ["high", "low"]
 reason = "asynchronous memory reset, synchronized on core_clk for the flush control"
+
+# ----------------------------------------------------------------------------
+# Hand-off views under version control (make handoff-cfe_top, make views-commit)
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cfe_top/*.lib"
+built     = "build/handoff/cfe_top/*.lib"
+
+[[rebuilt]]
+committed = "views/cfe_top/*.lef"
+built     = "build/handoff/cfe_top/*.lef"
+
+[[rebuilt]]
+committed = "views/cfe_top/*.sdc"
+built     = "build/handoff/cfe_top/*.sdc"
+
+[[rebuilt]]
+committed = "views/cfe_top/*.csv"
+built     = "build/handoff/cfe_top/*.csv"
