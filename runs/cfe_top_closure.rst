@@ -406,7 +406,10 @@ size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power,
 IR, DRC, LVS, corners, parasitics, constraints, exceptions, levels and goals
 passed. Its verdict was SIGNOFF FAIL only because the clocks check found
 nothing under the pending rows for port skew and clock slew, which are met
-now; the rows were removed. Setup, hold and electrical stay open.
+now; the rows were removed, and `signoff run signoff/cfe_top.toml --only
+clocks,rebuilt` on the same layout then passed clocks (27 of 27 items) and
+rebuilt (14 of 14, the committed views in views/cfe_top against the built
+ones). Setup, hold and electrical stay open.
 
 =====================================  ======================  ======================
 Figure                                 top-signoff-f           top-signoff-g
