@@ -108,35 +108,62 @@ route-cfe_top:
 	$(TOP_BE_MAKE) $(or $(TOP_STAGES),finish)
 
 # Repair round on the routed top (flow/cfe_top/eco.tcl), in a work folder of
-# its own: from a copy of the routed 5_route.odb to a new 6_1_fill.odb, then
-# the flow's final report and GDS there.
+# its own: from a copy of the routed 5_route.odb, with its guides, eco.tcl
+# (mode high) and eco_shift.tcl (mode shift) write the edited 5_1_grt.odb
+# without signal wires, and the flow's own detailed route, fill, final
+# report and GDS steps follow there.
 TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
 TOP_ECO        := build/cfe_top_eco
-# The routed top stays the final database: the repair round made its timing
-# worse (runs top-eco-b and top-signoff-c in runs/cfe_top_signoff.rst).
-TOP_FINAL_DIR  := $(TOP_BE_RESULTS)
-TOP_FINAL_MAKE  = $(TOP_BE_MAKE)
+TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/cfe_top/base
 TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
                   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
+# TOP_ROUND names the round that gives the top its final database: route
+# (the routed top) or eco (the repair round).
+TOP_ROUND      ?= route
+ifeq ($(TOP_ROUND),eco)
+TOP_FINAL_DIR  := $(TOP_ECO_RESULTS)
+TOP_FINAL_MAKE  = $(TOP_ECO_MAKE)
+else
+TOP_FINAL_DIR  := $(TOP_BE_RESULTS)
+TOP_FINAL_MAKE  = $(TOP_BE_MAKE)
+endif
+# The project's tests take the top's netlist from the same database.
+TOP_FINAL_ODB  := $(PROJECT_ROOT)/$(TOP_FINAL_DIR)/6_final.odb
+.PHONY: eco-cfe_top
 eco-cfe_top:
-	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_ECO)/results/asap7/cfe_top/base $(TOP_ECO)/reports/asap7/cfe_top/base
-	cp $(TOP_BE)/reports/asap7/cfe_top/base/scan_chains.txt $(TOP_ECO)/reports/asap7/cfe_top/base/
-	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc route.guide 6_1_fill.sdc 6_final.sdc \
-	  $(PROJECT_ROOT)/$(TOP_ECO)/results/asap7/cfe_top/base/
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	test -f $(TOP_ECO)/results/asap7/cfe_top/base/5_eco.odb || { echo "eco-cfe_top: no 5_eco.odb written"; exit 1; }
+	$(MAKE) eco-high-cfe_top
+	$(MAKE) eco-shift-cfe_top
 	$(MAKE) eco-route-cfe_top
 
-# The repair round's detailed route, fill, final report and GDS, from the
-# 5_eco.odb that eco-cfe_top wrote
+# The repair round's first session, in mode high, on a fresh copy of the
+# routed top
+.PHONY: eco-high-cfe_top
+eco-high-cfe_top:
+	test -f $(TOP_BE_RESULTS)/5_route.odb || { echo "eco-cfe_top: run make route-cfe_top first"; exit 1; }
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)/reports/asap7/cfe_top/base $(TOP_ECO)/logs/asap7/cfe_top/base
+	cp $(TOP_BE)/reports/asap7/cfe_top/base/scan_chains.txt $(TOP_ECO)/reports/asap7/cfe_top/base/
+	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(TOP_ECO_RESULTS)/
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
+	test -f $(TOP_ECO_RESULTS)/5_0_eco.odb || { echo "eco-cfe_top: no 5_0_eco.odb written"; exit 1; }
+
+# The repair round's second session, in mode shift, from the 5_0_eco.odb
+# that the first wrote to the 5_1_grt.odb that the detailed route reads
+.PHONY: eco-shift-cfe_top
+eco-shift-cfe_top:
+	rm -f $(TOP_ECO_RESULTS)/5_1_grt.odb
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_shift.tcl RUN_LOG_NAME_STEM=5_0_eco_shift run
+	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: the shift session wrote no 5_1_grt.odb"; exit 1; }
+
+# The repair round's detailed route, fill, final report and GDS: the flow's
+# own steps, from the 5_1_grt.odb that eco-cfe_top wrote
 .PHONY: eco-route-cfe_top
 eco-route-cfe_top:
-	rm -f $(TOP_ECO)/results/asap7/cfe_top/base/6_*.odb
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
-	test -f $(TOP_ECO)/results/asap7/cfe_top/base/6_1_fill.odb || { echo "eco-cfe_top: no 6_1_fill.odb written"; exit 1; }
-	$(TOP_ECO_MAKE) do-6_report do-gds
+	rm -f $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_3_fillcell.odb $(TOP_ECO_RESULTS)/6_*
+	$(TOP_ECO_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ECO_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF, pin
 # order, netlist, SPEF, and a timing model and SDC for each mode, one mode

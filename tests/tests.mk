@@ -103,7 +103,7 @@ scan-shift-fault: $(SCAN_NETLIST)
 # it, and from the placed one until then. The routed partition's netlist stands
 # in every fetch_channel instance.
 NETLIST_BUILD    ?= $(TESTS_ROOT)/build/nl
-TOP_FINAL_ODB     = $(TESTS_ROOT)/build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb
+TOP_FINAL_ODB    ?= $(TESTS_ROOT)/build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb
 TOP_PLACED_ODB    = $(TESTS_ROOT)/build/cfe_top/results/asap7/cfe_top/base/3_place.odb
 TOP_ODB          ?= $(firstword $(wildcard $(TOP_FINAL_ODB)) $(TOP_PLACED_ODB))
 TOP_RUN           = $(notdir $(patsubst %/results/asap7/cfe_top/base/,%,$(dir $(TOP_ODB))))
