@@ -108,10 +108,9 @@ route-cfe_top:
 	$(TOP_BE_MAKE) $(or $(TOP_STAGES),finish)
 
 # Repair round on the routed top (flow/cfe_top/eco.tcl), in a work folder of
-# its own: from a copy of the routed 5_route.odb, with its guides, eco.tcl
-# (mode high) and eco_shift.tcl (mode shift) write the edited 5_1_grt.odb
-# without signal wires, and the flow's own detailed route, fill, final
-# report and GDS steps follow there.
+# its own: from a copy of the routed 5_route.odb, eco.tcl (mode high) writes
+# the edited and globally routed 5_1_grt.odb, and the flow's own detailed
+# route, fill, final report and GDS steps follow there.
 TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
 TOP_ECO        := build/cfe_top_eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/cfe_top/base
@@ -133,11 +132,10 @@ TOP_FINAL_ODB  := $(PROJECT_ROOT)/$(TOP_FINAL_DIR)/6_final.odb
 .PHONY: eco-cfe_top
 eco-cfe_top:
 	$(MAKE) eco-high-cfe_top
-	$(MAKE) eco-shift-cfe_top
 	$(MAKE) eco-route-cfe_top
 
-# The repair round's first session, in mode high, on a fresh copy of the
-# routed top
+# The repair round's session, in mode high, on a fresh copy of the routed
+# top
 .PHONY: eco-high-cfe_top
 eco-high-cfe_top:
 	test -f $(TOP_BE_RESULTS)/5_route.odb || { echo "eco-cfe_top: run make route-cfe_top first"; exit 1; }
@@ -147,15 +145,7 @@ eco-high-cfe_top:
 	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(TOP_ECO_RESULTS)/
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
-	test -f $(TOP_ECO_RESULTS)/5_0_eco.odb || { echo "eco-cfe_top: no 5_0_eco.odb written"; exit 1; }
-
-# The repair round's second session, in mode shift, from the 5_0_eco.odb
-# that the first wrote to the 5_1_grt.odb that the detailed route reads
-.PHONY: eco-shift-cfe_top
-eco-shift-cfe_top:
-	rm -f $(TOP_ECO_RESULTS)/5_1_grt.odb
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_shift.tcl RUN_LOG_NAME_STEM=5_0_eco_shift run
-	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: the shift session wrote no 5_1_grt.odb"; exit 1; }
+	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: no 5_1_grt.odb written"; exit 1; }
 
 # The repair round's detailed route, fill, final report and GDS: the flow's
 # own steps, from the 5_1_grt.odb that eco-cfe_top wrote

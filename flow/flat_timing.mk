@@ -8,21 +8,23 @@ FLAT_TIMING_JOBS ?= 4
 
 # Routed top and routed partition, every mode at the slow and fast corners
 flat-timing:
-	scripts/flat_timing.sh --jobs $(FLAT_TIMING_JOBS)
+	FLAT_TOP_DIR=$(PROJECT_ROOT)/$(TOP_FINAL_DIR) scripts/flat_timing.sh --jobs $(FLAT_TIMING_JOBS)
 
 # Placed top without parasitics, while the top's back end runs
 flat-timing-placed:
 	scripts/flat_timing.sh --placed --jobs $(FLAT_TIMING_JOBS)
 
 # Each case plants one fault in mode high at the slow corner and passes only
-# if the named item fails.
+# if the named item fails. The parasitics faults are planted in the stitched
+# SPEF: spef leaves out u_channel2, and boundary leaves out the top segment
+# of the net from u_channel5/wr_data[255].
 FLAT_TIMING_FAULTS = core_clock:skew/core_clk core_clock:hold channel_clock:skew/ch_clk5 \
-                     channel_clock:insertion/ch_clk5 spef:parasitics
+                     channel_clock:insertion/ch_clk5 spef:parasitics boundary:parasitics
 
 flat-timing-fault:
 	@status=0; \
 	for fault in $(sort $(foreach case,$(FLAT_TIMING_FAULTS),$(firstword $(subst :, ,$(case))))); do \
-	  scripts/flat_timing.sh --fault $$fault --modes high --corners slow --jobs 1 >/dev/null; \
+	  FLAT_TOP_DIR=$(PROJECT_ROOT)/$(TOP_FINAL_DIR) scripts/flat_timing.sh --fault $$fault --modes high --corners slow --jobs 1 >/dev/null; \
 	  rc=$$?; \
 	  [ $$rc = 0 ] && { echo "flat-timing-fault $$fault: NOT caught (passed)"; status=1; }; \
 	done; \

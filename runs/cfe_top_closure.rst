@@ -463,3 +463,130 @@ fail as model-b did, by up to 35.9 ps in setup and 99.4 ps in hold in the
 functional modes, and in a new group, the asynchronous inputs: mem_rst_n reads
 +373.9 ps of setup slack flat into the partitions' reset synchronizers and
 1,002.2 ps in the model (628.3 ps apart). Its cause is not yet read.
+
+Runs top-eco-d and top-eco-e: repair round with the scan taps moved
+===================================================================
+
+`make eco-cfe_top` on the routed top of top-route-f, 8 threads, now in two
+sessions. The first times the top in mode high on its own extraction (with
+sign-off's via resistances) at the slow and fast corners; its figures before
+the round matched top-signoff-g exactly (setup -6.2 ps, hold -14.1 ps, the
+same 13 slew pins). It then moved each channel switch's scan clock input up
+the core trunk, by a table derived from top-signoff-g's shift-mode hold and
+output hold per channel (window at the fast corner for a channel clock pin 30
+to 115 ps earlier), and ran the electrical, setup and hold repairs. The
+second session times mode shift and repairs its hold, with the AXI handshake
+inputs (axi_rvalid, axi_arready: 1.4 to 17 ps of setup in high) kept out. The
+flow's own detailed route then routes the whole top from the kept guides.
+
+Run top-eco-d read the global route stage's guide file back in. That file is
+written before the stage's own hold repair, so some 3,000 nets had no guide
+and the detailed route refused to start (`Global routing failed`); the
+database's own guides are now used. Its second attempt was stopped in the
+detailed route when the shift session was added.
+
+Run top-eco-e: session one put 29 buffers on 36 nets (slew), swapped 2 cells
+(setup, +1.2 ps in its view) and put in 46 hold buffers (+5.0 ps); session
+two put in 49 hold buffers in shift (-18.5 to +6.5 ps in its view). The
+detailed route ended with no violation in 61 minutes (25.9 GB). Sign-off of
+slack and electrical on it (`--only slack,clocks,electrical`):
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-g           top-eco-e
+=====================================  ======================  ======================
+Setup WNS, high and low, SS            -6.2 ps (4)             -181.7 ps (14)
+Hold WNS, high and low, TT             +1.4 ps                 -9.1 ps (3)
+Hold WNS, high and low, FF             -14.1 ps (17)           -17.4 ps (45)
+Hold WNS, shift, SS / TT / FF          -66.8 / -61.0 / -63.9   -45.7 / -47.9 / -53.1
+Hold endpoints missed, shift, FF       891                     279
+Slew pins over the limit, SS           13                      33
+Capacitance pins over the limit        0                       9
+=====================================  ======================  ======================
+
+::
+
+    fail setup/high/SS: -0.18171 ns (at least 0), u_tile_buffer/table_upper$_DFF_P_/QN to u_tile_buffer/u_table_read/q[170]$_DFF_P_/D; 14 of 26932 endpoints miss
+    fail capacitance/high/SS: 9 pins over; worst wire37683/Y 35.53 fF (at most 23.04)
+
+The round was worse and is not adopted. Causes, read from the paths:
+
+- The sessions read the kit's libraries without the flow's dont-use list, so
+  the electrical repair took HB1xp67 delay cells as wire repeaters. One of
+  them (u_tile_buffer/u_table_read/wire37663) sits on the table_upper path,
+  with 235 ps of delay and 394 ps of slew once routed.
+- Nets that the repairs created had no parasitics in the session (EST-0027,
+  wire load models), so the session read that path at +1.2 ps.
+- The moved scan taps put 27 fF of new branches on clknet_core_cw_r1 (13 to
+  40 fF) and 22 fF on clknet_core_ce_r1. The trunk slowed unevenly, which
+  gave the new hold misses in high (u_scorer/context_threshold into the
+  selector). Switch 0 has no trunk net at the aimed arrival within reach, and
+  channel 0's AXI inputs still miss shift hold by 53.1 ps at FF.
+
+The round is run again without the tap moves (run top-eco-f), with the
+flow's dont-use list and with placement estimates under the extraction, so
+that the nets that the repairs change are estimated again. The shift hold of
+the handshake inputs needs the taps to be chosen at the tree stage, with the
+tree builder balancing the trunk afterwards.
+
+Runs top-eco-f and top-eco-g: the round without the tap moves
+==============================================================
+
+Run top-eco-f added the flow's dont-use list and placement estimates under
+the extraction. Its first session reached setup +0.8 ps and hold +5.2 ps in
+mode high (31 buffers on 36 nets for slew, 5 cells swapped and 1 buffer for
+setup, 19 hold buffers). Without the tap moves, the shift session met 810
+hold endpoints (-54.5 ps) and put 2,036 hold buffers on the AXI inputs,
+which would crowd the port strip, so the run was stopped and the shift
+session left out of the round. Its global route also routed none of the
+changed nets: opened after the repairs, the incremental round did not see
+them (`rerouting 0 nets`).
+
+Run top-eco-g opened the incremental round before the repairs again. With
+placement estimates set, the resizer then estimated the nets on the setup
+paths from their global routes and stopped:
+
+::
+
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Routing the changed nets after each repair did not help, so the round now
+removes every signal wire after its edits and routes the top again globally
+with the flow's settings (`pin_access`, then `global_route` with
+GLOBAL_ROUTE_ARGS), ahead of the flow's own detailed route.
+
+Run flat-g: flat timing with the boundary nets stitched
+=======================================================
+
+The flat timing read the top's SPEF and each partition's with `-path`.
+OpenSTA keeps one parasitic network for a net and the nets joined to it
+through partition pins, so every one of the 3,595 top nets that reach a
+partition pin kept only the segment read last. On the net from
+u_channel5/wr_data[255] the flat reading saw 0.41 fF on output393/Y and no
+wire (hold -25.8 ps), while the two extractions hold 14.50 fF (top) and
+0.68 fF (partition). `make flat-timing` now stitches both extractions into one
+SPEF (scripts/stitch_spef.py, the partition's nodes renamed under each
+copy) and stops on any read_spef warning. The same net then carries
+15.17 fF of wire, and its hold is +22.3 ps, against +33.2 ps on the
+partition's view. A new planted fault (boundary) drops that net's top
+segment and fails the parasitics item; the spef fault still fails it.
+
+The model comparison read its flat side the same way and now uses the same
+stitched file; its figures of model-c are therefore to be measured again.
+
+=====================================  ======================  ======================
+Figure (top-route-f)                   flat-f                  flat-g
+=====================================  ======================  ======================
+Setup WNS, high, slow                  -6.2 ps (4)             -17.5 ps (51)
+Setup WNS, low, slow                   -6.2 ps (4)             -6.2 ps (4)
+Hold WNS, high, fast                   -25.8 ps (969)          -14.1 ps (184)
+Hold WNS, shift, slow / fast           -49.6 / -36.6 ps        -51.7 / -52.1 ps (721)
+core_clk skew / insertion, slow        104.1 / 574.8 ps        109.1 / 579.9 ps
+Channel clocks, latest, slow           631.3 to 663.7 ps       674.5 to 707.0 ps
+Channel clock skew, slow               24.0 to 26.6 ps         32.1 to 32.2 ps
+=====================================  ======================  ======================
+
+The new flat setup miss is axi_rvalid into each partition's descriptor FIFO
+read pointer (u_channel0/u_desc_fifo/rd_gray[0]): the port budget counts from
+the channel clock's mean arrival (675.8 ps) and that register's clock arrives
+at 565.1 ps. Channel 3's clock arrives at 707.0 ps in low, 7 ps over the
+target, now that the wire on its partition pin counts.

@@ -59,3 +59,8 @@ top-route-f,2026-12-24 13:44,6c2dc60,cfe_top,detailed route and GDS of the slice
 top-signoff-g,2026-12-24 15:04,6c2dc60,cfe_top,full sign-off of top-route-f with --record (SIGNOFF FAIL on two stale pending rows; setup hold electrical open),-6.2,-12.2,-6.2,-14.1,0,0,73598,10000,cfe_top_closure.rst
 flat-f,2026-12-24 14:20,6c2dc60,cfe_top,flat timing of top-route-f (skew 104.1 ps; hold -25.8 ps fast),-6.2,-12.1,-6.2,-25.8,,,,,cfe_top_closure.rst
 model-c,2026-12-24 14:45,6c2dc60,cfe_top,hand-off models of top-route-f against flat timing (FAIL: up to 99.4 ps in hold; async inputs 628 ps),,,,,,,,,cfe_top_closure.rst
+top-eco-d,2026-12-24 16:20,6c2dc60,cfe_top,repair round on top-route-f with moved scan taps (stopped: guide file predates the hold repair),,,,,,,,,cfe_top_closure.rst
+top-eco-e,2026-12-24 17:57,6c2dc60,cfe_top,repair round with moved scan taps and a shift session (worse; not adopted),-181.7,-420.7,-181.7,-17.4,0,0,,,cfe_top_closure.rst
+top-eco-f,2026-12-24 18:29,6c2dc60,cfe_top,repair round without tap moves (stopped: 2036 shift hold buffers; incremental route saw no change),+0.8 (session),,,+5.2 (session),,,,,cfe_top_closure.rst
+top-eco-g,2026-12-24 18:55,6c2dc60,cfe_top,repair round with the incremental route open (stopped: GRT-0703 in setup repair),,,,,,,,,cfe_top_closure.rst
+flat-g,2026-12-24 19:05,6c2dc60,cfe_top,flat timing of top-route-f with the boundary nets stitched (skew 109.1 ps; ch_clk3 707.0 ps in low),-17.5,-301.1,-6.2,-14.1,,,,,cfe_top_closure.rst

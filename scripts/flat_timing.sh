@@ -34,7 +34,7 @@ fi
 mkdir -p "$out"
 
 : "${FLOW_HOME:?FLOW_HOME is not set}"
-for tool in sta make; do
+for tool in sta make python3; do
   command -v $tool >/dev/null || { echo "flat_timing: FAIL $tool not found"; exit 1; }
 done
 
@@ -67,6 +67,33 @@ write_verilog $netlist" >"$netlist.tcl"
 else
   export FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-$top/6_final.v}
   export FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-$top/6_final.spef}
+fi
+
+# ----------------------------------------------------------------------------
+# Flat parasitics
+# ----------------------------------------------------------------------------
+
+# OpenSTA keeps one parasitic network for a net and the nets joined to it
+# through partition pins, so reading the top's SPEF and each partition's with
+# -path leaves every boundary net with the segment read last. The two
+# extractions are stitched into one SPEF instead. The placed top has no top
+# segment to lose.
+export FLAT_SPEF=none
+if [ "$FLAT_TOP_SPEF" != none ]; then
+  stitch_options=()
+  case $fault in
+    spef)     stitch_options=(--omit-instance u_channel2) ;;
+    boundary) stitch_options=(--omit-top-segment "u_channel5/wr_data[255]") ;;
+  esac
+  FLAT_SPEF=$out/cfe_top_flat.spef
+  python3 "$root/scripts/stitch_spef.py" "${stitch_options[@]}" \
+    "$FLAT_TOP_SPEF" "$FLAT_PARTITION_SPEF" "$FLAT_SPEF" >"$out/stitch.log" 2>&1
+  status=$?
+  cat "$out/stitch.log"
+  if [ $status != 0 ] || ! grep -q "^stitch_spef: PASS" "$out/stitch.log"; then
+    echo "flat_timing: FAIL parasitics not stitched, see $out/stitch.log"
+    exit 1
+  fi
 fi
 
 # Libraries as the flow reads them, and the SRAM's single view
@@ -135,6 +162,7 @@ summary=$out/summary.txt
   echo "top parasitics   $FLAT_TOP_SPEF"
   echo "partition        $FLAT_PARTITION_NETLIST"
   echo "partition SPEF   $FLAT_PARTITION_SPEF"
+  echo "flat parasitics  $FLAT_SPEF"
   [ -n "$fault" ] && echo "planted fault    $fault"
   echo
   printf "%-6s %-6s %10s %12s %6s %10s %12s %6s %6s  %s\n" \

@@ -39,18 +39,20 @@ if {$corner ni {slow fast}} {
   stop setup "FLAT_CORNER '$corner' is not slow or fast"
 }
 
-foreach variable {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_SDC FLAT_OUT} {
+foreach variable {FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_NETLIST FLAT_PARTITION_SPEF FLAT_SPEF FLAT_SDC FLAT_OUT} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     stop setup "$variable is not set"
   }
 }
 
 # FLAT_TOP_SPEF none reads the top without parasitics, for a placed top only.
-set top_spef $::env(FLAT_TOP_SPEF)
+# Otherwise FLAT_SPEF is the top's and partitions' extraction stitched into one.
+set top_spef  $::env(FLAT_TOP_SPEF)
+set flat_spef $::env(FLAT_SPEF)
 set inputs [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_PARTITION_NETLIST) \
   $::env(FLAT_PARTITION_SPEF) $::env(FLAT_SDC)]
 if {$top_spef ne "none"} {
-  lappend inputs $top_spef
+  lappend inputs $top_spef $flat_spef
 }
 foreach file $inputs {
   if {![file readable $file]} {
@@ -59,7 +61,7 @@ foreach file $inputs {
 }
 
 set fault [expr {[info exists ::env(FLAT_FAULT)] ? $::env(FLAT_FAULT) : ""}]
-if {$fault ni {"" core_clock channel_clock spef}} {
+if {$fault ni {"" core_clock channel_clock spef boundary}} {
   stop setup "unknown fault $fault"
 }
 
@@ -119,18 +121,73 @@ if {[llength $missing] || [dict size $black_boxes]} {
 puts "PASS netlist [llength [get_cells -hierarchical *]] instances, partitions linked"
 
 # ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The SDC propagates every clock and takes port references from the built
+# trees once clock_tree_built is set.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+if {[catch {with_output_to_variable sdc_messages { read_sdc $::env(FLAT_SDC) }} message]} {
+  stop constraints $message
+}
+puts $sdc_messages
+if {[regexp -line {^Warning.*(not found|no valid objects|matches nothing).*$} $sdc_messages line]} {
+  stop constraints "a constraint matches nothing: $line"
+}
+
+# Inside each partition, core_clk and its channel clock meet only in Gray
+# FIFOs and reset handshakes, which the partition's own constraints bound by
+# the faster period without a hold check. The top's constraints see no such
+# crossing at their level, so the partition's exceptions are repeated here.
+# Timed as ordinary paths, the FIFO data read behind synchronized pointers
+# missed hold by up to 104 ps (run top-route-d).
+if {$mode ne "shift"} {
+  set channel_clock [expr {$mode eq "low" ? "mem_lo_clk" : "mem_hi_clk"}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $channel_clock]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $channel_clock] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $channel_clock]
+  set_false_path -hold -from [get_clocks $channel_clock] -to [get_clocks core_clk]
+}
+
+set ideal {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    lappend ideal [get_name $clock]
+  }
+}
+result [expr {![llength $ideal]}] propagated_clocks "[llength [all_clocks]] clocks, ideal: $ideal"
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
-foreach partition $partitions {
-  if {$fault eq "spef" && $partition eq "u_channel2"} {
-    puts "planted: no parasitics on u_channel2"
-    continue
+# Parasitics follow the SDC, because OpenSTA times a port load that is set
+# after the SPEF wrongly until the SPEF is read again. A name that the SPEF
+# cannot place in the netlist loses its segment, so any warning stops the
+# session.
+proc read_parasitics {args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set messages [sta::redirect_string_end]
+  set warnings [regexp -all -line {^Warning} $messages]
+  if {$failed || $warnings} {
+    puts [join [lrange [split [string trim $messages] \n] 0 9] \n]
+    stop parasitics "[lindex $args end]: [expr {$failed ? $message : "$warnings warnings"}]"
   }
-  read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+}
+
+# The stitched SPEF carries the planted parasitics faults itself.
+if {$top_spef ne "none"} {
+  read_parasitics $flat_spef
+} else {
+  foreach partition $partitions {
+    if {$fault eq "spef" && $partition eq "u_channel2"} {
+      puts "planted: no parasitics on u_channel2"
+      continue
+    }
+    read_parasitics -path $partition $::env(FLAT_PARTITION_SPEF)
+  }
 }
 
 # A driver without parasitics counts unless its net has no load (CTS dummy
@@ -150,6 +207,7 @@ proc load_kind {name} {
     return none
   }
   set kind none
+  set crossing 0
   foreach other [sta::net_connected_pins_sorted $net] {
     if {[get_full_name $other] eq $name} {
       continue
@@ -158,12 +216,14 @@ proc load_kind {name} {
     if {[catch {get_property $other is_hierarchical} hierarchical]} {
       set kind inside
     } elseif {$hierarchical} {
-      return boundary
+      set crossing 1
     } elseif {[get_property $other direction] eq "input"} {
       set kind inside
     }
   }
-  return $kind
+  # A partition tie cell on a pin that the top leaves open crosses the
+  # boundary but loads nothing; it counts as without load.
+  return [expr {$kind eq "inside" && $crossing ? "boundary" : $kind}]
 }
 
 proc annotation_misses {top_spef} {
@@ -212,50 +272,6 @@ result [expr {$misses == 0}] parasitics $detail
 if {$top_spef eq "none"} {
   puts "NOTE parasitics: the top is read without parasitics"
 }
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-
-# The SDC propagates every clock and takes port references from the built
-# trees once clock_tree_built is set.
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-if {[catch {with_output_to_variable sdc_messages { read_sdc $::env(FLAT_SDC) }} message]} {
-  stop constraints $message
-}
-puts $sdc_messages
-if {[regexp -line {^Warning.*(not found|no valid objects|matches nothing).*$} $sdc_messages line]} {
-  stop constraints "a constraint matches nothing: $line"
-}
-
-# Inside each partition, core_clk and its channel clock meet only in Gray
-# FIFOs and reset handshakes, which the partition's own constraints bound by
-# the faster period without a hold check. The top's constraints see no such
-# crossing at their level, so the partition's exceptions are repeated here.
-# Timed as ordinary paths, the FIFO data read behind synchronized pointers
-# missed hold by up to 104 ps (run top-route-d).
-if {$mode ne "shift"} {
-  set channel_clock [expr {$mode eq "low" ? "mem_lo_clk" : "mem_hi_clk"}]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $channel_clock]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks $channel_clock] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $channel_clock]
-  set_false_path -hold -from [get_clocks $channel_clock] -to [get_clocks core_clk]
-}
-
-# The SDC sets port loads after the parasitics were read, and OpenSTA times a
-# later load wrongly until the SPEF is read again, so the top's is re-read.
-if {$top_spef ne "none"} {
-  read_spef $top_spef
-}
-
-set ideal {}
-foreach clock [all_clocks] {
-  if {![get_property $clock is_propagated]} {
-    lappend ideal [get_name $clock]
-  }
-}
-result [expr {![llength $ideal]}] propagated_clocks "[llength [all_clocks]] clocks, ideal: $ideal"
 
 # ----------------------------------------------------------------------------
 # Planted clock faults

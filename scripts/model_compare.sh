@@ -43,7 +43,7 @@ for corner in $corners; do
   case $corner in slow|fast) ;; *) echo "model_compare: FAIL unknown corner $corner"; exit 1 ;; esac
 done
 : "${FLOW_HOME:?FLOW_HOME is not set}"
-for tool in sta make; do
+for tool in sta make python3; do
   command -v $tool >/dev/null || { echo "model_compare: FAIL $tool not found"; exit 1; }
 done
 
@@ -73,6 +73,19 @@ for file in $inputs; do
 done
 [ $missing = 1 ] && exit 1
 mkdir -p "$out"
+
+# The flat side reads the top's and partition's extractions stitched into
+# one SPEF, as flat timing does, because separate reads would leave every
+# boundary net with one segment only.
+export COMPARE_FLAT_SPEF=$out/cfe_top_flat.spef
+python3 "$root/scripts/stitch_spef.py" "$COMPARE_TOP_SPEF" "$COMPARE_PARTITION_SPEF" "$COMPARE_FLAT_SPEF" \
+  >"$out/stitch.log" 2>&1
+status=$?
+cat "$out/stitch.log"
+if [ $status != 0 ] || ! grep -q "^stitch_spef: PASS" "$out/stitch.log"; then
+  echo "model_compare: FAIL parasitics not stitched, see $out/stitch.log"
+  exit 1
+fi
 
 # Libraries as the flow reads them, and the SRAM's single view
 library_list() {
@@ -174,6 +187,7 @@ tolerance=$(sed -n 's/^set tolerance *//p' "$root/scripts/model_compare.tcl")
   echo "top parasitics  $COMPARE_TOP_SPEF"
   echo "partition       $COMPARE_PARTITION_NETLIST"
   echo "partition SPEF  $COMPARE_PARTITION_SPEF"
+  echo "flat SPEF       $COMPARE_FLAT_SPEF"
   echo "constraints     $COMPARE_SDC"
   [ -n "$fault" ] && echo "planted fault   $fault"
   echo

@@ -209,11 +209,10 @@ foreach library $libraries {
 
 if {$side eq "flat"} {
   set top_netlist [setting COMPARE_TOP_NETLIST]
-  set top_spef    [setting COMPARE_TOP_SPEF]
+  set flat_spef   [setting COMPARE_FLAT_SPEF]
   set sdc         [setting COMPARE_SDC]
   set partition_netlist [expr {[info exists ::env(COMPARE_PARTITION_NETLIST)] ? $::env(COMPARE_PARTITION_NETLIST) : ""}]
-  set partition_spef    [expr {[info exists ::env(COMPARE_PARTITION_SPEF)] ? $::env(COMPARE_PARTITION_SPEF) : ""}]
-  readable [concat $top_netlist $top_spef $sdc $partition_netlist $partition_spef]
+  readable [concat $top_netlist $flat_spef $sdc $partition_netlist]
 
   if {[catch {
     if {$partition_netlist ne ""} {
@@ -252,13 +251,16 @@ if {$side eq "flat"} {
   read_constraints $sdc
   set_propagated_clock [all_clocks]
 
-  if {[catch {
-    read_spef $top_spef
-    foreach partition $partitions {
-      read_spef -path $partition $partition_spef
-    }
-  } message]} {
-    stop parasitics $message
+  # The top's and partitions' extractions come stitched into one SPEF. A
+  # name that it cannot place in the netlist loses its segment, so any
+  # warning stops the session.
+  sta::redirect_string_begin
+  set failed [catch {read_spef $flat_spef} message]
+  set messages [sta::redirect_string_end]
+  set warnings [regexp -all -line {^Warning} $messages]
+  if {$failed || $warnings} {
+    puts [join [lrange [split [string trim $messages] \n] 0 9] \n]
+    stop parasitics "$flat_spef: [expr {$failed ? $message : "$warnings warnings"}]"
   }
 
   # Port constraints for the model: every command of this mode that names

@@ -199,18 +199,9 @@ export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/final_rc.tcl
 # fast corner, on wires extracted with sign-off's via resistances (ohms).
 export ECO_MODE               = high
 export ECO_CUT_OHMS           = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
-# Core tree net for each channel switch's scan clock input, by channel:
-# switch 0 has no net at the aimed arrival within reach and moves one level
-# up; the others take the trunk nets above their region (eco.tcl)
-export ECO_SCAN_TAPS          = 0 clknet_core_cw 1 clknet_core_cw_r1 2 clknet_core_cw_r1 \
-                                3 clknet_core_cw_r1 4 clknet_core_c 5 clknet_core_ce_r1 \
-                                6 clknet_core_ce_r1 7 clknet_core_ce_r1
 # Margins in percent (slew, capacitance) and ps (setup, hold)
 export ECO_SLEW_MARGIN        = 10
 export ECO_CAP_MARGIN         = 10
 export ECO_SETUP_MARGIN       = 3
 export ECO_HOLD_MARGIN        = 5
 export ECO_MAX_BUFFER_PERCENT = 10
-# Partition pins whose nets the shift session's hold repair leaves alone
-# (eco_shift.tcl)
-export ECO_SHIFT_KEEP         = u_channel*/axi_rvalid u_channel*/axi_arready

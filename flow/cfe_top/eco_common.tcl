@@ -2,8 +2,8 @@
 # eco_common.tcl : procedures of the repair round's sessions on the routed top
 # ============================================================================
 
-# Sourced by eco.tcl and eco_shift.tcl. Hook scripts and these files share
-# state through the global namespace.
+# Sourced by eco.tcl. Hook scripts and these procedures share state through
+# the global namespace.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -17,13 +17,16 @@ proc eco_load {odb} {
   read_db $::env(RESULTS_DIR)/$odb
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+  # Without the flow's list, the repairs took HB1xp67 delay cells as wire
+  # repeaters (run top-eco-e: 33 slew and 9 capacitance misses).
+  set_dont_use $::env(DONT_USE_CELLS)
   source $::env(PROJECT_ROOT)/flow/cfe_top/legalize_limits.tcl
 }
 
 # The routed wires, extracted with the kit's rules and the via resistances
 # that sign-off sets (ECO_CUT_OHMS), which are put back afterwards so that
 # the database keeps the kit's values. The kit has one rule set, read for
-# each corner. Nets without wires get no parasitics.
+# each corner by eco_read_spef.
 proc eco_extract {spef} {
   set tech [ord::get_db_tech]
   set saved {}
@@ -38,10 +41,14 @@ proc eco_extract {spef} {
   foreach {layer ohms} $saved {
     $layer setResistance $ohms
   }
-  eco_read_spef $spef
 }
 
+# Placement estimates come first, so that the nets that the repairs create
+# or change are estimated again. Left without them, those nets were timed on
+# wire load models, and a repeater that the session read at +1.2 ps of setup
+# missed by 181.7 ps once routed (run top-eco-e).
 proc eco_read_spef {spef} {
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$spef
   }
@@ -115,62 +122,13 @@ proc eco_legalize {} {
   check_placement -verbose
 }
 
-# Wires of every net that the edits changed (pins of new, moved or resized
-# cells, or a changed pin list) are removed, so that the global router's
-# incremental round routes them again.
-proc eco_clear_changed {} {
-  set block [ord::get_db_block]
-  set touched {}
-  set added 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $::eco_cells $name]} {
-      if {[dict get $::eco_cells $name] eq $now} {
-        continue
-      }
-      incr moved
-    } else {
-      incr added
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  set repinned 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    if {[dict exists $touched $name]} {
-      continue
-    }
-    if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [eco_net_pins $net]} {
-      dict set touched $name $net
-      incr repinned
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 935 "ECO: $added cells added, $moved moved or resized, [dict size $touched] nets changed ($repinned by their pins alone)."
-}
-
-# An incremental detailed route from the wires that the other nets kept met
-# 1.6 million violations on this top (run top-eco-b), and a full global
-# route overflowed (runs top-eco-b and top-eco-c). Every signal wire is
-# therefore removed at the end of the round, and the detailed router routes
-# the whole top from the kept and the new guides, as the flow's own step
-# does.
-proc eco_clear_all {} {
+# Every signal wire is removed and the top is routed again globally with the
+# flow's settings, ahead of the flow's own detailed route. The incremental
+# global route served neither way: a detailed route from the wires that the
+# other nets kept met 1.6 million violations (run top-eco-b), and with the
+# incremental round open the resizer estimated nets from global routes that
+# did not reach their pins (GRT-0703, run top-eco-g).
+proc eco_global_route {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -178,5 +136,8 @@ proc eco_clear_all {} {
       incr cleared
     }
   }
-  utl::info FLW 940 "ECO: wires of all $cleared remaining routed signal nets removed; the guides stay."
+  utl::info FLW 940 "ECO: wires of all $cleared routed signal nets removed."
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
 }

@@ -63,10 +63,10 @@ the built ones.
 | Top port registers from the mean (core_clk) | <= 50 ps | 36.2 ps at SS, 29.6 ps at TT, 27.8 ps at FF | top-signoff-g |
 | Top clock pin slew at TT | <= 60 ps | 46.8 ps, 0 of 11,204 pins over | top-signoff-g |
 | Top electrical | 0 | 13 slew pins at SS (worst 387.1 ps at u_apb_bridge/_546_/A1, miss); met at TT and FF; capacitance met | top-signoff-g |
-| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 574.8 ps, skew 104.1 ps (miss) | flat-f on top-route-f, `make flat-timing` |
-| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 631.3 to 663.7 ps, skew 24.0 to 26.6 ps | flat-f on top-route-f, `make flat-timing` |
-| Flat timing over the hierarchy, routed | >= 0 | setup -6.2 ps (high and low, slow); hold -25.8 ps (high, fast, 969 endpoints, the partitions' packer outputs into the tile buffer first), -49.6 ps (shift, slow) (misses) | flat-f on top-route-f, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 99.4 ps hold in the functional modes, 628 ps on mem_rst_n (miss) | model-c on top-route-f |
+| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-g on top-route-f, `make flat-timing` |
+| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-g on top-route-f, `make flat-timing` |
+| Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 51 endpoints, axi_rvalid into the partitions' descriptor FIFO), -6.2 ps (low); hold -14.1 ps (high and low, fast, 184 endpoints), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-g on top-route-f, `make flat-timing` |
+| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 99.4 ps hold in the functional modes, 628 ps on mem_rst_n (miss; model-c read flat timing without the boundary nets' top wires, so these differences are to be measured again) | model-c on top-route-f |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-g |
 | Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-g |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
