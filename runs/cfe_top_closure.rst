@@ -590,3 +590,41 @@ read pointer (u_channel0/u_desc_fifo/rd_gray[0]): the port budget counts from
 the channel clock's mean arrival (675.8 ps) and that register's clock arrives
 at 565.1 ps. Channel 3's clock arrives at 707.0 ps in low, 7 ps over the
 target, now that the wire on its partition pin counts.
+
+Run top-eco-h: the round with a fresh global route
+==================================================
+
+`make eco-cfe_top`, 8 threads, on top-route-f. The session in mode high
+matched top-signoff-g before its edits, put 31 buffers on 36 nets for slew,
+removed 3 buffers, inserted 1 and swapped 5 cells for setup (+0.8 ps in its
+view) and put in 19 hold buffers (+5.2 ps). After legalising the new cells it
+removed every signal wire and routed the top again globally with the flow's
+settings: 79,750 nets, no overflow (top-route-f's global route: no overflow,
+19.08% against 19.15% of the resources now). The flow's detailed route ended
+with no violation in 54 minutes (25.8 GB). Sign-off of slack, clocks and
+electrical on it (`--only slack,clocks,electrical`, -D final=...):
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-g           top-eco-h
+=====================================  ======================  ======================
+Setup WNS, high and low, SS            -6.2 ps (4)             -2.9 ps (3)
+Setup WNS, high, TT / FF               +148.5 / +221.4 ps      +146.1 / +219.6 ps
+Hold WNS, high and low, TT             +1.4 ps                 +10.7 ps
+Hold WNS, high and low, FF             -14.1 ps (17)           -6.5 ps (13)
+Hold WNS, shift, SS / FF               -66.8 / -63.9 ps        -62.3 / -62.9 ps
+Hold endpoints missed, shift, FF       891                     886
+Slew pins over the limit, SS / TT / FF 13 / 0 / 0              65 / 41 / 74
+=====================================  ======================  ======================
+
+::
+
+    fail setup/high/SS: -0.002922 ns (at least 0), axi_rvalid[0] to u_channel0/axi_rvalid; 3 of 26932 endpoints miss
+    fail hold/high/FF: -0.006502 ns (at least 0), u_tile_buffer/gen_pair[3].u_write/u_data/q[160]$_DFF_P_/QN to u_tile_sram_p3_s1/u_macro/wd_in[160]; 13 of 26877 endpoints miss
+    fail slew/high/FF: 74 pins over; worst u_regs/_15470_/A1 0.3994 ns (at most 0.32)
+
+Timing improved in every mode, but the slew class grew, at TT and FF too: the
+fresh global route gave many nets other wires, and the flow's own electrical
+repair after its global route (global_route_post.tcl) was not repeated on
+them. The round is therefore not adopted, and the routed top of top-route-f
+stays final. The next round repeats the flow's post-route repair on the new
+global route before the detailed route.

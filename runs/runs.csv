@@ -64,3 +64,5 @@ top-eco-e,2026-12-24 17:57,6c2dc60,cfe_top,repair round with moved scan taps and
 top-eco-f,2026-12-24 18:29,6c2dc60,cfe_top,repair round without tap moves (stopped: 2036 shift hold buffers; incremental route saw no change),+0.8 (session),,,+5.2 (session),,,,,cfe_top_closure.rst
 top-eco-g,2026-12-24 18:55,6c2dc60,cfe_top,repair round with the incremental route open (stopped: GRT-0703 in setup repair),,,,,,,,,cfe_top_closure.rst
 flat-g,2026-12-24 19:05,6c2dc60,cfe_top,flat timing of top-route-f with the boundary nets stitched (skew 109.1 ps; ch_clk3 707.0 ps in low),-17.5,-301.1,-6.2,-14.1,,,,,cfe_top_closure.rst
+model-d,2026-12-24 19:50,6c2dc60,cfe_top,hand-off models of top-route-f against flat timing with stitched boundary nets (FAIL: up to 91.6 ps hold; async inputs 628 ps),,,,,,,,,cfe_top_closure.rst
+top-eco-h,2026-12-24 20:11,6c2dc60,cfe_top,repair round with a fresh global route (timing better; slew 65/41/74 pins; not adopted),-2.9,-4.6,-2.9,-6.5,0,0,,,cfe_top_closure.rst

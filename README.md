@@ -41,7 +41,9 @@ power, IR, DRC, LVS, corners, parasitics, constraints, exceptions, levels and
 goals passed; its verdict was SIGNOFF FAIL because two pending rows (port skew
 and clock slew) had nothing left under them, and they were removed. A later
 `--only clocks,rebuilt` run on the same layout passed both. runs/signoff.csv
-holds the figures of top-signoff-g. `make handoff-cfe_top` wrote the hand-off
+holds the figures of top-signoff-g. Flat timing (run flat-g) and the model
+comparison (run model-d) were measured on the same layout with the stitched
+flat reading of commit e317ae6. `make handoff-cfe_top` wrote the hand-off
 views of top-route-f; `make views-commit` copied its LEF, Liberty, SDC and pin
 order into views/cfe_top, which the sign-off's rebuilt check holds equal to
 the built ones.
@@ -66,7 +68,7 @@ the built ones.
 | core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-g on top-route-f, `make flat-timing` |
 | Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-g on top-route-f, `make flat-timing` |
 | Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 51 endpoints, axi_rvalid into the partitions' descriptor FIFO), -6.2 ps (low); hold -14.1 ps (high and low, fast, 184 endpoints), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-g on top-route-f, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 99.4 ps hold in the functional modes, 628 ps on mem_rst_n (miss; model-c read flat timing without the boundary nets' top wires, so these differences are to be measured again) | model-c on top-route-f |
+| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 91.6 ps hold in the functional modes, 628 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on the 16 partition scan outputs in shift (miss) | model-d on top-route-f |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-g |
 | Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-g |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
@@ -102,13 +104,19 @@ Open, each with its figure and cause in signoff/pending: the top's setup at SS
 selector's order counters), hold at FF (-14.1 ps, 17 scan inputs in the tile
 buffer's write registers) and in shift (-66.8 ps, the AXI inputs, whose
 registers sit some 170 ps after the scan clock's mean behind the partitions'
-channel trees), 13 slew pins at SS, core_clk skew over the hierarchy (104.1
-ps), flat hold (-25.8 ps at the fast corner, the partitions' packer outputs
-into the tile buffer), and the hand-off models' differences from flat timing
-(including 628 ps on mem_rst_n, not yet read). The switch registers of the
-channel clocks are still placed at their partitions' AXI registers by delay
-stages (424 buffers), since no level of the spines lies that late
-(specification, section 9.3). Release 1.0 is not made.
+channel trees), 13 slew pins at SS, over the hierarchy (make flat-timing, now
+with the boundary nets' two extractions stitched, run flat-g) core_clk skew
+109.1 ps, channel 3's clock at 707.0 ps in low, setup -17.5 ps (axi_rvalid
+into the partitions' descriptor FIFO) and hold -14.1 ps, and the hand-off
+models' differences from flat timing (run model-d; 628 ps on mem_rst_n, where
+write_timing_model takes the clock latency off an asynchronous bound). The
+repair round on the routed top (`make eco-cfe_top`) is not adopted: its best
+run, top-eco-h, improved setup to -2.9 ps and hold to -6.5 ps but left 65
+slew pins at SS, since the flow's electrical repair after the global route
+was not repeated on its new routes (runs/cfe_top_closure.rst). The switch
+registers of the channel clocks are still placed at their partitions' AXI
+registers by delay stages (424 buffers), since no level of the spines lies
+that late (specification, section 9.3). Release 1.0 is not made.
 Known weak points of the benches are listed in runs/mutants.rst and in the
 design review.
 
