@@ -628,3 +628,15 @@ repair after its global route (global_route_post.tcl) was not repeated on
 them. The round is therefore not adopted, and the routed top of top-route-f
 stays final. The next round repeats the flow's post-route repair on the new
 global route before the detailed route.
+
+Run top-eco-i: the round with the electrical repair on its global route
+=======================================================================
+
+`make eco-cfe_top`, 8 threads, with the flow's electrical repair on the
+global routes after the round's fresh global route (global_route_post.tcl,
+with the stage's 20% slew and 10% capacitance margins). That repair found 67
+slew violations and put in 67 buffers, leaving one pin (wire2860/A, 328.8
+ps). On the global routes' estimates the session then read setup -37.2 ps
+and hold -3.5 ps in mode high, a view that read worse than the routed
+extraction in the earlier runs. Its detailed route and sign-off were not
+finished in this stop, so the run has no routed figures yet.

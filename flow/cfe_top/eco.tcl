@@ -39,4 +39,12 @@ eco_report "after the hold repair"
 eco_legalize
 eco_report "at the end of the round"
 eco_global_route
+
+# The new routes give many nets other wires, so the flow's electrical repair
+# on the global routes follows, as in the global route stage. Left out, 65
+# pins missed the slew limit at SS once routed (run top-eco-h).
+set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+set ::env(CAP_MARGIN)  $::env(GRT_CAP_MARGIN)
+source $::env(PROJECT_ROOT)/flow/common/global_route_post.tcl
+eco_report "after the electrical repair on the global routes"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
