@@ -119,7 +119,7 @@ TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 # TOP_ROUND names the round that gives the top its final database: route
 # (the routed top) or eco (the repair round).
-TOP_ROUND      ?= route
+TOP_ROUND      ?= eco
 ifeq ($(TOP_ROUND),eco)
 TOP_FINAL_DIR  := $(TOP_ECO_RESULTS)
 TOP_FINAL_MAKE  = $(TOP_ECO_MAKE)
@@ -135,7 +135,8 @@ eco-cfe_top:
 	$(MAKE) eco-route-cfe_top
 
 # The repair round's session, in mode high, on a fresh copy of the routed
-# top
+# top (eco.tcl), then the session that applies its edits to the routed top
+# and routes the changed nets globally (eco_route.tcl)
 .PHONY: eco-high-cfe_top
 eco-high-cfe_top:
 	test -f $(TOP_BE_RESULTS)/5_route.odb || { echo "eco-cfe_top: run make route-cfe_top first"; exit 1; }
@@ -145,6 +146,7 @@ eco-high-cfe_top:
 	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(TOP_ECO_RESULTS)/
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
+	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_0_eco_route run
 	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: no 5_1_grt.odb written"; exit 1; }
 
 # The repair round's detailed route, fill, final report and GDS: the flow's

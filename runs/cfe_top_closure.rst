@@ -638,5 +638,153 @@ with the stage's 20% slew and 10% capacitance margins). That repair found 67
 slew violations and put in 67 buffers, leaving one pin (wire2860/A, 328.8
 ps). On the global routes' estimates the session then read setup -37.2 ps
 and hold -3.5 ps in mode high, a view that read worse than the routed
-extraction in the earlier runs. Its detailed route and sign-off were not
-finished in this stop, so the run has no routed figures yet.
+extraction in the earlier runs. Its detailed route was stopped with the
+session once and run again from the same 5_1_grt.odb (`make
+eco-route-cfe_top`, 8 threads): no violation after 47 minutes (peak 25.4
+GB). Sign-off of slack, clocks and electrical on it (`--only
+slack,clocks,electrical`):
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-g           top-eco-i
+=====================================  ======================  ======================
+Setup WNS, high and low, SS            -6.2 ps (4)             -2.3 ps (2)
+Hold WNS, high and low, FF             -14.1 ps (17)           -7.0 ps (14)
+Hold WNS, shift, SS / TT / FF          -66.8 / -61.0 / -63.9   -62.3 / -60.6 / -64.2
+Hold endpoints missed, shift, FF       891                     918
+Slew pins over the limit, SS / TT / FF 13 / 0 / 0              22 / 4 / 32
+=====================================  ======================  ======================
+
+::
+
+    fail setup/high/SS: -0.002341 ns (at least 0), axi_rvalid[0] to u_channel0/axi_rvalid; 2 of 26932 endpoints miss
+    fail hold/high/FF: -0.007002 ns (at least 0), u_tile_buffer/gen_pair[3].u_write/u_data/q[160]$_DFF_P_/QN to u_tile_sram_p3_s1/u_macro/wd_in[160]; 14 of 26877 endpoints miss
+    fail slew/high/SS: 22 pins over; worst u_tile_buffer/u_table_read/place13727/A 0.3885 ns (at most 0.32)
+    fail slew/high/FF: 32 pins over; worst u_tile_buffer/_7981_/A1 0.3337 ns (at most 0.32)
+
+The electrical repair on the fresh global route did not hold once the nets
+were routed in detail: 22 pins at SS and 32 at FF (the A1 inputs of one
+high-fanout tile buffer net) over the limit, against 13 and none. The
+round is not adopted. Every fresh global route gives thousands of nets
+other wires than the ones that sign-off read before the round, so the
+next round keeps them: only the nets that its edits change are routed
+again (ECO_ROUTE incremental, run top-eco-j).
+
+Analysis shift-a: what bounds the channel clocks in shift
+=========================================================
+
+Read on top-route-f, before the scan taps are moved again: the top in mode
+shift on sign-off's extraction and the partition's views (top-signoff-g), and
+the flat netlist with the stitched SPEF (as run flat-g), each with the
+channel clock switch outputs named as clocks of their own so that the
+partitions' crossings show by direction. Figures at the fast corner, in ps.
+
+=======  ========  =========  ===========  ============  ===========  ===========
+Channel  ch_clk    core_clk   AXI input    AXI output    ch to core   top to core
+         pin       pin        hold (view)  hold (view)   hold (flat)  setup (flat,
+                                                                      high, slow)
+=======  ========  =========  ===========  ============  ===========  ===========
+0        339.4     314.9      -63.9        +136.0        +27.9        +22.2
+1        304.4     281.9      -27.0        +106.4        +24.8        +4.6
+2        286.0     260.4      -9.6         +90.5         +31.0        +55.1
+3        307.2     284.8      -31.2        +109.0        +24.4        +155.2
+4        333.2     309.5      -58.0        +130.5        +26.8        +232.1
+5        293.9     270.7      -19.5        +96.7         +26.0        +144.6
+6        275.3     249.9      -1.6         +80.8         +30.7        +43.6
+7        294.4     271.0      -20.3        +96.9         +25.6        +43.7
+=======  ========  =========  ===========  ============  ===========  ===========
+
+- Each switch's scan tap already brings its channel clock pin some 25 ps
+  after its partition's core clock pin, at every channel. The AXI inputs
+  (axi_arready and axi_rdata lead) need the channel clock pin 2 to 64 ps
+  earlier, and the AXI outputs would allow 80 to 136 ps.
+- Inside each partition, the write pointer of the beat FIFO crosses from
+  the channel clock into the core clock's synchronizers
+  (u_beat_fifo/g_pointer_sync[*].u_wr_gray/meta). In shift both run on
+  scan_clk and the crossing is timed as one clock; with the pins 25 ps apart
+  it keeps 24 to 31 ps. A channel clock pin moved more than about 22 ps
+  earlier, level with its core clock pin, fails these in flat timing. The
+  scan taps alone therefore cover channels 2 and 6 (9.6 and 1.6 ps short).
+- With 10 ps of margin the rest needs the core clock pin earlier too:
+  channel 0 by some 52 ps, channel 1 by 15, channel 3 by 19, channel 4 by 46
+  and channels 5 and 7 by about 8. That is bounded by
+  the top's setup into the partitions' descriptor queues (+22.2 ps on
+  channel 0, +4.6 ps on channel 1, at least +155 ps on channels 3 and 4) and
+  by the hold of the tile write data out of them (+71.3, +11.2, +20.6 and
+  +26.5 ps at the fast corner), which hold buffers at the top can restore.
+- axi_arready and axi_rvalid keep only 1.4 to 17 ps of setup in high, so
+  hold delay on those inputs is no remedy.
+
+Shift hold of the AXI inputs therefore needs the tree stage: the switches'
+scan taps and the core clock pins of channels 0, 1, 3, 4, 5 and 7 moved together,
+with the top's setup into the descriptor queues of channels 0 and 1 gained
+first (or the partition's channel clock registers landing earlier against
+its core clock registers). It is not part of a repair round on the routed
+top, whose taps stay as they are.
+
+Run top-eco-j: the changed nets alone, routed again (stopped)
+=============================================================
+
+`make eco-cfe_top` with ECO_ROUTE incremental, 8 threads, on top-route-f.
+The session in mode high repeated top-eco-h's edits (31 buffers on 36 nets
+for slew; 3 buffers removed, 1 inserted and 5 cells swapped for setup, +0.8
+ps in its view; 19 hold buffers, +5.2 ps), locked the 73,511 unchanged
+cells for legalisation (85 cells moved, at most 37.8 um) and found 170
+nets changed. Two faults stopped it:
+
+- The setup repair's buffer removal left u_tile_buffer/u_table_read/q[182]
+  at 841 ps of slew, which no later step of the session repaired.
+- The global router's incremental round, opened after the edits, routed
+  none of the changed nets, and the detailed route refused to start
+  (`Global routing failed`). Probes on the routed database showed why: an
+  incremental round opened right after read_db routes the nets of cells
+  created or connected while it is open (a test buffer got its guides), but
+  not nets changed before it opened, however their pins are touched
+  afterwards.
+
+The round now leaves buffer removal out of its setup repair and repairs
+slew and capacitance once more after the hold repair. With ECO_ROUTE
+incremental, eco.tcl writes its edits as commands (5_0_eco_edits.tcl), and
+a second session (eco_route.tcl) reads the routed top again, removes the
+fillers, opens the incremental round and applies them, so that the router
+routes exactly the changed nets; their wires are removed and every other net
+keeps its own (run top-eco-k).
+
+Run top-eco-k: the edits applied under the incremental global route
+===================================================================
+
+`make eco-cfe_top` (ECO_ROUTE incremental, 8 threads) on top-route-f. The
+session in mode high put 31 buffers on 36 nets for slew, swapped 3 cells for
+setup (+0.8 ps in its view; no buffer removed), put in 19 hold buffers (+5.2
+ps) and repaired 7 slew violations once more; legalisation moved 82 cells
+with the 73,516 others locked, and 163 nets were written as changed.
+eco_route.tcl applied the edits to a fresh copy of the routed top under the
+incremental global route (82 cells placed, 163 nets changed, wires of 85
+removed; every changed net got its global route). The flow's detailed route
+kept the other nets' wires: 836 violations after its first round, none
+after 31 minutes (peak 27.5 GB). Sign-off of slack, clocks and electrical
+(`--only slack,clocks,electrical`, -D final=build/cfe_top_eco/...):
+
+=====================================  ======================  ======================
+Figure                                 top-signoff-g           top-eco-k
+=====================================  ======================  ======================
+Setup WNS, high / low, SS              -6.2 / -6.2 ps (4)      +1.4 / +8.3 ps
+Setup WNS, high, TT / FF               +148.5 / +221.4 ps      +148.5 / +202.6 ps
+Hold WNS, high and low, SS / TT        met / +1.4 ps           +2.0 / +5.2 ps (low)
+Hold WNS, high and low, FF             -14.1 ps (17)           +1.0 ps
+Hold WNS, shift, SS / TT / FF          -66.8 / -61.0 / -63.9   -66.8 / -61.0 / -63.9
+Hold endpoints missed, shift, FF       891                     873
+Slew pins over the limit, SS / TT / FF 13 / 0 / 0              0 / 0 / 0
+Clocks (port skew, clock pin slew)     27 of 27 passed         27 of 27 passed
+=====================================  ======================  ======================
+
+::
+
+    fail pending/setup/*: nothing fails under the pending row cfe_top:slack:setup/*: remove the row
+    fail pending/slew/*: nothing fails under the pending row cfe_top:electrical:slew/*: remove the row
+    fail hold/shift/FF: -0.063897 ns (at least 0), axi_rdata[32] to u_channel0/axi_rdata[32]; 873 of 26899 endpoints miss
+
+The round is better in every class that it touches and equal in the shift
+hold class, whose cause it does not address (analysis shift-a). It is
+adopted: `make eco-cfe_top` is now part of `make signoff`, the sign-off's
+final database is the round's, and the setup and slew pending rows are
+removed.

@@ -66,4 +66,6 @@ top-eco-g,2026-12-24 18:55,6c2dc60,cfe_top,repair round with the incremental rou
 flat-g,2026-12-24 19:05,6c2dc60,cfe_top,flat timing of top-route-f with the boundary nets stitched (skew 109.1 ps; ch_clk3 707.0 ps in low),-17.5,-301.1,-6.2,-14.1,,,,,cfe_top_closure.rst
 model-d,2026-12-24 19:50,6c2dc60,cfe_top,hand-off models of top-route-f against flat timing with stitched boundary nets (FAIL: up to 91.6 ps hold; async inputs 628 ps),,,,,,,,,cfe_top_closure.rst
 top-eco-h,2026-12-24 20:11,6c2dc60,cfe_top,repair round with a fresh global route (timing better; slew 65/41/74 pins; not adopted),-2.9,-4.6,-2.9,-6.5,0,0,,,cfe_top_closure.rst
-top-eco-i,2026-12-24 20:40,6c2dc60,cfe_top,repair round with the electrical repair on its global route (detailed route not finished in this stop),-37.2 (global route estimate),-167.7,,-3.5 (global route estimate),,,,,cfe_top_closure.rst
+top-eco-i,2026-12-24 22:17,6cc8410,cfe_top,repair round with the electrical repair on its global route (slew 22/4/32 pins; not adopted),-2.3,,-2.3,-7.0,0,,,,cfe_top_closure.rst
+top-eco-j,2026-12-24 22:40,6c2dc60,cfe_top,repair round routing only the changed nets (stopped: incremental global route opened after the edits routed none),+0.8 (session),,,+5.2 (session),,,,,cfe_top_closure.rst
+top-eco-k,2026-12-24 23:35,6c2dc60,cfe_top,repair round with its edits applied under the incremental global route and the other nets' wires kept (adopted),+1.4,0.0,+8.3,+1.0,0,0,,,cfe_top_closure.rst

@@ -6,9 +6,10 @@
 # Usage: scripts/signoff.sh [--jobs N]
 #
 # Builds the partition to GDS and its views, signs it off, builds the top
-# against those views to GDS, writes its hand-off views, signs it off, and
-# runs the project's own checks on the results. Every step runs even after
-# a failure; the script exits 1 if any step failed. The sign-off command's verdict is its own:
+# against those views to GDS, runs its repair round, writes its hand-off
+# views, signs it off, and runs the project's own checks on the results.
+# Every step runs even after a failure; the script exits 1 if any step
+# failed. The sign-off command's verdict is its own:
 # SIGNOFF OPEN (exit 0) counts as run, and the verdict line is printed.
 
 set -uo pipefail
@@ -54,6 +55,7 @@ step fetch_channel_signoff signoff run signoff/fetch_channel.toml -j "$jobs" --o
 # ----------------------------------------------------------------------------
 
 step cfe_top_route   make route-cfe_top JOBS=$jobs
+step cfe_top_eco     make eco-cfe_top JOBS=$jobs
 step cfe_top_handoff make handoff-cfe_top JOBS=$jobs
 step cfe_top_signoff signoff run signoff/cfe_top.toml -j "$jobs" --out build/signoff/cfe_top
 

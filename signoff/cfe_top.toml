@@ -8,10 +8,10 @@ patience = 4
 
 [vars]
 partition = "build/fetch_channel_be/views"
-# The final database is the routed top's; -D
-# final=build/cfe_top_eco/results/asap7/cfe_top/base judges the repair
-# round's (make eco-cfe_top).
-final     = "build/cfe_top_be/results/asap7/cfe_top/base"
+# The final database is the repair round's (make eco-cfe_top); -D
+# final=build/cfe_top_be/results/asap7/cfe_top/base judges the routed top
+# before it.
+final     = "build/cfe_top_eco/results/asap7/cfe_top/base"
 
 [files]
 synth = "build/cfe_top_be/results/asap7/cfe_top/base/1_2_yosys.v"

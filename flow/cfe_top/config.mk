@@ -205,3 +205,7 @@ export ECO_CAP_MARGIN         = 10
 export ECO_SETUP_MARGIN       = 3
 export ECO_HOLD_MARGIN        = 5
 export ECO_MAX_BUFFER_PERCENT = 10
+# incremental: only the nets that the round changes are routed again, the
+# others keep their wires; full: every signal wire is removed and the top is
+# routed again (eco.tcl)
+export ECO_ROUTE             ?= incremental

@@ -7,15 +7,17 @@
 # 5_route.odb, so a second run repeats the first. It times the
 # top in sign-off mode ECO_MODE (high) on the routed wires, at the slow and
 # the fast corner, and repairs slew and capacitance, then setup, then hold.
-# It writes 5_1_grt.odb, globally routed again without signal wires, from
-# which the flow's own detailed route, fill, final report and GDS steps
-# follow.
+# It writes 5_1_grt.odb, in which (ECO_ROUTE incremental) the changed nets
+# are routed globally again and lack wires while every other net keeps its
+# wires, or (ECO_ROUTE full) the top is routed globally again without signal
+# wires. The flow's own detailed route, fill, final report and GDS steps
+# follow from it.
 
 source $::env(PROJECT_ROOT)/flow/cfe_top/eco_common.tcl
 eco_load 5_route.odb
 eco_extract 5_route.spef
-eco_snapshot
 remove_fillers
+eco_snapshot
 eco_read_spef 5_route.spef
 eco_read_mode $::env(ECO_MODE)
 
@@ -30,21 +32,36 @@ report_checks -path_delay min -group_path_count 1 -fields {slew cap input_pins f
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 eco_report "after the electrical repair"
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN)
+# Buffer removal is left out: in run top-eco-j it took three buffers off a
+# tile buffer net and left a flop input at 841 ps of slew.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 eco_report "after the setup repair"
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 eco_report "after the hold repair"
+# Slew and capacitance once more, for the nets that the timing repairs made
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+eco_report "after the second electrical repair"
 
 eco_legalize
 eco_report "at the end of the round"
-eco_global_route
 
-# The new routes give many nets other wires, so the flow's electrical repair
-# on the global routes follows, as in the global route stage. Left out, 65
-# pins missed the slew limit at SS once routed (run top-eco-h).
-set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
-set ::env(CAP_MARGIN)  $::env(GRT_CAP_MARGIN)
-source $::env(PROJECT_ROOT)/flow/common/global_route_post.tcl
-eco_report "after the electrical repair on the global routes"
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# ECO_ROUTE incremental writes the edits for eco_route.tcl, which applies
+# them to a fresh copy of the routed top and routes only the changed nets,
+# the others keeping their wires; full removes every signal wire here and
+# routes the top again, ahead of the flow's own detailed route.
+if {$::env(ECO_ROUTE) eq "incremental"} {
+  eco_write_edits $::env(RESULTS_DIR)/5_0_eco_edits.tcl
+} elseif {$::env(ECO_ROUTE) eq "full"} {
+  eco_global_route
+  # The new routes give many nets other wires, so the flow's electrical
+  # repair on the global routes follows, as in the global route stage. Left
+  # out, 65 pins missed the slew limit at SS once routed (run top-eco-h).
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+  set ::env(CAP_MARGIN)  $::env(GRT_CAP_MARGIN)
+  source $::env(PROJECT_ROOT)/flow/common/global_route_post.tcl
+  eco_report "after the electrical repair on the global routes"
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+} else {
+  utl::error FLW 952 "ECO: ECO_ROUTE is '$::env(ECO_ROUTE)', not full or incremental."
+}
