@@ -159,21 +159,24 @@ eco-route-cfe_top:
 
 # Hand-off views of the top from its final database: GDS, LEF, pin
 # order, netlist, SPEF, and a timing model and SDC for each mode, one mode
-# and corner a session.
+# and corner a session. The three modes run side by side (each session is
+# single-threaded, and only mode high writes the LEF and pin order).
 TOP_HANDOFF     := build/handoff/cfe_top
 TOP_CLOCK_PORTS := core_clk mem_hi_clk mem_lo_clk apb_clk scan_clk
 .PHONY: handoff-cfe_top
 handoff-cfe_top:
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF)_logs
+	pids=""; \
 	for mode in high low shift; do \
-	  for corner in slow typical fast; do \
-	    VIEW_DIR=$(PROJECT_ROOT)/$(TOP_HANDOFF) VIEW_MODE=$$mode VIEW_CLOCK_PORTS="$(TOP_CLOCK_PORTS)" \
-	    $(TOP_FINAL_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
-	      RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner run \
-	      > $(TOP_HANDOFF)_logs/$${mode}_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	done
+	  ( for corner in slow typical fast; do \
+	      VIEW_DIR=$(PROJECT_ROOT)/$(TOP_HANDOFF) VIEW_MODE=$$mode VIEW_CLOCK_PORTS="$(TOP_CLOCK_PORTS)" \
+	      $(TOP_FINAL_MAKE) CORNERS=$$corner RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=handoff_$${mode}_$$corner run \
+	        > $(TOP_HANDOFF)_logs/$${mode}_$$corner.log 2>&1 || { echo "handoff: mode $$mode, $$corner corner failed"; exit 1; }; \
+	    done ) & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	cp $(TOP_FINAL_DIR)/6_final.gds $(TOP_HANDOFF)/cfe_top.gds
 	cp $(TOP_FINAL_DIR)/6_final.v $(TOP_HANDOFF)/cfe_top.v
 	cp $(TOP_FINAL_DIR)/6_final.spef $(TOP_HANDOFF)/cfe_top.spef

@@ -69,3 +69,7 @@ top-eco-h,2026-12-24 20:11,6c2dc60,cfe_top,repair round with a fresh global rout
 top-eco-i,2026-12-24 22:17,6cc8410,cfe_top,repair round with the electrical repair on its global route (slew 22/4/32 pins; not adopted),-2.3,,-2.3,-7.0,0,,,,cfe_top_closure.rst
 top-eco-j,2026-12-24 22:40,6c2dc60,cfe_top,repair round routing only the changed nets (stopped: incremental global route opened after the edits routed none),+0.8 (session),,,+5.2 (session),,,,,cfe_top_closure.rst
 top-eco-k,2026-12-24 23:35,6c2dc60,cfe_top,repair round with its edits applied under the incremental global route and the other nets' wires kept (adopted),+1.4,0.0,+8.3,+1.0,0,0,,,cfe_top_closure.rst
+fc-route-e,2026-12-25 00:42,6c2dc60,fetch_channel,rebuild to GDS and full sign-off on a new machine (SIGNOFF PASS; repeats fc-route-d),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
+top-route-g,2026-12-25 02:36,6c2dc60,cfe_top,rebuild of top-route-f to GDS on a new machine (router violations 0),,,,,0,0,,,cfe_top_closure.rst
+top-eco-l,2026-12-25 03:27,6c2dc60,cfe_top,rebuild of top-eco-k on top-route-g (same 82 cells and 163 nets; router violations 0),,,,,0,0,73676,,cfe_top_closure.rst
+top-signoff-h,2026-12-25 04:14,6c2dc60,cfe_top,full sign-off of top-eco-l with --record (SIGNOFF OPEN: shift hold only),+1.4,0.0,+8.3,+1.0,0,0,73676,10011.6,cfe_top_closure.rst

@@ -28,6 +28,7 @@ PICTURE_ODB ?= $(TOP_RESULTS)/3_place.odb
 PICTURE_PNG ?= build/cfe_top/$(basename $(notdir $(PICTURE_ODB))).png
 
 top-picture: $(PICTURE_ODB)
+	mkdir -p build/cfe_top
 	openroad -no_init -exit <(echo 'read_db $(PICTURE_ODB); write_def build/cfe_top/picture.def')
 	klayout -zz -r scripts/layout_picture.py -rd def=build/cfe_top/picture.def \
 	  -rd png=$(PICTURE_PNG) -rd lefs="$(TOP_LEFS)" -rd width=1800

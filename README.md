@@ -12,9 +12,9 @@ the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
 ![Routed top level](doc/images/cfe_top_routed.png)
 
-The routed top (677.8 x 213.8 um, run top-route-f, made by
+The routed top after its repair round (677.8 x 213.8 um, run top-eco-l, made by
 `make top-picture PARTITION_VIEWS=$PWD/build/fetch_channel_be/views
-PICTURE_ODB=build/cfe_top_be/results/asap7/cfe_top/base/6_final.odb
+PICTURE_ODB=build/cfe_top_eco/results/asap7/cfe_top/base/6_final.odb
 PICTURE_PNG=doc/images/cfe_top_routed.png`): eight partitions in the south row,
 all twelve SRAMs upright in the north row, the logic band between them, cells
 coloured by unit. The clock distribution is in doc/images/cfe_top_clock.png
@@ -26,60 +26,61 @@ and the placed partition in doc/images/fetch_channel_placed.png.
 ## Status
 
 The partition `fetch_channel` is **signed off**: its full `signoff run` gives
-SIGNOFF PASS (28 checks passed, 6 not applicable) on run fc-route-b, on its
-clean-checkout rebuild fc-route-c and on its rebuild fc-route-d. The top
-`cfe_top` is **not signed off**: setup (-6.2 ps at SS, 4 endpoints), hold
-(-14.1 ps at FF, 17 endpoints; -66.8 ps in shift on the AXI inputs) and 13
-slew pins stay open, each on its pending row.
+SIGNOFF PASS (27 checks passed, 7 not applicable) on run fc-route-b and on its
+rebuilds fc-route-c, fc-route-d and fc-route-e. The top `cfe_top` is **not
+signed off**: its full sign-off top-signoff-h gives SIGNOFF OPEN with one
+class open, hold in mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints
+on the AXI inputs), on its pending row. Setup, hold in high and low, and the
+electrical checks are now met at the top, by the repair round on the routed
+top (`make eco-cfe_top`, adopted with run top-eco-k).
 
-The figures below come from commit 6c2dc60 (the scorer's code operand in 32
-slices with their own load selects), whose flow built runs fc-route-d and
-top-route-f at 8 threads. The top's sign-off top-signoff-g ran every check with
-`--record` on that layout: lock, design, bench, coverage, mutants, gatesim,
-size, equivalence, rtl, structure, crossings, placement, macros, grid, routing,
-power, IR, DRC, LVS, corners, parasitics, constraints, exceptions, levels and
-goals passed; its verdict was SIGNOFF FAIL because two pending rows (port skew
-and clock slew) had nothing left under them, and they were removed. A later
-`--only clocks,rebuilt` run on the same layout passed both. runs/signoff.csv
-holds the figures of top-signoff-g. Flat timing (run flat-g) and the model
-comparison (run model-d) were measured on the same layout with the stitched
-flat reading of commit e317ae6. `make handoff-cfe_top` wrote the hand-off
-views of top-route-f; `make views-commit` copied its LEF, Liberty, SDC and pin
-order into views/cfe_top, which the sign-off's rebuilt check holds equal to
-the built ones.
+The figures below come from the build of commit 858a79e on an empty build
+folder at 8 threads: the partition fc-route-e, the routed top top-route-g and
+its repair round top-eco-l, whose final database the sign-off and the
+hand-off views use. The top's sign-off top-signoff-h ran every check with
+`--record` on that database (runs/signoff.csv): lock, rebuilt, size,
+placement, coverage, design, bench, structure, grid, equivalence, crossings,
+parasitics, electrical, corners, macros, power, gatesim, LVS, IR, rtl,
+exceptions, clocks, constrained, sdc, routing, mutants, DRC, levels and
+goals passed; slack is open on the shift hold alone. `make handoff-cfe_top`
+wrote the hand-off views of top-eco-l and `make views-commit` copied its LEF,
+Liberty, SDC and pin order into views/cfe_top, which the rebuilt check holds
+equal to the built ones. Flat timing and the model comparison in the table
+were last measured on the layout of top-route-f (runs flat-g and model-d),
+before the repair round, and say so.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Partition setup, slow corner, routed | >= 0 | +13.6 ps (high), +52.3 ps (low), +723.3 ps (shift) | fc-route-b, fc-route-c |
-| Partition hold, fast corner, routed | >= 0 | +8.4 ps in every mode | fc-route-b, fc-route-c |
+| Partition setup, slow corner, routed | >= 0 | +13.6 ps (high), +52.3 ps (low), +723.3 ps (shift) | fc-route-b, fc-route-e |
+| Partition hold, fast corner, routed | >= 0 | +8.4 ps in every mode | fc-route-b, fc-route-e |
 | Partition static IR drop | <= 1.0% | 0.36% | fc-route-c |
 | Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-c |
 | Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps, channel clock 231 ps | fc-route-b |
-| Top setup, routed (high and low) | >= 0 | SS -6.2 ps (4 endpoints, miss); TT +148.5 ps, FF +221.4 ps; shift met | top-signoff-g |
-| Top hold, routed | >= 0 | high and low FF -14.1 ps (17, miss), SS and TT met; shift -66.8 ps at SS, -61.0 ps at TT, -63.9 ps at FF (891, AXI inputs, miss) | top-signoff-g |
-| Top global route overflow, router violations | 0 | 0, 0 | top-route-f |
-| Top DRC | 0 beyond the stock classes | 0 (138,346 stock markers) | top-signoff-g |
-| Top LVS | clean | clean | top-signoff-g |
-| Top static IR drop | <= 2.0% | VDD 0.97%, VSS 0.96% | top-signoff-g |
-| Top power at the workload's activity | - | 206.1 mW (SRAMs taken at 6 mW each) | top-signoff-g |
-| Top port registers from the mean (core_clk) | <= 50 ps | 36.2 ps at SS, 29.6 ps at TT, 27.8 ps at FF | top-signoff-g |
-| Top clock pin slew at TT | <= 60 ps | 46.8 ps, 0 of 11,204 pins over | top-signoff-g |
-| Top electrical | 0 | 13 slew pins at SS (worst 387.1 ps at u_apb_bridge/_546_/A1, miss); met at TT and FF; capacitance met | top-signoff-g |
+| Top setup, routed (high and low) | >= 0 | SS +1.4 ps (high), +8.3 ps (low); TT +148.5 ps, FF +202.6 ps; shift +495.7 ps at SS | top-signoff-h |
+| Top hold, routed | >= 0 | high +23.1 / +13.0 / +1.0 ps and low +2.0 / +5.2 / +1.0 ps at SS / TT / FF; shift -66.8 ps at SS, -61.0 ps at TT, -63.9 ps at FF (873, AXI inputs, miss) | top-signoff-h |
+| Top global route overflow, router violations | 0 | 0, 0 | top-route-g, top-eco-l |
+| Top DRC | 0 beyond the stock classes | 0 (138,357 stock markers) | top-signoff-h |
+| Top LVS | clean | clean | top-signoff-h |
+| Top static IR drop | <= 2.0% | VDD 0.97%, VSS 0.96% | top-signoff-h |
+| Top power at the workload's activity | - | 206.1 mW (SRAMs taken at 6 mW each) | top-signoff-h |
+| Top port registers from the mean (core_clk) | <= 50 ps | 36.2 ps at SS, 29.6 ps at TT, 27.8 ps at FF | top-signoff-h |
+| Top clock pin slew at TT | <= 60 ps | 46.8 ps, 0 of 11,204 pins over | top-signoff-h |
+| Top electrical | 0 | 0 slew pins in every mode and corner (worst 311 ps at SS, limit 320); capacitance met | top-signoff-h |
 | core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-g on top-route-f, `make flat-timing` |
 | Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-g on top-route-f, `make flat-timing` |
 | Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 51 endpoints, axi_rvalid into the partitions' descriptor FIFO), -6.2 ps (low); hold -14.1 ps (high and low, fast, 184 endpoints), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-g on top-route-f, `make flat-timing` |
 | Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 91.6 ps hold in the functional modes, 628 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on the 16 partition scan outputs in shift (miss) | model-d on top-route-f |
-| Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-g |
-| Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-g |
+| Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-h |
+| Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-h |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
 | Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-e |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-g, runs/coverage.rst |
-| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | top-signoff-g, runs/mutants.rst |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-h, runs/coverage.rst |
+| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | top-signoff-h, runs/mutants.rst |
 | Channels between partitions | <= 12 um | 11.772 um | floorplan check |
-| Floorplan check at the top | pass | every item passes; planted pin_order, orientation and gap faults caught | top-route-f |
-| SLVT share | <= 25% of cells | partition 11.6%; top 19.2% of 73,598 | fc-route-d, top-route-f |
-| Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 73,598 routed | top-signoff-g, top-route-f |
-| Top cell area | - | 10,000 um2 (the sign-off's figure, to its rounding) | top-signoff-g |
+| Floorplan check at the top | pass | every item passes; planted pin_order, orientation and gap faults caught | top-eco-l |
+| SLVT share | <= 25% of cells | partition 11.6%; top 19.1% of 73,676 | fc-route-e, top-eco-l |
+| Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 73,676 routed | top-signoff-h |
+| Top cell area | - | 10,012 um2 | top-signoff-h |
 | Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d and top-route-f | `make switching`, `make switching-netlist` |
 | Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-route-f's netlist with the routed partition; planted faults caught | `make scan-checks` |
 | Four-state run | no unknown control output after reset | pass at both levels | full-a |
@@ -96,27 +97,28 @@ the model comparison (scripts with planted faults), the partition's full
 sign-off, a clean-checkout `make signoff` of both levels, and for the top: the
 designed clock distribution, routing without violations, DRC, LVS, IR drop,
 capacitance, port skew, clock slew, the floorplan check, core_clk insertion and
-both channel clocks' insertion and skew over the hierarchy, the hand-off views
-under version control (views/cfe_top) and the integration notes.
+both channel clocks' insertion and skew over the hierarchy, setup, hold in
+high and low and the electrical checks after the adopted repair round
+(top-signoff-h), the hand-off views under version control (views/cfe_top) and
+the integration notes.
 
-Open, each with its figure and cause in signoff/pending: the top's setup at SS
-(-6.2 ps, 4 endpoints, the table read register's upper-half select and the
-selector's order counters), hold at FF (-14.1 ps, 17 scan inputs in the tile
-buffer's write registers) and in shift (-66.8 ps, the AXI inputs, whose
-registers sit some 170 ps after the scan clock's mean behind the partitions'
-channel trees), 13 slew pins at SS, over the hierarchy (make flat-timing, now
-with the boundary nets' two extractions stitched, run flat-g) core_clk skew
-109.1 ps, channel 3's clock at 707.0 ps in low, setup -17.5 ps (axi_rvalid
-into the partitions' descriptor FIFO) and hold -14.1 ps, and the hand-off
-models' differences from flat timing (run model-d; 628 ps on mem_rst_n, where
-write_timing_model takes the clock latency off an asynchronous bound). The
-repair round on the routed top (`make eco-cfe_top`) is not adopted: its best
-run, top-eco-h, improved setup to -2.9 ps and hold to -6.5 ps but left 65
-slew pins at SS, since the flow's electrical repair after the global route
-was not repeated on its new routes (runs/cfe_top_closure.rst). The switch
-registers of the channel clocks are still placed at their partitions' AXI
-registers by delay stages (424 buffers), since no level of the spines lies
-that late (specification, section 9.3). Release 1.0 is not made.
+Open, each with its figure and cause in signoff/pending: the top's hold in
+mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints, run top-signoff-h)
+on the AXI inputs, whose registers sit behind each partition's channel tree on
+a channel clock that its switch's scan tap brings some 25 ps after the
+partition's core clock pin. Moving the taps earlier needs hold delay in shift
+on about a dozen of the partition's channel-to-core synchronizer paths
+(analyses shift-a and shift-b in runs/cfe_top_closure.rst), that is a
+partition and clock-tree change, not yet run. Over the hierarchy, as last
+measured on top-route-f before the repair round (make flat-timing, run
+flat-g): core_clk skew 109.1 ps, channel 3's clock at 707.0 ps in low, setup
+-17.5 ps (axi_rvalid into the partitions' descriptor FIFO) and hold -14.1 ps;
+and the hand-off models' differences from flat timing (run model-d; 628 ps on
+mem_rst_n, where write_timing_model takes the clock latency off an
+asynchronous bound). The switch registers of the channel clocks are still
+placed at their partitions' AXI registers by delay stages (424 buffers), since
+no level of the spines lies that late (specification, section 9.3). Release
+1.0 is not made.
 Known weak points of the benches are listed in runs/mutants.rst and in the
 design review.
 
@@ -130,8 +132,8 @@ design review.
 | `make place-fetch_channel`, `make place-cfe_top` | each level through detailed placement |
 | `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views (one session a corner) |
 | `make route-cfe_top` | the top's back end against the routed partition's views |
-| `make eco-cfe_top` | the repair round on the routed top, in a work folder of its own (build/cfe_top_eco), to GDS; `signoff run signoff/cfe_top.toml -D final=build/cfe_top_eco/results/asap7/cfe_top/base` judges it |
-| `make handoff-cfe_top`, `make views-commit` | the top's hand-off views from its final database, in build/handoff/cfe_top; its LEF, Liberty, SDC and pin order copied into views/cfe_top |
+| `make eco-cfe_top` | the repair round on the routed top, in a work folder of its own (build/cfe_top_eco), to GDS: the top's final database, which the sign-off, the hand-off and the project's checks read (`TOP_ROUND=route` gives them the routed top instead) |
+| `make handoff-cfe_top`, `make views-commit` | the top's hand-off views from its final database, in build/handoff/cfe_top, its three modes side by side; its LEF, Liberty, SDC and pin order copied into views/cfe_top |
 | `make signoff` | both levels from a clean checkout to GDS, each level's full sign-off, and `make project-checks`; flows run at JOBS=8 threads by default, the count the recorded runs used |
 | `signoff run signoff/fetch_channel.toml` | the partition's full sign-off |
 | `make four-state`, `make scan-shift`, `make scan-shift-top`, `make switching`, `make switching-netlist`, `make flat-timing`, `make model-compare` | the project's own checks; each has a `-fault` target that shows it fails on a bad input (`make project-checks` runs them all but the model comparison, `make scan-checks` both scan shifts) |
