@@ -1,6 +1,6 @@
-======================================
+=======================================
 fetch_channel: placement at 128 entries
-======================================
+=======================================
 
 Both runs take the partition through hierarchical synthesis, the scan swap
 (4,377 SDFH flops, 48 synchronizer flops left plain), the 69.9 x 69.9 um

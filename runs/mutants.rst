@@ -1,6 +1,6 @@
-======================================
+=======================================
 Mutant runs and the remaining survivors
-======================================
+=======================================
 
 The sign-off command draws 30 mutants over all modules and 20 in control
 logic at each level. The benches were extended until both bars held. The

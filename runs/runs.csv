@@ -73,3 +73,5 @@ fc-route-e,2026-12-25 00:42,6c2dc60,fetch_channel,rebuild to GDS and full sign-o
 top-route-g,2026-12-25 02:36,6c2dc60,cfe_top,rebuild of top-route-f to GDS on a new machine (router violations 0),,,,,0,0,,,cfe_top_closure.rst
 top-eco-l,2026-12-25 03:27,6c2dc60,cfe_top,rebuild of top-eco-k on top-route-g (same 82 cells and 163 nets; router violations 0),,,,,0,0,73676,,cfe_top_closure.rst
 top-signoff-h,2026-12-25 04:14,6c2dc60,cfe_top,full sign-off of top-eco-l with --record (SIGNOFF OPEN: shift hold only),+1.4,0.0,+8.3,+1.0,0,0,73676,10011.6,cfe_top_closure.rst
+flat-h,2026-12-25 04:21,6c2dc60,cfe_top,flat timing of top-eco-l with the boundary nets stitched (skew 109.1 ps; ch_clk3 707.0 ps in low),-17.5,-288.8,+4.6,-7.4,,,,,cfe_top_closure.rst
+model-e,2026-12-25 04:37,6c2dc60,cfe_top,hand-off models of top-eco-l against flat timing (FAIL: up to 35.9 ps setup and 91.6 ps hold; async inputs 630 ps),,,,,,,,,cfe_top_closure.rst

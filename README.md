@@ -45,9 +45,8 @@ exceptions, clocks, constrained, sdc, routing, mutants, DRC, levels and
 goals passed; slack is open on the shift hold alone. `make handoff-cfe_top`
 wrote the hand-off views of top-eco-l and `make views-commit` copied its LEF,
 Liberty, SDC and pin order into views/cfe_top, which the rebuilt check holds
-equal to the built ones. Flat timing and the model comparison in the table
-were last measured on the layout of top-route-f (runs flat-g and model-d),
-before the repair round, and say so.
+equal to the built ones. Flat timing (run flat-h) and the model comparison (run model-e) were
+measured on the same database.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -66,10 +65,10 @@ before the repair round, and say so.
 | Top port registers from the mean (core_clk) | <= 50 ps | 36.2 ps at SS, 29.6 ps at TT, 27.8 ps at FF | top-signoff-h |
 | Top clock pin slew at TT | <= 60 ps | 46.8 ps, 0 of 11,204 pins over | top-signoff-h |
 | Top electrical | 0 | 0 slew pins in every mode and corner (worst 311 ps at SS, limit 320); capacitance met | top-signoff-h |
-| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-g on top-route-f, `make flat-timing` |
-| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-g on top-route-f, `make flat-timing` |
-| Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 51 endpoints, axi_rvalid into the partitions' descriptor FIFO), -6.2 ps (low); hold -14.1 ps (high and low, fast, 184 endpoints), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-g on top-route-f, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 91.6 ps hold in the functional modes, 628 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on the 16 partition scan outputs in shift (miss) | model-d on top-route-f |
+| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-h on top-eco-l, `make flat-timing` |
+| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-h on top-eco-l, `make flat-timing` |
+| Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 47 endpoints, axi_rvalid into the partitions' descriptor FIFO), +4.6 ps (low); hold -7.4 ps (high) and -8.4 ps (low) at fast (167 and 134 endpoints, axi_rdata into the partitions' read path), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-h on top-eco-l, `make flat-timing` |
+| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 91.6 ps hold in the functional modes, 628 to 630 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on 16 partition scan outputs in shift (miss) | model-e on top-eco-l |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-h |
 | Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-h |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
@@ -109,11 +108,12 @@ a channel clock that its switch's scan tap brings some 25 ps after the
 partition's core clock pin. Moving the taps earlier needs hold delay in shift
 on about a dozen of the partition's channel-to-core synchronizer paths
 (analyses shift-a and shift-b in runs/cfe_top_closure.rst), that is a
-partition and clock-tree change, not yet run. Over the hierarchy, as last
-measured on top-route-f before the repair round (make flat-timing, run
-flat-g): core_clk skew 109.1 ps, channel 3's clock at 707.0 ps in low, setup
--17.5 ps (axi_rvalid into the partitions' descriptor FIFO) and hold -14.1 ps;
-and the hand-off models' differences from flat timing (run model-d; 628 ps on
+partition and clock-tree change, not yet run. Over the hierarchy (make
+flat-timing on top-eco-l, run flat-h): core_clk skew 109.1 ps, channel 3's
+clock at 707.0 ps in low, setup -17.5 ps in high (axi_rvalid into the
+partitions' descriptor FIFO) and hold -8.4 ps in the functional modes
+(axi_rdata into the partitions' read path);
+and the hand-off models' differences from flat timing (run model-e; 630 ps on
 mem_rst_n, where write_timing_model takes the clock latency off an
 asynchronous bound). The switch registers of the channel clocks are still
 placed at their partitions' AXI registers by delay stages (424 buffers), since
