@@ -80,8 +80,8 @@ measured on the same database.
 | SLVT share | <= 25% of cells | partition 11.6%; top 19.1% of 73,676 | fc-route-e, top-eco-l |
 | Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 73,676 routed | top-signoff-h |
 | Top cell area | - | 10,012 um2 | top-signoff-h |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d and top-route-f | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-route-f's netlist with the routed partition; planted faults caught | `make scan-checks` |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f and top-eco-l | `make switching`, `make switching-netlist` |
+| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-l's netlist with the routed partition; planted faults caught | `make scan-checks` |
 | Four-state run | no unknown control output after reset | pass at both levels | full-a |
 
 ## Closed and open
