@@ -183,6 +183,69 @@ K7    "Once more" for the SRAM-channel copies reads   low       Fixed in the tex
       root" is inaccurate.                                      muxes through its port buffer.
 ====  ==============================================  ========  ========================================  ========================================
 
+A change for the top's hold in shift (the partition's minimum delays on its
+channel-to-core crossings and the top's scan taps on the centre of the core
+trunk, analysis shift-c and runs fc-route-f, top-cts-j and top-route-h) was
+reviewed by an engineer outside it, from the requirements, the plan and the
+change, with timing experiments on the partition and on the tree of
+top-route-h. The review found the coverage of the crossings complete and the
+exceptions free of conflict with the functional modes, and it found the top's
+bound on the lead unsound. The change is not adopted (run top-eco-m) and is
+kept on the branch shift-clock-lead. The findings are listed below.
+
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+L1    The floor of a channel clock pin's lead is      high      Open. The next tree measures the core     The review's timing of run top-route-h's
+      checked against core pin arrivals taken before            pins again after the taps are hung, with  tree
+      the eight scan tap buffers load the trunk. The            the taps hung before the core taps are
+      loading moves every core sink by about 18 ps,             aimed, and stops on any lead or lag out
+      so channel 4 leads by 91.2 ps at SS on the                of bounds.
+      tree, past both the script's 85 ps and the
+      partition's 90 ps.
+L2    The partition bounds an early channel clock     high      Open. The lead is to be derived from the  Not yet covered
+      pin against a late core pin at FF with OCV,               routed top's effective figure at every
+      while the top bounds the late-to-late                     corner with a stated margin, held in one
+      difference at SS on placement parasitics.                 place and proved by flat timing in
+      Channel 4's effective lead is 94.9 ps at FF,              shift.
+      against 90 ps held with 2.5 ps of slack.
+L3    Nothing bounds a late channel clock pin. The    high      Open. A ceiling joins the floor in the    The review's probe of run fc-route-f
+      core-to-channel crossings keep only 14 to 20              next tree, and the partition gets a
+      ps of shift hold at FF with the pins level,               written lag budget.
+      and a lag of 30 ps fails 29 of their 33
+      endpoints.
+L4    The checked paths end on scan-flop D pins with  medium    Kept. Capture at scan_clk (scan_en = 0,   Sign-off slack in mode shift
+      scan_en at 1 in shift. The cells' hold arcs on            test_mode = 1) is part of the scan test
+      D are conditioned on SE = 0, but their default            and no other mode times it, so shift
+      arcs are timed, so the checks stand for a                 keeps these checks.
+      capture pulse at scan_clk.
+L5    The trunk loading adds about 18 ps to every     medium    Open, with L1.                            Not yet covered
+      core sink, next to an insertion of 579.9 ps
+      against 600 ps.
+L6    Each scan tap is one BUFx12f driving up to 253  medium    Open. A designed scan branch with         Not yet covered
+      um of wire, with 263 ps of slew at switch 0's             repeaters is to replace the trial among
+      input on placement parasitics, no repeater and            trunk nets.
+      no check after routing.
+L7    Channel 7's AXI inputs still miss shift hold,   medium    Open, in the pending list with its        Run top-route-h (-11.5 ps at FF on the
+      because no trunk net early enough passes                  figure.                                   flow's parasitics)
+      within 250 um of switch 7.
+L8    The record's table of trial results predates    low       Fixed in the record, which marks the      Document only
+      the submitted cost rule.                                  table as run before the rule.
+L9    The trials never measure the combination        low       Open, with L1. The check after the final  Run top-cts-j (switch 7 at 394.8 ps in
+      finally kept, and a small upstream change can             choice covers it.                         its trial, 405.8 ps when kept)
+      move a channel clock pin by 80 ps.
+L10   An empty arrival or an empty ranking ends in a  low       Open, with L1.                            Not yet covered
+      bare Tcl error instead of a flow message.
+L11   The 151 minimum-delay endpoints move to a path  low       Open, with L2.                            Not yet covered
+      group of their own, the flow's routed reports
+      show the 10 ps repair margin as a miss by
+      design, and the budget is held in three
+      places.
+L12   The partition's core-side port budgets in       low       Kept. The top times those ports through   Sign-off slack of cfe_top in mode shift
+      shift count from a channel clock register,                the partition's views, which do not
+      which a lead of up to 90 ps moves.                        carry scan_clk.
+====  ==============================================  ========  ========================================  ========================================
+
 2 Checked and found sound
 =========================
 

@@ -22,11 +22,11 @@ top-grt-d,2026-12-23 09:58,6090b24,cfe_top,global route with stock repair (stopp
 top-grt-e,2026-12-23 10:12,6090b24,cfe_top,global route with electrical repair only,,,,,0,,,,cfe_top_route.rst
 top-route-a,2026-12-23 09:05,6090b24,cfe_top,detailed route and GDS,,,,,0,0,74178,9757.0,cfe_top_signoff.rst
 top-signoff-a,2026-12-23 09:57,6090b24,cfe_top,full sign-off run (SIGNOFF FAIL),-243.1,-9484,-243.1,-123.2,0,0,74178,9757.0,cfe_top_signoff.rst
-top-eco-a,2026-12-23 11:37,6090b24,cfe_top,repair round on the routed top (stopped in incremental global route),,,,-10.0 (flow mode, before routing),,,,,cfe_top_signoff.rst
+top-eco-a,2026-12-23 11:37,6090b24,cfe_top,repair round on the routed top (stopped in incremental global route),,,,-10.0 (flow mode; before routing),,,,,cfe_top_signoff.rst
 top-signoff-b,2026-12-23 13:08,6090b24,cfe_top,full sign-off run with --record (top-route-a layout),-243.1,-9484,-243.1,-123.2,0,0,74178,9757.0,cfe_top_signoff.rst
-top-eco-b,2026-12-23 13:10,6090b24,cfe_top,repair round (incremental detailed route stopped; placement kept),-324.1 (flow mode),-2331.5 (flow mode),,-10.0 (flow mode, before routing),97,,,,cfe_top_signoff.rst
+top-eco-b,2026-12-23 13:10,6090b24,cfe_top,repair round (incremental detailed route stopped; placement kept),-324.1 (flow mode),-2331.5 (flow mode),,-10.0 (flow mode; before routing),97,,,,cfe_top_signoff.rst
 top-signoff-c,2026-12-23 15:21,6090b24,cfe_top,full sign-off run of top-eco-b (SIGNOFF FAIL; worse than top-route-a),-378.5,,-378.5,-118.8,511,0,77836,10140.8,cfe_top_signoff.rst
-top-eco-c,2026-12-23 16:59,6090b24,cfe_top,repair round without clock-wire buffers (detailed route stopped at 20 violations),-317.3 (flow mode),,,-11.4 (flow mode, before routing),798,,,,cfe_top_signoff.rst
+top-eco-c,2026-12-23 16:59,6090b24,cfe_top,repair round without clock-wire buffers (detailed route stopped at 20 violations),-317.3 (flow mode),,,-11.4 (flow mode; before routing),798,,,,cfe_top_signoff.rst
 top-tree-a,2026-12-23 18:25,6090b24,cfe_top,designed clock distribution: LVT trunk (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
 top-tree-b,2026-12-23 18:35,6090b24,cfe_top,designed clock distribution: SLVT trunk (tree stage only),,,,,,,,,cfe_top_clock_tree.rst
 top-tree-c,2026-12-23 18:40,6090b24,cfe_top,gates amid their registers (tree stage only; dropped),,,,,,,,,cfe_top_clock_tree.rst
@@ -75,3 +75,7 @@ top-eco-l,2026-12-25 03:27,6c2dc60,cfe_top,rebuild of top-eco-k on top-route-g (
 top-signoff-h,2026-12-25 04:14,6c2dc60,cfe_top,full sign-off of top-eco-l with --record (SIGNOFF OPEN: shift hold only),+1.4,0.0,+8.3,+1.0,0,0,73676,10011.6,cfe_top_closure.rst
 flat-h,2026-12-25 04:21,6c2dc60,cfe_top,flat timing of top-eco-l with the boundary nets stitched (skew 109.1 ps; ch_clk3 707.0 ps in low),-17.5,-288.8,+4.6,-7.4,,,,,cfe_top_closure.rst
 model-e,2026-12-25 04:37,6c2dc60,cfe_top,hand-off models of top-eco-l against flat timing (FAIL: up to 35.9 ps setup and 91.6 ps hold; async inputs 630 ps),,,,,,,,,cfe_top_closure.rst
+fc-route-f,2026-12-25 06:26,9c1edb9,fetch_channel,partition with the channel clock lead in shift (set_min_delay on the channel-to-core crossings; SIGNOFF PASS; not adopted),+10.0,0.0,+51.5,+2.5,0,0,20727,3151.8,cfe_top_closure.rst
+top-cts-j,2026-12-25 06:14,9c1edb9,cfe_top,tree stage only: scan taps from any trunk net (unbuffered; buffered; four trials),,,,,,,,,cfe_top_closure.rst
+top-route-h,2026-12-25 08:38,9c1edb9,cfe_top,route on fc-route-f with scan taps from the trunk's centre (shift AXI hold at FF only channel 7 at -11.5 ps; not adopted),-66.4,,,-23.6,0,0,,,cfe_top_closure.rst
+top-eco-m,2026-12-25 08:55,9c1edb9,cfe_top,repair round on top-route-h (setup -12.2 ps in its session on axi_rvalid; detailed route stopped on DRT-1231; not adopted),-12.2,,,+5.0,,,,,cfe_top_closure.rst

@@ -34,6 +34,16 @@ on the AXI inputs), on its pending row. Setup, hold in high and low, and the
 electrical checks are now met at the top, by the repair round on the routed
 top (`make eco-cfe_top`, adopted with run top-eco-k).
 
+A fix for the shift hold was built and not adopted. With each switch's scan
+clock taken from the centre of the core trunk and the partition holding its
+channel-to-core crossings for a channel clock pin up to 90 ps early (runs
+fc-route-f and top-route-h), the routed top met the AXI inputs' shift hold on
+channels 0 to 6 and missed it by 11.5 ps at FF on channel 7. Its repair
+round missed setup in high by 12.2 ps, and a review found that the top did
+not hold the lead within the partition's bound (run top-eco-m, review rows L1
+to L12 in doc/design_review.rst). That change is kept on the branch
+shift-clock-lead; the figures below are from the adopted databases.
+
 The figures below come from the build of commit 858a79e on an empty build
 folder at 8 threads: the partition fc-route-e, the routed top top-route-g and
 its repair round top-eco-l, whose final database the sign-off and the
