@@ -152,9 +152,21 @@ eco-high-cfe_top:
 # The repair round's detailed route, fill, final report and GDS: the flow's
 # own steps, from the 5_1_grt.odb that eco-cfe_top wrote
 .PHONY: eco-route-cfe_top
+# The detailed route can stop on a pin without an access point (DRT-1231) on
+# a net whose wires were kept. Those pins' nets then lose their wires too,
+# the changed nets are routed globally again, and the route is repeated.
+ECO_ROUTE_LOG := $(TOP_ECO)/logs/asap7/cfe_top/base/5_2_route.log
 eco-route-cfe_top:
 	rm -f $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_3_fillcell.odb $(TOP_ECO_RESULTS)/6_*
-	$(TOP_ECO_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	pins=""; for attempt in 1 2 3; do \
+	  if $(TOP_ECO_MAKE) do-5_2_route; then break; fi; \
+	  new=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)); \
+	  test -n "$$new" -a $$attempt -lt 3 || exit 1; \
+	  pins="$$pins $$new"; echo "eco-route-cfe_top: wires of the nets on$$pins removed too"; \
+	  ECO_EXTRA_PINS="$$pins" $(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_0_eco_route run || exit 1; \
+	done
+	$(TOP_ECO_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_ECO_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF, pin

@@ -40,6 +40,22 @@ if {$::env(ECO_ROUTE) eq "incremental"} {
       }
     }
   }
+  # Pins that the detailed route found without an access point
+  if {[info exists ::env(ECO_EXTRA_PINS)]} {
+    # The router prints the names as the database holds them, brackets
+    # escaped, so the words are not read as a Tcl list.
+    foreach name [regexp -all -inline {\S+} $::env(ECO_EXTRA_PINS)] {
+      set slash [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 959 "ECO: no instance for pin $name."
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
   set cleared 0
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
