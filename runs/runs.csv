@@ -79,3 +79,4 @@ fc-route-f,2026-12-25 06:26,9c1edb9,fetch_channel,partition with the channel clo
 top-cts-j,2026-12-25 06:14,9c1edb9,cfe_top,tree stage only: scan taps from any trunk net (unbuffered; buffered; four trials),,,,,,,,,cfe_top_closure.rst
 top-route-h,2026-12-25 08:38,9c1edb9,cfe_top,route on fc-route-f with scan taps from the trunk's centre (shift AXI hold at FF only channel 7 at -11.5 ps; not adopted),-66.4,,,-23.6,0,0,,,cfe_top_closure.rst
 top-eco-m,2026-12-25 08:55,9c1edb9,cfe_top,repair round on top-route-h (setup -12.2 ps in its session on axi_rvalid; detailed route stopped on DRT-1231; not adopted),-12.2,,,+5.0,,,,,cfe_top_closure.rst
+fc-route-g,2026-12-25 09:48,15e34e7,fetch_channel,rebuild of the adopted partition after fc-route-f (SIGNOFF PASS; record check equal to fc-route-e),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
