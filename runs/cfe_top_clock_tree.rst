@@ -163,7 +163,7 @@ top-tree-c  Gates amid their registers, leaf tree over gates too        370-374 
 top-tree-d  As b, SRAM-channel copies, SLVT regional buffers (trial)    377-389 ps   535 ps       465-646 ps
 top-tree-e  Regions on the partition pitch, SRAM taps at channel foot   376-385 ps   548 ps       468-751 ps
 top-tree-f  ICGx4 SLVT copies, gap band, roots fed by measured arrival  379-386 ps   526 ps       431-659 ps
-top-tree-g  One gate copy per gap, at its head (CLOCK_GAP_COPIES = 1)  377-385 ps   521 ps       424-589 ps
+top-tree-g  One gate copy per gap, at its head (CLOCK_GAP_COPIES = 1)   377-385 ps   521 ps       424-589 ps
 ==========  ==========================================================  ===========  ===========  ================
 
 (a) Ungated registers only; the sampling of gated registers failed on bracketed

@@ -108,20 +108,20 @@ replaced one buffer::
 
 The figures before and after are given below (after: ``make top-timing``).
 
-====================================  ==============  =================
-Figure                                before repair   after repair
-====================================  ==============  =================
+====================================  ====================  ====================
+Figure                                before repair         after repair
+====================================  ====================  ====================
 Cells after synthesis                 45,661 (6,223.9 um2)
-Cells after placement (no taps)       --              53,177 (7,770.8 um2)
-Start and placed utilization          --              10.7%, 11.3%
-SLVT share                            --              22.3%
-Port buffers (strip, west edge)       --              2,844, 108
-Setup WNS / TNS, repair's own state   -47.4 / -422.5  -0.9 / -0.9 ps
-core_clk WNS (high and low)           --              -0.9 ps
-mem_hi_clk WNS (high)                 --              +0.8 ps
-mem_lo_clk WNS / TNS (low)            --              -29.2 / -37.8 ps
-Run time, views to placed database    --              605 s
-====================================  ==============  =================
+Cells after placement (no taps)       --                    53,177 (7,770.8 um2)
+Start and placed utilization          --                    10.7%, 11.3%
+SLVT share                            --                    22.3%
+Port buffers (strip, west edge)       --                    2,844, 108
+Setup WNS / TNS, repair's own state   -47.4 / -422.5        -0.9 / -0.9 ps
+core_clk WNS (high and low)           --                    -0.9 ps
+mem_hi_clk WNS (high)                 --                    +0.8 ps
+mem_lo_clk WNS / TNS (low)            --                    -29.2 / -37.8 ps
+Run time, views to placed database    --                    605 s
+====================================  ====================  ====================
 
 The paths that remain are below their targets (-50 ps on core_clk and
 mem_hi_clk, -100 ps on mem_lo_clk). code_operand[13] (-0.9 ps) is the

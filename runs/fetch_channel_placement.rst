@@ -19,19 +19,19 @@ Run fc-place-128b followed the Gray FIFO handshake change (the writer's
 acknowledge held low during its own reset), which the four-state run called
 for. Placement moved the same paths to positive slack.
 
-==============================  ==============  ==============
-Figure                          fc-place-128a   fc-place-128b
-==============================  ==============  ==============
-Cells after synthesis           16,479          16,417
-Cells after placement (no taps) 16,181          16,102
-Start utilization               56.4%           56.4%
-core_clk WNS (high)             +177.7 ps       +146.0 ps
-mem_hi_clk WNS (high)           -9.4 ps         +17.2 ps
-mem_hi_clk TNS (high)           -9.7 ps         0.0 ps
-mem_lo_clk WNS (low)            +510.6 ps       +537.2 ps
-SLVT share                      14.7%           14.7%
-Run time to detailed placement  232 s           221 s
-==============================  ==============  ==============
+======================================  ==============  ==============
+Figure                                  fc-place-128a   fc-place-128b
+======================================  ==============  ==============
+Cells after synthesis                   16,479          16,417
+Cells after placement (no taps) 16,181  16,102
+Start utilization                       56.4%           56.4%
+core_clk WNS (high)                     +177.7 ps       +146.0 ps
+mem_hi_clk WNS (high)                   -9.4 ps         +17.2 ps
+mem_hi_clk TNS (high)                   -9.7 ps         0.0 ps
+mem_lo_clk WNS (low)                    +510.6 ps       +537.2 ps
+SLVT share                              14.7%           14.7%
+Run time to detailed placement          232 s           221 s
+======================================  ==============  ==============
 
 The constraint check found no unconstrained endpoint and no unmatched name
 in modes flow, high and low. Mode shift was left to signoff --early, which
