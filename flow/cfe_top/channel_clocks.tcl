@@ -26,13 +26,14 @@
 #      are clocked at their partition's pin arrival plus the partition's
 #      channel clock insertion from its slow view.
 # The aim in step 2 lies CHANNEL_REGISTER_OFFSET_PS (slow corner) after the
-# partition's registers. The partitions' AXI inputs have almost no hold margin
-# of their own against the mean (their sign-off), while the AXI outputs had
-# some 64 ps at the fast corner with the registers level (a trial on the tree
-# of run top-cts-c), so the offset moves part of the outputs' margin to the
-# inputs. The switch's clock gates stay on the spine: the enables that they latch
-# are launched later than before, which the gates' setup (a whole period)
-# takes, and their hold gains.
+# partition's registers. The partition pads its AXI inputs for the scan
+# clock's lateness in shift, which costs them setup at SS and leaves them
+# about 100 ps of hold at FF in the functional modes, while the AXI outputs
+# keep some 350 ps of setup at SS (the views of run fc-route-h timed on the
+# routed top of run top-eco-l). A negative offset moves part of the outputs'
+# setup margin to the inputs. The switch's clock gates stay on the spine, so
+# the enables that they latch are launched after the gates' clock, whose hold
+# keeps that difference.
 
 # Mean latest arrival of a clock at a list of iterms, in ps, or ""
 proc iterm_mean {iterms clock} {

@@ -9,7 +9,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# The repair's default budget is 20% of the instances (RSZ-0060). The tree
+# stage needs some 3,000 hold buffers for the scan shift paths and about 800
+# more for the AXI inputs' padding.
+repair_timing_helper -max_buffer_percent 30
 global_connect
 detailed_placement
 check_placement -verbose
