@@ -129,30 +129,31 @@ set axi_delay [expr {0.45 * [get_property [get_clocks $channel_clock] period]}]
 # switch's test mux, so the AXI registers land up to some 100 ps after the
 # scan clock's mean arrival at the top's registers, from which the top's AXI
 # budget counts (analysis shift-c). The AXI inputs may then change that long
-# before this partition's own mean, and the partition pads them. A buffer
-# that gives 1 ps of hold at FF costs nearly 3 ps of setup at SS, so the
-# data inputs get the lead that the top needs and the handshake inputs,
-# whose padding lies off their setup paths, get more. The flow pads with
-# 10 ps more, since the routed parasitics take some back, and keeps 30 ps of
-# the inputs' setup aside, which the top's port path and alignment take
-# (axi_rvalid: +13.6 ps here and +1.4 ps at the top in run top-signoff-h).
+# before this partition's own mean, and the partition pads them (analysis
+# shift-d). The flow pads with 10 ps more, since the routed parasitics take
+# some back. A buffer that gives 1 ps of hold at FF costs nearly 3 ps of
+# setup at SS, so the flow keeps 30 ps of the data inputs' setup aside. The
+# handshake inputs get none: their setup paths run through the tracker and
+# the walker, and a reserve there stops the repair from padding their short
+# paths at all (run fc-route-i).
 set axi_data_inputs      [get_ports {axi_rdata[*] axi_rresp[*] axi_rlast}]
 set axi_handshake_inputs [get_ports {axi_arready axi_rvalid}]
-set data_hold_lead       0
-set handshake_hold_lead  0
-set axi_setup_reserve    0
+set data_lead      0
+set handshake_lead 0
+set setup_reserve  0
 if {$mode eq "shift"} {
-  set data_hold_lead      85
-  set handshake_hold_lead 110
+  set data_lead      85
+  set handshake_lead 90
 } elseif {$mode eq "flow"} {
-  set data_hold_lead      95
-  set handshake_hold_lead 120
-  set axi_setup_reserve   30
+  set data_lead      95
+  set handshake_lead 100
+  set setup_reserve  30
 }
 set channel_reference [at_mean_arrival $channel_clock]
-set_input_delay  {*}$channel_reference -max [expr {$axi_delay + $axi_setup_reserve}] $axi_inputs
-set_input_delay  {*}$channel_reference -min [expr {-$data_hold_lead}] $axi_data_inputs
-set_input_delay  {*}$channel_reference -min [expr {-$handshake_hold_lead}] $axi_handshake_inputs
+set_input_delay  {*}$channel_reference -max [expr {$axi_delay + $setup_reserve}] $axi_data_inputs
+set_input_delay  {*}$channel_reference -max $axi_delay $axi_handshake_inputs
+set_input_delay  {*}$channel_reference -min [expr {-$data_lead}] $axi_data_inputs
+set_input_delay  {*}$channel_reference -min [expr {-$handshake_lead}] $axi_handshake_inputs
 set_output_delay {*}$channel_reference -max $axi_delay $axi_outputs
 set_output_delay {*}$channel_reference -min 0 $axi_outputs
 
