@@ -590,13 +590,17 @@ registers lie behind the switch and each partition's own channel clock tree
 (231 ps at SS, run fc-route-b), some 330 ps after the spine's leaf. No level of the
 spine lies that late, so each switch's registers still get delay stages of their
 own that clock them at their partition's pin arrival plus that insertion, less an
-offset of 60 ps (CHANNEL_REGISTER_OFFSET_PS, flow/cfe_top/channel_clocks.tcl).
-Straight from the spine, every AXI input missed hold at the top by about 100 ps
-(run top-grt-c). The offset was +40 ps until the partitions padded their AXI
-inputs for shift (section 9.4). The padding gives those inputs about 100 ps of
-hold at FF in the functional modes and costs them setup at SS, while the AXI
-outputs kept some 350 ps of setup at SS (analysis shift-d), so the registers now
-stand 100 ps earlier. This is an open item of the clock plan (section 13.5).
+offset of 68 ps for the five registers on each source clock and of 20 ps for
+rate_ack (CHANNEL_REGISTER_OFFSET_PS and CHANNEL_RATE_ACK_OFFSET_PS,
+flow/cfe_top/channel_clocks.tcl). Straight from the spine, every AXI input missed
+hold at the top by about 100 ps (run top-grt-c). Both offsets were +40 ps until
+the partitions padded their AXI inputs for shift (section 9.4). The padding gives
+those inputs about 100 ps of hold at FF in the functional modes and costs them
+setup at SS, while the AXI outputs kept some 350 ps of setup at SS (analysis
+shift-d). The mean of each switch's registers, from which the AXI budgets count,
+therefore stands 100 ps earlier. rate_ack moves less, because over the hierarchy
+it is a sink of the channel clock, whose skew would otherwise widen to about
+100 ps. This is an open item of the clock plan (section 13.5).
 
 9.4 Shift
 ---------
@@ -619,12 +623,14 @@ at the top's registers, from which the AXI inputs' budget counts, because the
 switch's test mux and the partition's channel tree are longer than the top's trees
 below a trunk leaf (analysis shift-c). Each partition therefore pads its AXI
 inputs. Its constraints give them a minimum input delay of -85 ps (axi_rdata,
-axi_rresp, axi_rlast) and -110 ps (axi_rvalid, axi_arready) in shift, and its hold
-repair adds the delay in front of their first registers. The handshake inputs get
-the larger lead, since their padding lies off their setup paths through the
-tracker and the walker. A buffer gives about 1 ps of hold at FF for nearly 3 ps of
-setup at SS (run fc-route-h), which the switch registers' offset returns in the
-functional modes (section 9.3).
+axi_rresp, axi_rlast) and -90 ps (axi_rvalid, axi_arready) in shift, and its hold
+repair adds the delay in front of their first registers. A buffer gives about 1 ps
+of hold at FF for nearly 3 ps of setup at SS (run fc-route-h), so the flow keeps
+30 ps of the data inputs' setup aside. The handshake inputs get no such reserve.
+Their short and long paths share the tracker's release and allocate logic, and a
+reserve there stopped the repair from padding them (run fc-route-i). The setup
+that the padding costs in the functional modes is returned by the switch
+registers' offsets (section 9.3).
 
 9.5 Budget
 ----------

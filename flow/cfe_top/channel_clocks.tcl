@@ -26,14 +26,18 @@
 #      are clocked at their partition's pin arrival plus the partition's
 #      channel clock insertion from its slow view.
 # The aim in step 2 lies CHANNEL_REGISTER_OFFSET_PS (slow corner) after the
-# partition's registers. The partition pads its AXI inputs for the scan
-# clock's lateness in shift, which costs them setup at SS and leaves them
-# about 100 ps of hold at FF in the functional modes, while the AXI outputs
-# keep some 350 ps of setup at SS (the views of run fc-route-h timed on the
-# routed top of run top-eco-l). A negative offset moves part of the outputs'
-# setup margin to the inputs. The switch's clock gates stay on the spine, so
-# the enables that they latch are launched after the gates' clock, whose hold
-# keeps that difference.
+# partition's registers, and CHANNEL_RATE_ACK_OFFSET_PS for rate_ack. The
+# partition pads its AXI inputs for the scan clock's lateness in shift,
+# which costs them setup at SS and leaves them about 100 ps of hold at FF in
+# the functional modes, while the AXI outputs keep some 350 ps of setup at
+# SS (analysis shift-d). Negative offsets move part of the outputs' setup
+# margin to the inputs: the mean of each switch's six registers, from which
+# the AXI budgets count, stands 60 ps before the partition's registers.
+# rate_ack is a sink of the channel clock over the hierarchy, whose skew it
+# must not widen, so it stays nearer the partition's registers, within the
+# port skew limit of that mean. The switch's clock gates stay on the spine,
+# so the enables that they latch are launched after the gates' clock, whose
+# hold keeps that difference.
 
 # Mean latest arrival of a clock at a list of iterms, in ps, or ""
 proc iterm_mean {iterms clock} {
@@ -142,6 +146,7 @@ proc channel_clocks {} {
   set lo_clock    mem_lo_clk
   set nominal     $::env(CHANNEL_DELAY_STAGE_PS)
   set offset      $::env(CHANNEL_REGISTER_OFFSET_PS)
+  set rate_ack_offset $::env(CHANNEL_RATE_ACK_OFFSET_PS)
   set master      [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
   set ::channel_delay_count 0
 
@@ -216,7 +221,11 @@ proc channel_clocks {} {
     }
     dict for {key loads} $members {
       set group_clock [expr {$key eq $lo_clock ? $lo_clock : $hi_clock}]
-      set aim [expr {$pin_time + $insertion + $offset}]
+      if {$key eq "switched"} {
+        set aim [expr {$pin_time + $insertion + $rate_ack_offset}]
+      } else {
+        set aim [expr {$pin_time + $insertion + $offset}]
+      }
       if {$group_clock eq $lo_clock} {
         set aim [expr {$aim + $lo_gate - $hi_gate}]
       }

@@ -143,7 +143,8 @@ export ROOT_BALANCE_BUFFERS   = 2
 # Buffer of each gap gate's scan enable, at the gap's head (clock_tree.tcl)
 export GAP_ENABLE_BUFFER      = BUFx4f_ASAP7_75t_L
 export CHANNEL_DELAY_STAGE_PS = 16
-export CHANNEL_REGISTER_OFFSET_PS = -60
+export CHANNEL_REGISTER_OFFSET_PS = -68
+export CHANNEL_RATE_ACK_OFFSET_PS = -20
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 
 # ----------------------------------------------------------------------------
