@@ -162,10 +162,10 @@ K1    The budget does not close. The leaf lies at     high      Open in part. Ga
 K2    The channel spines were assumed LVT, putting    high      No fault as built. Both spines use the    Run top-cts-f (ch_clk pins at 434 to
       the AXI registers at 708 ps or later (limit               trunk's SLVT buffer, and the ch_clk pins  440 ps, AXI registers at about 668 ps)
       700).                                                     arrive within 6 ps of each other.
-K3    The 40 ps register offset leaves the AXI        medium    Kept. It moves the AXI outputs' hold      Sign-off clocks:port_skew of mem_hi_clk
-      registers' early spread at most 10 ps of the              margin to the inputs, and sign-off's      and mem_lo_clk (run top-signoff-d)
-      50 ps port window.                                        port skew of the channel clocks passed
-                                                                with it (run top-signoff-a).
+K3    The 40 ps register offset leaves the AXI        medium    Kept until the partitions padded their    Sign-off clocks:port_skew of mem_hi_clk
+      registers' early spread at most 10 ps of the              AXI inputs for shift. The offsets are     and mem_lo_clk (run top-signoff-d)
+      50 ps port window.                                        now -68 ps on the source-clock registers
+                                                                and -20 ps on rate_ack (rows N1 and N7).
 K4    Regions of 84.7 um do not follow the            medium    Fixed. A region runs from the middle of   Run top-tree-e (SRAM taps 533 to 567 ps
       partition pitch of 81.648 um: partition 7's               the gap west of its partition to the      against a mean of 548 ps)
       pin falls in region 6, boundaries cut three               middle of the gap east of it, with its
@@ -245,6 +245,58 @@ L12   The partition's core-side port budgets in       low       Kept. The top ti
       shift count from a channel clock register,                the partition's views, which do not
       which a lead of up to 90 ps moves.                        carry scan_clk.
 ====  ==============================================  ========  ========================================  ========================================
+
+The change that replaced it pads the partitions' AXI inputs for shift and moves
+the channel switch registers earlier (analysis shift-d, runs fc-route-h and
+fc-route-i). It was reviewed in the same way before the top was built on it,
+with timing probes on the partition's builds and on the routed top of top-eco-l.
+The review found the views unchanged by the new input delays, no way for the
+top's repair to undo the padding, the switch's clock gate enables and rate_ack's
+port budget sound, and mode low and the RTL's behaviour unaffected while setup
+holds. Its findings are listed below.
+
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+N1    rate_ack moved with the switch's other          high      Fixed. rate_ack keeps its own offset      make flat-timing skew/ch_clk on the
+      registers. Over the hierarchy it is a sink of             (-20 ps) and the source-clock registers   rebuilt top: not yet covered
+      its channel clock, so moving it 100 ps earlier            take -68 ps, so the mean stands 60 ps
+      opens the channel clock's skew to about 100 ps            before the partition's registers and
+      on every channel in high and low, against 80              rate_ack within the 50 ps port window.
+      ps. Sign-off's port skew moves rate_ack and
+      the mean together and does not see it.
+N2    The handshake inputs' padding shares their      high      Fixed. No reserve on axi_rvalid and       Sign-off of run fc-route-j (hold in
+      setup paths through the tracker's release and             axi_arready, and their lead (90 ps in     shift) and the shift timing of run
+      allocate logic, and the flow's setup reserve              shift) taken from the top's need on       top-route-i
+      stopped the repair from padding them.                     channel 0. The specification's claim
+      fc-route-i missed shift hold by 39.8 ps at FF             that their padding lies off their setup
+      (axi_arready), and the top kept +1.8 ps on                paths is corrected.
+      axi_rvalid[0].
+N3    The margins were measured on the partition's    medium    Open. Flat timing and the full sign-off   Not yet covered
+      views, which differ from flat timing by tens              of the rebuilt top in all modes.
+      of ps on these ports (model-e, flat-h), and on
+      top-eco-l's tree, while the top is rebuilt.
+N4    With the offset, axi_rvalid's hold at FF in     medium    Checked on the rebuilt top's repair: the  Run top-route-i's hold repair reports
+      the functional modes may fall near the top                padding of fc-route-j leaves these
+      flow's 20 ps margin, so the top's own repair              inputs far more hold than fc-route-i's.
+      could pad it again in the port strip and take
+      the setup that the offset gives.
+N5    fc-route-i failed the slew limit on 46 to 51    medium    Open. The cause was not read; the next    Sign-off electrical of run fc-route-j
+      pins of one INVx13 with 81 loads in the beat              partition build is checked for it.
+      FIFO (u_beat_fifo/_02322_), which fc-route-h
+      and fc-route-g did not show.
+N6    The flow's 10 ps of extra lead is about 5.5 ps  low       Kept. The routed partition's sign-off in  Sign-off of run fc-route-j
+      against sign-off, because shift counts from               shift holds the lead that the top needs.
+      the mean of every register and the flow from
+      the channel clock's registers alone.
+N7    The AXI budgets' reference moves about 100 ps   low       Fixed. The integration notes give the     Document only
+      earlier while no AXI register moves, which                reference's place against the
+      chip integration must know.                               partition's AXI registers.
+N8    Review row K3 keeps the +40 ps offset with a    low       Fixed. Records of fc-route-h, fc-route-i  Document only
+      reason that is now reversed, and the change               and analysis shift-d are written, and K3
+      cited runs without records.                               refers to this change.
+====  ==============================================  ========  ========================================  ========================================
+
 
 2 Checked and found sound
 =========================

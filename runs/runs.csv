@@ -80,3 +80,6 @@ top-cts-j,2026-12-25 06:14,9c1edb9,cfe_top,tree stage only: scan taps from any t
 top-route-h,2026-12-25 08:38,9c1edb9,cfe_top,route on fc-route-f with scan taps from the trunk's centre (shift AXI hold at FF only channel 7 at -11.5 ps; not adopted),-66.4,,,-23.6,0,0,,,cfe_top_closure.rst
 top-eco-m,2026-12-25 08:55,9c1edb9,cfe_top,repair round on top-route-h (setup -12.2 ps in its session on axi_rvalid; detailed route stopped on DRT-1231; not adopted),-12.2,,,+5.0,,,,,cfe_top_closure.rst
 fc-route-g,2026-12-25 09:48,15e34e7,fetch_channel,rebuild of the adopted partition after fc-route-f (SIGNOFF PASS; record check equal to fc-route-e),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
+full-b,2026-12-25 11:48,ce3ca03,both,make signoff on a clean clone (partition SIGNOFF PASS with its record equal; stopped in the top's route),+13.6,0.0,+52.3,+8.4,0,0,20059,3103.3,cfe_top_closure.rst
+fc-route-h,2026-12-25 11:55,ce3ca03+,fetch_channel,AXI inputs padded for shift (lead 100 ps; setup in high -20.9 ps on two data bits; SIGNOFF FAIL),-20.9,-30.9,,+4.1,0,0,21509,3209.0,cfe_top_closure.rst
+fc-route-i,2026-12-25 13:15,a8d8d31,fetch_channel,leads by input group with a setup reserve (hold in shift -39.8 ps on axi_arready; slew on one net; SIGNOFF FAIL),+38.4,0.0,,-39.8 (shift),0,0,21528,3210.6,cfe_top_closure.rst
