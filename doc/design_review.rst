@@ -266,8 +266,8 @@ N1    rate_ack moved with the switch's other          high      Fixed. rate_ack 
       ps. Sign-off's port skew moves rate_ack and
       the mean together and does not see it.
 N2    The handshake inputs' padding shares their      high      Fixed. No reserve on axi_rvalid and       Sign-off of run fc-route-j (hold in
-      setup paths through the tracker's release and             axi_arready, and their lead (90 ps in     shift) and the shift timing of run
-      allocate logic, and the flow's setup reserve              shift) taken from the top's need on       top-route-i
+      setup paths through the tracker's release and             axi_arready, and their lead (90 ps in     shift met) and the shift timing of run
+      allocate logic, and the flow's setup reserve              shift) taken from the top's need on       top-route-i (+33.7 ps or more at FF)
       stopped the repair from padding them.                     channel 0. The specification's claim
       fc-route-i missed shift hold by 39.8 ps at FF             that their padding lies off their setup
       (axi_arready), and the top kept +1.8 ps on                paths is corrected.
@@ -276,14 +276,14 @@ N3    The margins were measured on the partition's    medium    Open. Flat timin
       views, which differ from flat timing by tens              of the rebuilt top in all modes.
       of ps on these ports (model-e, flat-h), and on
       top-eco-l's tree, while the top is rebuilt.
-N4    With the offset, axi_rvalid's hold at FF in     medium    Checked on the rebuilt top's repair: the  Run top-route-i's hold repair reports
-      the functional modes may fall near the top                padding of fc-route-j leaves these
-      flow's 20 ps margin, so the top's own repair              inputs far more hold than fc-route-i's.
-      could pad it again in the port strip and take
+N4    With the offset, axi_rvalid's hold at FF in     medium    Open. The routed top keeps +39.8 ps or    Run top-route-i, timed outside sign-off
+      the functional modes may fall near the top                more of hold at FF in high on the AXI
+      flow's 20 ps margin, so the top's own repair              inputs (run top-route-i). The port-strip
+      could pad it again in the port strip and take             cells on these nets were not counted.
       the setup that the offset gives.
-N5    fc-route-i failed the slew limit on 46 to 51    medium    Open. The cause was not read; the next    Sign-off electrical of run fc-route-j
-      pins of one INVx13 with 81 loads in the beat              partition build is checked for it.
-      FIFO (u_beat_fifo/_02322_), which fc-route-h
+N5    fc-route-i failed the slew limit on 46 to 51    medium    Not seen again. fc-route-j passed the     Sign-off electrical of run fc-route-j
+      pins of one INVx13 with 81 loads in the beat              electrical checks; the cause in
+      FIFO (u_beat_fifo/_02322_), which fc-route-h              fc-route-i was not read.
       and fc-route-g did not show.
 N6    The flow's 10 ps of extra lead is about 5.5 ps  low       Kept. The routed partition's sign-off in  Sign-off of run fc-route-j
       against sign-off, because shift counts from               shift holds the lead that the top needs.

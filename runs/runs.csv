@@ -84,3 +84,4 @@ full-b,2026-12-25 11:48,ce3ca03,both,make signoff on a clean clone (partition SI
 fc-route-h,2026-12-25 11:55,ce3ca03+,fetch_channel,AXI inputs padded for shift (lead 100 ps; setup in high -20.9 ps on two data bits; SIGNOFF FAIL),-20.9,-30.9,,+4.1,0,0,21509,3209.0,cfe_top_closure.rst
 fc-route-i,2026-12-25 13:15,a8d8d31,fetch_channel,leads by input group with a setup reserve (hold in shift -39.8 ps on axi_arready; slew on one net; SIGNOFF FAIL),+38.4,0.0,,-39.8 (shift),0,0,21528,3210.6,cfe_top_closure.rst
 fc-route-j,2026-12-25 14:12,90345ea,fetch_channel,padded AXI inputs with the reserve on data inputs only (SIGNOFF PASS with --record),+18.3,0.0,+51.0,+8.0,0,0,21209,3187.0,cfe_top_closure.rst
+top-route-i,2026-12-25 15:57,b3bce3b,cfe_top,route on fc-route-j's views with the switch registers earlier (AXI shift hold at FF +33.7 ps or more; flow SPEF; repair round and sign-off not run),-33.2,,,-17.5,0,0,,,cfe_top_closure.rst

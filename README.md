@@ -26,28 +26,37 @@ and the placed partition in doc/images/fetch_channel_placed.png.
 ## Status
 
 The partition `fetch_channel` is **signed off**: its full `signoff run` gives
-SIGNOFF PASS (27 checks passed, 7 not applicable) on run fc-route-b and on its
-rebuilds fc-route-c, fc-route-d and fc-route-e. The top `cfe_top` is **not
-signed off**: its full sign-off top-signoff-h gives SIGNOFF OPEN with one
-class open, hold in mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints
-on the AXI inputs), on its pending row. Setup, hold in high and low, and the
-electrical checks are now met at the top, by the repair round on the routed
-top (`make eco-cfe_top`, adopted with run top-eco-k).
+SIGNOFF PASS (27 checks passed, 7 not applicable) on run fc-route-b and its
+rebuilds, and on main's partition with padded AXI inputs (run fc-route-j,
+recorded in runs/signoff.csv). The top `cfe_top` is **not signed off**: its
+last full sign-off, top-signoff-h, gives SIGNOFF OPEN with one class open,
+hold in mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints on the AXI
+inputs), on its pending row. Setup, hold in high and low, and the electrical
+checks were met at the top by the repair round on the routed top (`make
+eco-cfe_top`, adopted with run top-eco-k).
 
-A fix for the shift hold was built and not adopted. With each switch's scan
-clock taken from the centre of the core trunk and the partition holding its
-channel-to-core crossings for a channel clock pin up to 90 ps early (runs
-fc-route-f and top-route-h), the routed top met the AXI inputs' shift hold on
-channels 0 to 6 and missed it by 11.5 ps at FF on channel 7. Its repair
-round missed setup in high by 12.2 ps, and a review found that the top did
-not hold the lead within the partition's bound (run top-eco-m, review rows L1
-to L12 in doc/design_review.rst). That change is kept on the branch
-shift-clock-lead; the figures below are from the adopted databases.
+Main now carries a fix for that shift hold (analysis shift-d, runs
+fc-route-h to fc-route-j and top-route-i in runs/cfe_top_closure.rst, review
+rows N1 to N8). The partition pads its AXI inputs for the scan clock's
+lateness at the top: its constraints ask 85 ps of hold lead on the data
+inputs and 90 ps on axi_rvalid and axi_arready in shift, and its hold repair
+adds the delay in front of their first registers. The top clocks its channel
+switch registers earlier (offsets of -68 ps, and -20 ps for rate_ack), which
+returns in high and low the setup that the padding costs. On the routed top
+of top-route-i, timed outside sign-off with the flow's extraction, the AXI
+inputs' shift hold is met with 33.7 ps or more at FF and their setup in high
+has 91.3 ps at SS. The
+top's repair round, hand-off views, flat timing and full sign-off on this
+change are the next run, which must write the top's figures with
+`--record` and refresh views/cfe_top with `make views-commit`. An earlier fix
+(scan taps on the core trunk, runs fc-route-f to top-eco-m) is kept on the
+branch shift-clock-lead.
 
-The figures below come from the build of commit 858a79e on an empty build
-folder at 8 threads: the partition fc-route-e, the routed top top-route-g and
-its repair round top-eco-l, whose final database the sign-off and the
-hand-off views use. The top's sign-off top-signoff-h ran every check with
+The top's figures below come from the build of commit 858a79e on an empty
+build folder at 8 threads, before the fix: the partition fc-route-e, the
+routed top top-route-g and its repair round top-eco-l, whose final database
+the sign-off and the hand-off views use. The partition's rows give main's
+partition, fc-route-j (commit 90345ea's constraints). The top's sign-off top-signoff-h ran every check with
 `--record` on that database (runs/signoff.csv): lock, rebuilt, size,
 placement, coverage, design, bench, structure, grid, equivalence, crossings,
 parasitics, electrical, corners, macros, power, gatesim, LVS, IR, rtl,
@@ -60,11 +69,11 @@ measured on the same database.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Partition setup, slow corner, routed | >= 0 | +13.6 ps (high), +52.3 ps (low), +723.3 ps (shift) | fc-route-b, fc-route-e |
-| Partition hold, fast corner, routed | >= 0 | +8.4 ps in every mode | fc-route-b, fc-route-e |
-| Partition static IR drop | <= 1.0% | 0.36% | fc-route-c |
-| Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-c |
-| Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps, channel clock 231 ps | fc-route-b |
+| Partition setup, slow corner, routed | >= 0 | +18.3 ps (high), +51.0 ps (low), +723.6 ps (shift) | fc-route-j |
+| Partition hold, fast corner, routed | >= 0 | +8.0 ps in every mode, with the AXI inputs held 85 and 90 ps early in shift | fc-route-j |
+| Partition static IR drop | <= 1.0% | 0.36% | fc-route-j |
+| Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-j |
+| Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps (fc-route-b), channel clock 231.2 ps (fc-route-j) | fc-route-b, fc-route-j |
 | Top setup, routed (high and low) | >= 0 | SS +1.4 ps (high), +8.3 ps (low); TT +148.5 ps, FF +202.6 ps; shift +495.7 ps at SS | top-signoff-h |
 | Top hold, routed | >= 0 | high +23.1 / +13.0 / +1.0 ps and low +2.0 / +5.2 / +1.0 ps at SS / TT / FF; shift -66.8 ps at SS, -61.0 ps at TT, -63.9 ps at FF (873, AXI inputs, miss) | top-signoff-h |
 | Top global route overflow, router violations | 0 | 0, 0 | top-route-g, top-eco-l |
@@ -112,23 +121,19 @@ high and low and the electrical checks after the adopted repair round
 the integration notes.
 
 Open, each with its figure and cause in signoff/pending: the top's hold in
-mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints, run top-signoff-h)
-on the AXI inputs, whose registers sit behind each partition's channel tree on
-a channel clock that its switch's scan tap brings some 25 ps after the
-partition's core clock pin. Moving the taps earlier needs hold delay in shift
-on about a dozen of the partition's channel-to-core synchronizer paths
-(analyses shift-a and shift-b in runs/cfe_top_closure.rst), that is a
-partition and clock-tree change, not yet run. Over the hierarchy (make
-flat-timing on top-eco-l, run flat-h): core_clk skew 109.1 ps, channel 3's
-clock at 707.0 ps in low, setup -17.5 ps in high (axi_rvalid into the
-partitions' descriptor FIFO) and hold -8.4 ps in the functional modes
-(axi_rdata into the partitions' read path);
-and the hand-off models' differences from flat timing (run model-e; 630 ps on
-mem_rst_n, where write_timing_model takes the clock latency off an
-asynchronous bound). The switch registers of the channel clocks are still
-placed at their partitions' AXI registers by delay stages (424 buffers), since
-no level of the spines lies that late (specification, section 9.3). Release
-1.0 is not made.
+mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints on the AXI inputs,
+run top-signoff-h), whose fix on main is routed (run top-route-i) and not yet
+signed off. Over the hierarchy (make flat-timing on top-eco-l, run flat-h):
+core_clk skew 109.1 ps, channel 3's clock at 707.0 ps in low, setup -17.5 ps
+in high (axi_rvalid into the partitions' descriptor FIFO) and hold -8.4 ps in
+the functional modes (axi_rdata into the partitions' read path), both on AXI
+paths that the fix changes; and the hand-off models' differences from flat
+timing (run model-e; 630 ps on mem_rst_n, where write_timing_model takes the
+clock latency off an asynchronous bound). The switch registers of the channel
+clocks are still placed at their partitions' AXI registers by delay stages
+(290 buffers in top-route-i), since no level of the spines lies that late
+(specification, section 9.3). Release 1.0 is not made: its clean-checkout run
+(run full-b) was stopped after the partition passed, for the fix.
 Known weak points of the benches are listed in runs/mutants.rst and in the
 design review.
 
