@@ -135,8 +135,10 @@ eco-cfe_top:
 	$(MAKE) eco-route-cfe_top
 
 # The repair round's session, in mode high, on a fresh copy of the routed
-# top (eco.tcl), then the session that applies its edits to the routed top
-# and routes the changed nets globally (eco_route.tcl)
+# top (eco.tcl), a hold session for each mode of ECO_HOLD_MODES that adds its
+# edits to the round's (eco_hold.tcl), then the session that applies the
+# edits to the routed top and routes the changed nets globally
+# (eco_route.tcl)
 .PHONY: eco-high-cfe_top
 eco-high-cfe_top:
 	test -f $(TOP_BE_RESULTS)/5_route.odb || { echo "eco-cfe_top: run make route-cfe_top first"; exit 1; }
@@ -146,6 +148,10 @@ eco-high-cfe_top:
 	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(TOP_ECO_RESULTS)/
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
+	for mode in $$($(TOP_ECO_MAKE) -s print-ECO_HOLD_MODES | sed -n 's/^ECO_HOLD_MODES: //p'); do \
+	  ECO_HOLD_MODE=$$mode $(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_hold.tcl \
+	    RUN_LOG_NAME_STEM=5_0_eco_hold_$$mode run || exit 1; \
+	done
 	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_0_eco_route run
 	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: no 5_1_grt.odb written"; exit 1; }
 

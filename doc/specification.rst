@@ -602,6 +602,16 @@ therefore stands 100 ps earlier. rate_ack moves less, because over the hierarchy
 it is a sink of the channel clock, whose skew would otherwise widen to about
 100 ps. This is an open item of the clock plan (section 13.5).
 
+The 48 ps between the two offsets, with the spread between switches, put
+rate_ack 58.4 ps after the mean of mem_hi_clk's port registers at SS, where
+sign-off allows 50 ps (run top-signoff-i). The repair round on the routed top
+(flow/cfe_top/eco.tcl) therefore adds two further delay stages
+(MACRO_CLOCK_BUFFER, ECO_SWITCH_SOURCE_STAGES) in front of each switch's five
+registers on each source clock, 31.6 ps at SS, and leaves rate_ack where it
+is. The source-clock registers then stand 12 to 29 ps before rate_ack (558.9
+to 586.7 ps against 585.1 to 604.5 ps at SS, run top-signoff-k), and the mean
+that the AXI budgets count from moves later with them.
+
 9.4 Shift
 ---------
 

@@ -121,6 +121,50 @@ if {[llength $missing] || [dict size $black_boxes]} {
 puts "PASS netlist [llength [get_cells -hierarchical *]] instances, partitions linked"
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Parasitics are read before the SDC and again after it, because OpenSTA
+# times a port load that is set after the SPEF wrongly until the SPEF is
+# read again. A name that the SPEF
+# cannot place in the netlist loses its segment, so any warning stops the
+# session.
+proc read_parasitics {args} {
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} message]
+  set messages [sta::redirect_string_end]
+  set warnings [regexp -all -line {^Warning} $messages]
+  if {$failed || $warnings} {
+    puts [join [lrange [split [string trim $messages] \n] 0 9] \n]
+    stop parasitics "[lindex $args end]: [expr {$failed ? $message : "$warnings warnings"}]"
+  }
+}
+
+# The stitched SPEF carries the planted parasitics faults itself.
+proc read_all_parasitics {} {
+  upvar #0 top_spef top_spef flat_spef flat_spef partitions partitions fault fault
+  if {$top_spef ne "none"} {
+    read_parasitics $flat_spef
+  } else {
+    foreach partition $partitions {
+      if {$fault eq "spef" && $partition eq "u_channel2"} {
+        puts "planted: no parasitics on u_channel2"
+        continue
+      }
+      read_parasitics -path $partition $::env(FLAT_PARTITION_SPEF)
+    }
+  }
+}
+
+# The SDC takes each port budget's reference pin at the mean arrival of the
+# built tree, as sign-off does, which reads the parasitics first. Read
+# after the SDC alone, they left that choice to a tree without wires, and
+# mode high's AXI budgets then counted from a register in u_channel1 at
+# 701.8 ps, where the channel clocks' sinks spread from 619.2 to 709.3 ps at
+# the slow corner (run flat-i).
+read_all_parasitics
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
@@ -150,6 +194,9 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks $channel_clock] -to [get_clocks core_clk]
 }
 
+# Again after the SDC, for its port loads
+read_all_parasitics
+
 set ideal {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
@@ -157,38 +204,6 @@ foreach clock [all_clocks] {
   }
 }
 result [expr {![llength $ideal]}] propagated_clocks "[llength [all_clocks]] clocks, ideal: $ideal"
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# Parasitics follow the SDC, because OpenSTA times a port load that is set
-# after the SPEF wrongly until the SPEF is read again. A name that the SPEF
-# cannot place in the netlist loses its segment, so any warning stops the
-# session.
-proc read_parasitics {args} {
-  sta::redirect_string_begin
-  set failed [catch {read_spef {*}$args} message]
-  set messages [sta::redirect_string_end]
-  set warnings [regexp -all -line {^Warning} $messages]
-  if {$failed || $warnings} {
-    puts [join [lrange [split [string trim $messages] \n] 0 9] \n]
-    stop parasitics "[lindex $args end]: [expr {$failed ? $message : "$warnings warnings"}]"
-  }
-}
-
-# The stitched SPEF carries the planted parasitics faults itself.
-if {$top_spef ne "none"} {
-  read_parasitics $flat_spef
-} else {
-  foreach partition $partitions {
-    if {$fault eq "spef" && $partition eq "u_channel2"} {
-      puts "planted: no parasitics on u_channel2"
-      continue
-    }
-    read_parasitics -path $partition $::env(FLAT_PARTITION_SPEF)
-  }
-}
 
 # A driver without parasitics counts unless its net has no load (CTS dummy
 # loads, tie cells and ports left unused). Without top parasitics only the

@@ -203,9 +203,31 @@ export ECO_CUT_OHMS           = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V
 # Margins in percent (slew, capacitance) and ps (setup, hold)
 export ECO_SLEW_MARGIN        = 10
 export ECO_CAP_MARGIN         = 10
-export ECO_SETUP_MARGIN       = 3
-export ECO_HOLD_MARGIN        = 5
+# The setup margin covers what the changed nets lose from their placement
+# estimates to their routes: with 3 ps, the round read the reset's fan-out
+# into u_regs/tile_count at +5.9 ps and sign-off at -7.8 ps once routed (run
+# top-signoff-i).
+export ECO_SETUP_MARGIN       = 20
+# The hold margin covers the same for the clock nets that the round's clock
+# edits make: with 5 ps, a scan path between two scorer registers that the
+# round read at +5.0 ps missed by 5.7 ps at FF once routed (run
+# top-signoff-j).
+export ECO_HOLD_MARGIN        = 15
 export ECO_MAX_BUFFER_PERCENT = 10
+# Modes whose hold a session of its own repairs after the round's session
+# (flow/cfe_top/eco_hold.tcl), with its margin in ps: the flow and the round
+# time mode high, and mode low alone times each switch's lo_enable register
+# into its rate_ack register (run top-signoff-i: -52.8 ps at SS). A session
+# in shift, whose setup is loose, put a hold buffer on the core reset
+# synchronizer's output for an endpoint at +6.6 ps, and setup in high then
+# missed by 18.1 ps on the reset's fan-out (run top-signoff-j).
+export ECO_HOLD_MODES        ?= low
+export ECO_HOLD_MODE_MARGIN   = 10
+# Delay stages (MACRO_CLOCK_BUFFER) that the round adds in front of each
+# switch's source-clock registers, and the reach in um beyond which a leaf's
+# register clock loads get a buffer of their own (eco.tcl)
+export ECO_SWITCH_SOURCE_STAGES = 2
+export ECO_CLOCK_LEAF_UM      = 60
 # incremental: only the nets that the round changes are routed again, the
 # others keep their wires; full: every signal wire is removed and the top is
 # routed again (eco.tcl)

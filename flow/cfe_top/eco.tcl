@@ -18,10 +18,30 @@ eco_load 5_route.odb
 eco_extract 5_route.spef
 remove_fillers
 eco_snapshot
-eco_read_spef 5_route.spef
+
+# ----------------------------------------------------------------------------
+# Clock edits, ahead of the repairs that time the data paths on them
+# ----------------------------------------------------------------------------
+
+# Each switch's source-clock registers stand 48 ps before its rate_ack
+# register (offsets of -68 and -20 ps), and with the spread between switches
+# rate_ack came 58.4 ps after the mean of mem_hi_clk's port registers (run
+# top-signoff-i; sign-off's port skew allows 50). Further delay stages bring
+# the source-clock registers nearer; rate_ack stays where the channel
+# clock's skew over the hierarchy wants it.
+set stages [eco_switch_stages $::env(ECO_SWITCH_SOURCE_STAGES) $::env(MACRO_CLOCK_BUFFER)]
+set leaves [eco_clock_leaves $::env(ECO_CLOCK_LEAF_UM) $::env(MACRO_CLOCK_BUFFER)]
+utl::info FLW 967 "ECO: $stages switch delay stages and $leaves clock leaf buffers added."
+
+# The parasitics follow the clock edits: every net from placement, and over
+# that the extraction of each net that the edits left as it was. (Edited
+# after the extraction was read, the round's electrical repair stopped with
+# EST-0104, inconsistent parasitics state.)
+eco_spef_without 5_route.spef [eco_changed_net_names] 5_0_eco.spef
+eco_read_spef 5_0_eco.spef
 eco_read_mode $::env(ECO_MODE)
 
-eco_report "before the round"
+eco_report "before the round, with the clock edits"
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 1
 report_checks -path_delay min -group_path_count 1 -fields {slew cap input_pins fanout} -digits 1

@@ -54,6 +54,159 @@ proc eco_read_spef {spef} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock edits of the round
+# ----------------------------------------------------------------------------
+
+# A clock buffer of MASTER, named NAME, between NET and the LOADS (iterms of
+# NET), which move to a new clock net that the buffer drives. It stands at
+# the loads' centre; eco_legalize gives it its row.
+proc eco_clock_split {net loads master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $net
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $out
+    }
+  }
+  $buffer setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
+# Further delay stages in front of each switch's source-clock registers
+# (those of mem_hi_clk and those of mem_lo_clk), one MASTER each, so that
+# they land nearer their switch's rate_ack register.
+proc eco_switch_stages {stages master} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set channel 0} {$channel < 8} {incr channel} {
+    foreach side {hi lo} {
+      set inst [$block findInst "u_switch$channel/${side}_enable\$_DFF_P_"]
+      if {$inst eq "NULL"} {
+        utl::error FLW 963 "ECO: no register u_switch$channel/${side}_enable."
+      }
+      set net [[$inst findITerm CLK] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [[$iterm getInst] getName]
+        if {![string match "u_switch$channel/*" $load] || [[$iterm getMTerm] getName] ne "CLK"} {
+          utl::error FLW 964 "ECO: [$net getName] reaches $load, not only u_switch$channel's registers."
+        }
+        lappend loads $iterm
+      }
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [eco_clock_split $net $loads $master eco_switch${channel}_${side}_stage$stage]
+        incr added
+      }
+      utl::info FLW 965 "ECO: u_switch$channel: [llength $loads] $side registers behind $stages further delay stages."
+    }
+  }
+  return $added
+}
+
+# Register clock loads of a leaf net more than REACH um from its driver move
+# behind a buffer of MASTER of their own, so that the leaf's long wire no
+# longer sets their clock slew (run top-signoff-i: scorer registers placed
+# some 95 um from their leaf driver took 112 ps of slew at TT, at most 60).
+proc eco_clock_leaves {reach master} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+                [regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far]} {
+      utl::info FLW 966 "ECO: [llength $far] of [llength $loads] register loads of [$net getName] beyond $reach um from its driver, behind a buffer of their own."
+      eco_clock_split $net $far $master eco_clock_leaf$count
+      incr count
+    }
+  }
+  return $count
+}
+
+# A copy of an extraction without the nets named: their *D_NET sections
+# are left out, so that those nets keep the estimates that eco_read_spef
+# makes first.
+proc eco_spef_without {spef names out} {
+  set skip [dict create]
+  foreach name $names {
+    dict set skip [string map {\\ {}} $name] 1
+  }
+  set map [dict create]
+  set in [open $::env(RESULTS_DIR)/$spef r]
+  set to [open $::env(RESULTS_DIR)/$out w]
+  set section header
+  set dropping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {$section eq "map" && [string match {\*D_NET *} $line]} {
+      set section nets
+    }
+    if {$section eq "map" && [regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+      dict set map $index $name
+    }
+    if {$section eq "nets" && [string match {\*D_NET *} $line]} {
+      set name [lindex [split $line] 1]
+      if {[dict exists $map $name]} {
+        set name [dict get $map $name]
+      }
+      set dropping [dict exists $skip [string map {\\ {}} $name]]
+      if {$dropping} {
+        incr dropped
+      }
+    }
+    if {!$dropping} {
+      puts $to $line
+    } elseif {$line eq "*END"} {
+      set dropping 0
+    }
+  }
+  close $in
+  close $to
+  utl::info FLW 962 "ECO: $out written without $dropped of the [dict size $skip] nets named (the others are new)."
+}
+
 # The level's constraints in one of its sign-off modes, with the built tree
 # (port budgets from the mean register arrivals)
 proc eco_read_mode {mode} {
@@ -173,6 +326,22 @@ proc eco_changed_nets {} {
   return [dict values $changed]
 }
 
+# Names of the nets that the session's edits changed so far, those that
+# they removed among them
+proc eco_changed_net_names {} {
+  set names {}
+  foreach net [eco_changed_nets] {
+    lappend names [$net getName]
+  }
+  set block [ord::get_db_block]
+  dict for {name pins} $::eco_pins {
+    if {[$block findNet $name] eq "NULL"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # The round's edits, written as commands for eco_route.tcl, which applies
 # them to a fresh copy of the routed top with the global router's
 # incremental round open (it routes only what changes while it is open;
@@ -190,7 +359,7 @@ proc eco_write_edits {file} {
     set name [$net getName]
     dict set current $name 1
     if {![dict exists $::eco_pins $name]} {
-      puts $out [list eco_net_create $name]
+      puts $out [list eco_net_create $name [$net getSigType]]
     }
   }
   dict for {name entry} $::eco_cells {
@@ -222,8 +391,9 @@ proc eco_write_edits {file} {
 }
 
 # The commands of the edits file, on the block of the session
-proc eco_net_create {name} {
-  odb::dbNet_create [ord::get_db_block] $name
+proc eco_net_create {name {type SIGNAL}} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType $type
 }
 
 proc eco_inst_remove {name} {
