@@ -85,3 +85,13 @@ fc-route-h,2026-12-25 11:55,ce3ca03+,fetch_channel,AXI inputs padded for shift (
 fc-route-i,2026-12-25 13:15,a8d8d31,fetch_channel,leads by input group with a setup reserve (hold in shift -39.8 ps on axi_arready; slew on one net; SIGNOFF FAIL),+38.4,0.0,,-39.8 (shift),0,0,21528,3210.6,cfe_top_closure.rst
 fc-route-j,2026-12-25 14:12,90345ea,fetch_channel,padded AXI inputs with the reserve on data inputs only (SIGNOFF PASS with --record),+18.3,0.0,+51.0,+8.0,0,0,21209,3187.0,cfe_top_closure.rst
 top-route-i,2026-12-25 15:57,b3bce3b,cfe_top,route on fc-route-j's views with the switch registers earlier (AXI shift hold at FF +33.7 ps or more; flow SPEF; repair round and sign-off not run),-33.2,,,-17.5,0,0,,,cfe_top_closure.rst
+full-c,2026-12-25 16:41,fce4001,both,make signoff on a clean clone (partition SIGNOFF PASS with its record equal; stopped in the top's route),+18.3,0.0,+51.0,+8.0,0,0,21209,3187.0,cfe_top_closure.rst
+top-eco-n,2026-12-25 17:25,fce4001,cfe_top,repair round on top-route-i (mode high; margins 3 and 5 ps),,,,,,0,,,cfe_top_closure.rst
+top-signoff-i,2026-12-25 18:15,fce4001,cfe_top,full sign-off of top-eco-n (SIGNOFF FAIL: setup -7.8 ps; hold in low -52.8 ps; mem_hi_clk port skew 58.4 ps; clock slew 112.0 ps),-7.8,-39.0,-7.8,-52.8 (low),0,0,,10022.7,cfe_top_closure.rst
+flat-i,2026-12-25 17:45,fce4001,cfe_top,flat timing of top-eco-n (AXI reference chosen before parasitics; core_clk skew 158.5 ps),-43.8,-8153.4,-7.8,-48.6 (low),,,,,cfe_top_closure.rst
+top-eco-o,2026-12-25 19:25,fce4001+,cfe_top,repair round with clock edits and hold sessions in low and shift (router violations 0),,,,,,0,,,cfe_top_closure.rst
+top-signoff-j,2026-12-25 19:50,fce4001+,cfe_top,sign-off of top-eco-o stopped after clocks (setup -18.1 ps from a shift hold buffer; hold -5.7 ps; clocks pass),-18.1,-182.4,-18.1,-5.7,0,,,,cfe_top_closure.rst
+flat-j,2026-12-25 19:36,fce4001+,cfe_top,flat timing of top-eco-o with parasitics before the SDC,-24.9,-1895.1,-18.1,-5.7,,,,,cfe_top_closure.rst
+top-eco-p,2026-12-25 20:33,6c0ae45,cfe_top,repair round with hold session in low alone and margins 20 and 15 ps (router violations 0),,,,,,0,74605,,cfe_top_closure.rst
+top-signoff-k,2026-12-25 21:08,6c0ae45,cfe_top,full sign-off of top-eco-p with --record (SIGNOFF OPEN: hold -4.4 ps at FF on one endpoint),+5.9,0.0,+5.9,-4.4,0,0,74605,10059.6,cfe_top_closure.rst
+flat-k,2026-12-25 20:44,6c0ae45,cfe_top,flat timing of top-eco-p (core_clk skew 158.5 ps; ch_clk1 709.0 ps in high),-25.0,-1729.3,+5.9,-4.4,,,,,cfe_top_closure.rst

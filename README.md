@@ -12,7 +12,7 @@ the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
 ![Routed top level](doc/images/cfe_top_routed.png)
 
-The routed top after its repair round (677.8 x 213.8 um, run top-eco-l, made by
+The routed top after its repair round (677.8 x 213.8 um, run top-eco-p, made by
 `make top-picture PARTITION_VIEWS=$PWD/build/fetch_channel_be/views
 PICTURE_ODB=build/cfe_top_eco/results/asap7/cfe_top/base/6_final.odb
 PICTURE_PNG=doc/images/cfe_top_routed.png`): eight partitions in the south row,
@@ -26,46 +26,37 @@ and the placed partition in doc/images/fetch_channel_placed.png.
 ## Status
 
 The partition `fetch_channel` is **signed off**: its full `signoff run` gives
-SIGNOFF PASS (27 checks passed, 7 not applicable) on run fc-route-b and its
-rebuilds, and on main's partition with padded AXI inputs (run fc-route-j,
-recorded in runs/signoff.csv). The top `cfe_top` is **not signed off**: its
-last full sign-off, top-signoff-h, gives SIGNOFF OPEN with one class open,
-hold in mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints on the AXI
-inputs), on its pending row. Setup, hold in high and low, and the electrical
-checks were met at the top by the repair round on the routed top (`make
-eco-cfe_top`, adopted with run top-eco-k).
+SIGNOFF PASS on run fc-route-j, recorded in runs/signoff.csv, and on its
+rebuild from a clean clone of commit fce4001 (run full-c: 28 checks passed,
+the record equal). The top `cfe_top` is **not signed off**: its full
+sign-off on the final database, top-signoff-k, gives SIGNOFF OPEN with one
+class open, hold at FF: -4.4 ps on one scan path between two scorer
+registers (u_scorer/gen_group[3].gen_lane[1] select_new into gen_lane[2]
+select_active), in high, low and shift alike, on its pending row. Every
+other check passed (29), among them setup in every mode and corner (+5.9 ps
+at SS), hold at SS and TT, the clocks (port skew and clock slew), the
+electrical checks, DRC, LVS, IR drop and mutants.
 
-Main now carries a fix for that shift hold (analysis shift-d, runs
-fc-route-h to fc-route-j and top-route-i in runs/cfe_top_closure.rst, review
-rows N1 to N8). The partition pads its AXI inputs for the scan clock's
-lateness at the top: its constraints ask 85 ps of hold lead on the data
-inputs and 90 ps on axi_rvalid and axi_arready in shift, and its hold repair
-adds the delay in front of their first registers. The top clocks its channel
-switch registers earlier (offsets of -68 ps, and -20 ps for rate_ack), which
-returns in high and low the setup that the padding costs. On the routed top
-of top-route-i, timed outside sign-off with the flow's extraction, the AXI
-inputs' shift hold is met with 33.7 ps or more at FF and their setup in high
-has 91.3 ps at SS. The
-top's repair round, hand-off views, flat timing and full sign-off on this
-change are the next run, which must write the top's figures with
-`--record` and refresh views/cfe_top with `make views-commit`. An earlier fix
-(scan taps on the core trunk, runs fc-route-f to top-eco-m) is kept on the
-branch shift-clock-lead.
+The shift hold on the AXI inputs that the earlier top missed by 66.8 ps
+(top-signoff-h) is met: the partition pads its AXI inputs for shift
+(fc-route-j), and the top clocks its channel switch registers earlier. Three
+repair rounds on the routed top of top-route-i (runs top-eco-n to top-eco-p in
+runs/cfe_top_closure.rst) closed what that change opened: a hold session in
+mode low for the switches' rate_ack paths (flow/cfe_top/eco_hold.tcl), two
+further delay stages in front of each switch's source-clock registers for
+mem_hi_clk's port skew (58.4 to 31.6 ps), a clock buffer of their own for
+register loads far from their leaf driver for the clock slew (112.0 to 56.9
+ps at TT), and larger setup and hold margins. The last hold miss is on a pair
+that those leaf buffers put on different clock branches; the round read it at
++15 ps or more on placement estimates of the new clock nets.
 
-The top's figures below come from the build of commit 858a79e on an empty
-build folder at 8 threads, before the fix: the partition fc-route-e, the
-routed top top-route-g and its repair round top-eco-l, whose final database
-the sign-off and the hand-off views use. The partition's rows give main's
-partition, fc-route-j (commit 90345ea's constraints). The top's sign-off top-signoff-h ran every check with
-`--record` on that database (runs/signoff.csv): lock, rebuilt, size,
-placement, coverage, design, bench, structure, grid, equivalence, crossings,
-parasitics, electrical, corners, macros, power, gatesim, LVS, IR, rtl,
-exceptions, clocks, constrained, sdc, routing, mutants, DRC, levels and
-goals passed; slack is open on the shift hold alone. `make handoff-cfe_top`
-wrote the hand-off views of top-eco-l and `make views-commit` copied its LEF,
-Liberty, SDC and pin order into views/cfe_top, which the rebuilt check holds
-equal to the built ones. Flat timing (run flat-h) and the model comparison (run model-e) were
-measured on the same database.
+The figures below come from main's build on one build folder at 8 threads:
+the partition fc-route-j (commit 90345ea's constraints), the routed top
+top-route-i (commit b3bce3b's flow) and its repair round top-eco-p (commit
+6c0ae45's repair round scripts and settings), whose final database the
+sign-off top-signoff-k (`--record`, runs/signoff.csv), the hand-off views
+(`make handoff-cfe_top`, `make views-commit`), flat timing (run flat-k), the
+model comparison (run model-f) and the project's checks (run checks-k) use.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
@@ -74,66 +65,68 @@ measured on the same database.
 | Partition static IR drop | <= 1.0% | 0.36% | fc-route-j |
 | Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-j |
 | Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps (fc-route-b), channel clock 231.2 ps (fc-route-j) | fc-route-b, fc-route-j |
-| Top setup, routed (high and low) | >= 0 | SS +1.4 ps (high), +8.3 ps (low); TT +148.5 ps, FF +202.6 ps; shift +495.7 ps at SS | top-signoff-h |
-| Top hold, routed | >= 0 | high +23.1 / +13.0 / +1.0 ps and low +2.0 / +5.2 / +1.0 ps at SS / TT / FF; shift -66.8 ps at SS, -61.0 ps at TT, -63.9 ps at FF (873, AXI inputs, miss) | top-signoff-h |
-| Top global route overflow, router violations | 0 | 0, 0 | top-route-g, top-eco-l |
-| Top DRC | 0 beyond the stock classes | 0 (138,357 stock markers) | top-signoff-h |
-| Top LVS | clean | clean | top-signoff-h |
-| Top static IR drop | <= 2.0% | VDD 0.97%, VSS 0.96% | top-signoff-h |
-| Top power at the workload's activity | - | 206.1 mW (SRAMs taken at 6 mW each) | top-signoff-h |
-| Top port registers from the mean (core_clk) | <= 50 ps | 36.2 ps at SS, 29.6 ps at TT, 27.8 ps at FF | top-signoff-h |
-| Top clock pin slew at TT | <= 60 ps | 46.8 ps, 0 of 11,204 pins over | top-signoff-h |
-| Top electrical | 0 | 0 slew pins in every mode and corner (worst 311 ps at SS, limit 320); capacitance met | top-signoff-h |
-| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 579.9 ps, skew 109.1 ps (miss) | flat-h on top-eco-l, `make flat-timing` |
-| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 674.5 to 699.3 ps, and 707.0 ps on channel 3 in low (miss); skew 32.1 to 32.2 ps | flat-h on top-eco-l, `make flat-timing` |
-| Flat timing over the hierarchy, routed | >= 0 | setup -17.5 ps (high, slow, 47 endpoints, axi_rvalid into the partitions' descriptor FIFO), +4.6 ps (low); hold -7.4 ps (high) and -8.4 ps (low) at fast (167 and 134 endpoints, axi_rdata into the partitions' read path), -52.1 ps (shift, fast, 721, AXI inputs) (misses) | flat-h on top-eco-l, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 35.9 ps setup and 91.6 ps hold in the functional modes, 628 to 630 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on 16 partition scan outputs in shift (miss) | model-e on top-eco-l |
-| Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-h |
-| Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-h |
+| Top setup, routed | >= 0 | SS +5.9 ps (high and low), TT +179.3 ps, FF +236.6 ps; shift +566.6 ps at SS | top-signoff-k |
+| Top hold, routed | >= 0 | +20.2 ps at SS and +5.6 ps at TT in every mode; -4.4 ps at FF in every mode, one endpoint (a scorer scan path, miss) | top-signoff-k |
+| Top global route overflow, router violations | 0 | 0, 0 | top-route-i, top-eco-p |
+| Top DRC | 0 beyond the stock classes | 0 (137,347 stock markers) | top-signoff-k |
+| Top LVS | clean | clean | top-signoff-k |
+| Top static IR drop | <= 2.0% | 0.97% (6.8 mV) | top-signoff-k |
+| Top power at the workload's activity | - | 208.5 mW (SRAMs taken at 6 mW each) | top-signoff-k |
+| Top port registers from the mean | <= 50 ps | core_clk 47.4 ps, mem_hi_clk 31.6 ps at SS; mem_lo_clk 42.1 ps (at most 100) | top-signoff-k |
+| Top clock pin slew at TT | <= 60 ps | 56.9 ps, 0 of 11,204 pins over | top-signoff-k |
+| Top electrical | 0 | 0 slew and capacitance pins over in every mode and corner (worst slew 317.8 ps at SS, limit 320) | top-signoff-k |
+| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 637.5 ps, skew 158.5 ps (misses) | flat-k, `make flat-timing` |
+| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | skew 68.3 to 70.9 ps; latest 690.1 to 699.9 ps and 702.4 to 709.0 ps on channels 1 to 3 in high (miss), 658.6 to 692.0 ps in low | flat-k, `make flat-timing` |
+| Flat timing over the hierarchy, routed | >= 0 | setup -25.0 ps (high, slow, 172 endpoints, axi_rvalid into the partitions' trackers), +5.9 ps (low); hold -4.4 ps at fast in high and low (the top's hold miss), in shift -4.3 ps at slow and -28.8 ps at fast (40 endpoints on the partitions' synchronizer first stages) (misses) | flat-k, `make flat-timing` |
+| Hand-off models against flat timing | within 10 ps | up to 43.4 ps setup and 88.4 ps hold in the functional modes, 91.0 ps hold in shift, 409.8 to 630.9 ps on mem_rst_n, where the model takes the clock latency off the asynchronous bound; no flat arc on the scan outputs in shift (miss) | model-f on top-eco-p |
+| Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-k |
+| Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-k |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
 | Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-e |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-h, runs/coverage.rst |
-| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 | top-signoff-h, runs/mutants.rst |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-k, runs/coverage.rst |
+| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 (86.7%, control 100%) | top-signoff-k, runs/mutants.rst |
 | Channels between partitions | <= 12 um | 11.772 um | floorplan check |
-| Floorplan check at the top | pass | every item passes; planted pin_order, orientation and gap faults caught | top-eco-l |
-| SLVT share | <= 25% of cells | partition 11.6%; top 19.1% of 73,676 | fc-route-e, top-eco-l |
-| Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 73,676 routed | top-signoff-h |
-| Top cell area | - | 10,012 um2 | top-signoff-h |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f and top-eco-l | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-l's netlist with the routed partition; planted faults caught | `make scan-checks` |
-| Four-state run | no unknown control output after reset | pass at both levels | full-a |
+| Floorplan check | pass | top: every item passes, planted pin_order, orientation and gap faults caught; partition: start utilization 61.6% of 4,589 um2 against 55 to 61% (miss), every other item passes | checks-k on fc-route-j and top-eco-p |
+| SLVT share | <= 25% of cells | partition 10.9% of 21,209; top 18.9% of 74,605 | checks-k on fc-route-j and top-eco-p |
+| Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 74,605 routed | top-signoff-k |
+| Top cell area | - | 10,059.6 um2 (utilisation 58.9%) | top-signoff-k |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f, top-eco-l and top-eco-p (checks-k) | `make switching`, `make switching-netlist` |
+| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-l's netlist with the routed partition; on main's build the partition's two chains pass on fc-route-j with both planted faults caught (checks-k), and the top's run on top-eco-p's netlist (same chains, 2,757, 2,757, 2,756 and 2,834 flops in the top's own) had not ended when these figures were taken | `make scan-checks` |
+| Four-state run | no unknown control output after reset | pass at both levels; planted reset faults caught | checks-k |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the design review with its
-rounds on the plan, the later changes and the clock plan (K1 to K7), two Murphi
-models (`make model`), the Python reference model, full-size RTL of both levels,
-the function checks at both levels (bench, coverage, mutants, gatesim, rtl,
-equivalence), the four-state run, the switching test on RTL and on the routed
-netlists, scan shift through all 20 chains, flat timing of the hierarchy and
-the model comparison (scripts with planted faults), the partition's full
-sign-off, a clean-checkout `make signoff` of both levels, and for the top: the
-designed clock distribution, routing without violations, DRC, LVS, IR drop,
-capacitance, port skew, clock slew, the floorplan check, core_clk insertion and
-both channel clocks' insertion and skew over the hierarchy, setup, hold in
-high and low and the electrical checks after the adopted repair round
-(top-signoff-h), the hand-off views under version control (views/cfe_top) and
-the integration notes.
+rounds on the plan, the later changes and the clock plan (K1 to K7, N1 to N8),
+two Murphi models (`make model`), the Python reference model, full-size RTL of
+both levels, the function checks at both levels (bench, coverage, mutants,
+gatesim, rtl, equivalence), the four-state run, the switching test on RTL and
+on the routed netlists, scan shift through all 20 chains, flat timing of the
+hierarchy and the model comparison (scripts with planted faults), the
+partition's full sign-off, and for the top: the designed clock distribution,
+routing without violations, DRC, LVS, IR drop, capacitance and slew, port skew
+and clock slew, the floorplan check, both channel clocks' skew over the
+hierarchy, setup in every mode and corner, hold at SS and TT, the shift hold
+on the AXI inputs (top-signoff-k), the hand-off views under version control
+(views/cfe_top) and the integration notes.
 
-Open, each with its figure and cause in signoff/pending: the top's hold in
-mode shift (-66.8 ps at SS, -63.9 ps at FF, 873 endpoints on the AXI inputs,
-run top-signoff-h), whose fix on main is routed (run top-route-i) and not yet
-signed off. Over the hierarchy (make flat-timing on top-eco-l, run flat-h):
-core_clk skew 109.1 ps, channel 3's clock at 707.0 ps in low, setup -17.5 ps
-in high (axi_rvalid into the partitions' descriptor FIFO) and hold -8.4 ps in
-the functional modes (axi_rdata into the partitions' read path), both on AXI
-paths that the fix changes; and the hand-off models' differences from flat
-timing (run model-e; 630 ps on mem_rst_n, where write_timing_model takes the
-clock latency off an asynchronous bound). The switch registers of the channel
-clocks are still placed at their partitions' AXI registers by delay stages
-(290 buffers in top-route-i), since no level of the spines lies that late
-(specification, section 9.3). Release 1.0 is not made: its clean-checkout run
-(run full-b) was stopped after the partition passed, for the fix.
+Open, each with its figure and cause in signoff/pending: the top's hold at FF,
+-4.4 ps on one scorer scan path in every mode (top-signoff-k), which the repair
+round's clock leaf buffers opened and read at +15 ps on estimates; a further
+round on the routed database, timed on its own extraction, is the next step.
+Over the hierarchy (`make flat-timing`, run flat-k): core_clk skew 158.5 ps
+and insertion 637.5 ps (the tile buffer's row 2 registers land late behind
+their root balance buffers and gate), channels 1 to 3 at up to 709.0 ps in
+high, setup -25.0 ps in high on axi_rvalid into the partitions' trackers (the
+padded path, timed from a reference pin with no reconvergence credit), and
+hold on the same scorer path and, in shift, on the partitions' synchronizer
+first stages; and the hand-off models' differences from flat timing (run
+model-f). The switch registers of the channel clocks are still placed at
+their partitions' AXI registers by delay stages (290 buffers in top-route-i,
+and 32 more from the repair round), since no level of the spines lies that
+late (specification, section 9.3). Release 1.0 is not made: the top does not
+sign off, and the clean-checkout run of this session (run full-c) rebuilt the
+partition (record equal) and was stopped in the top's route.
 Known weak points of the benches are listed in runs/mutants.rst and in the
 design review.
 
