@@ -91,7 +91,7 @@ model comparison (run model-f) and the project's checks (run checks-k) use.
 | Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 74,605 routed | top-signoff-k |
 | Top cell area | - | 10,059.6 um2 (utilisation 58.9%) | top-signoff-k |
 | Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f, top-eco-l and top-eco-p (checks-k) | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-l's netlist with the routed partition; on main's build the partition's two chains pass on fc-route-j with both planted faults caught (checks-k), and the top's run on top-eco-p's netlist (same chains, 2,757, 2,757, 2,756 and 2,834 flops in the top's own) had not ended when these figures were taken | `make scan-checks` |
+| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-p's netlist with the routed partition of fc-route-j (1,239 s); the partition's two chains on fc-route-j; planted faults caught at the partition (checks-k) | `make scan-checks` |
 | Four-state run | no unknown control output after reset | pass at both levels; planted reset faults caught | checks-k |
 
 ## Closed and open
