@@ -91,7 +91,7 @@ model comparison (run model-f) and the project's checks (run checks-k) use.
 | Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 74,605 routed | top-signoff-k |
 | Top cell area | - | 10,059.6 um2 (utilisation 58.9%) | top-signoff-k |
 | Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f, top-eco-l and top-eco-p (checks-k) | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-p's netlist with the routed partition of fc-route-j (1,239 s); the partition's two chains on fc-route-j; planted faults caught at the partition (checks-k) | `make scan-checks` |
+| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on top-eco-p's netlist with the routed partition of fc-route-j (1,239 s); the partition's two chains on fc-route-j; planted cut and swap faults caught at both levels (checks-k) | `make scan-checks` |
 | Four-state run | no unknown control output after reset | pass at both levels; planted reset faults caught | checks-k |
 
 ## Closed and open
