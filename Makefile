@@ -107,73 +107,106 @@ TOP_BE_MAKE   = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_BE) \
 route-cfe_top:
 	$(TOP_BE_MAKE) $(or $(TOP_STAGES),finish)
 
-# Repair round on the routed top (flow/cfe_top/eco.tcl), in a work folder of
-# its own: from a copy of the routed 5_route.odb, eco.tcl (mode high) writes
-# the edited and globally routed 5_1_grt.odb, and the flow's own detailed
-# route, fill, final report and GDS steps follow there.
-TOP_BE_RESULTS := $(TOP_BE)/results/asap7/cfe_top/base
-TOP_ECO        := build/cfe_top_eco
+# Repair rounds on the routed top (flow/cfe_top/eco.tcl), each in a work
+# folder of its own (ECO_WORK): from a copy of a routed 5_route.odb
+# (ECO_FROM), eco.tcl (mode high) writes the edited and globally routed
+# 5_1_grt.odb, and the flow's own detailed route, fill, final report and GDS
+# steps follow there. The first round starts from the routed top; the second
+# from the first round's routed database, timed on its own extraction, with
+# the settings of ECO2_ARGS.
+TOP_BE_RESULTS  := $(TOP_BE)/results/asap7/cfe_top/base
+TOP_ECO         := build/cfe_top_eco
 TOP_ECO_RESULTS := $(TOP_ECO)/results/asap7/cfe_top/base
-TOP_ECO_MAKE    = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_ECO) \
-                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
-                  DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
+TOP_ECO2        := build/cfe_top_eco2
+TOP_ECO2_RESULTS := $(TOP_ECO2)/results/asap7/cfe_top/base
+# The second round makes no clock edits and repairs no setup within a margin:
+# it clears the hold endpoints that the first round read on placement
+# estimates of its new clock nets (run top-signoff-k: -4.4 ps at FF on one
+# scorer scan path, read at +15 ps or more by the first round), with a hold
+# margin of 5 ps and no hold buffer where setup would fall below 10 ps.
+# The first round's hold session in mode low is not repeated, nor the
+# electrical repair after the timing repairs (eco.tcl).
+ECO2_ARGS       := ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 ECO_SETUP_MARGIN=0 \
+                   ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_MARGIN=10 ECO_HOLD_MODES= \
+                   ECO_SECOND_DESIGN_REPAIR=0
+ECO_WORK        ?= $(TOP_ECO)
+ECO_FROM        ?= $(TOP_BE_RESULTS)
+ECO_ARGS        ?=
+ECO_RESULTS      = $(ECO_WORK)/results/asap7/cfe_top/base
+ECO_MAKE         = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(ECO_WORK) \
+                   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
+                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views $(ECO_ARGS)
 # TOP_ROUND names the round that gives the top its final database: route
-# (the routed top) or eco (the repair round).
-TOP_ROUND      ?= eco
-ifeq ($(TOP_ROUND),eco)
+# (the routed top), eco (the first repair round) or eco2 (the second).
+TOP_ROUND      ?= eco2
+ifeq ($(TOP_ROUND),eco2)
+TOP_FINAL_DIR  := $(TOP_ECO2_RESULTS)
+TOP_FINAL_WORK := $(TOP_ECO2)
+else ifeq ($(TOP_ROUND),eco)
 TOP_FINAL_DIR  := $(TOP_ECO_RESULTS)
-TOP_FINAL_MAKE  = $(TOP_ECO_MAKE)
+TOP_FINAL_WORK := $(TOP_ECO)
 else
 TOP_FINAL_DIR  := $(TOP_BE_RESULTS)
-TOP_FINAL_MAKE  = $(TOP_BE_MAKE)
+TOP_FINAL_WORK := $(TOP_BE)
 endif
+TOP_FINAL_MAKE  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_FINAL_WORK) \
+                  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
+                  DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 # The project's tests take the top's netlist from the same database.
 TOP_FINAL_ODB  := $(PROJECT_ROOT)/$(TOP_FINAL_DIR)/6_final.odb
-.PHONY: eco-cfe_top
+.PHONY: eco-cfe_top eco-round-cfe_top eco2-cfe_top
 eco-cfe_top:
+	$(MAKE) eco-round-cfe_top
+	$(MAKE) eco2-cfe_top
+
+# The second round alone, on the first round's routed database
+eco2-cfe_top:
+	$(MAKE) eco-round-cfe_top ECO_WORK=$(TOP_ECO2) ECO_FROM=$(TOP_ECO_RESULTS) ECO_ARGS="$(ECO2_ARGS)"
+
+eco-round-cfe_top:
 	$(MAKE) eco-high-cfe_top
 	$(MAKE) eco-route-cfe_top
 
-# The repair round's session, in mode high, on a fresh copy of the routed
-# top (eco.tcl), a hold session for each mode of ECO_HOLD_MODES that adds its
+# A round's session in mode high, on a fresh copy of the routed top
+# (eco.tcl), a hold session for each mode of ECO_HOLD_MODES that adds its
 # edits to the round's (eco_hold.tcl), then the session that applies the
 # edits to the routed top and routes the changed nets globally
 # (eco_route.tcl)
 .PHONY: eco-high-cfe_top
 eco-high-cfe_top:
-	test -f $(TOP_BE_RESULTS)/5_route.odb || { echo "eco-cfe_top: run make route-cfe_top first"; exit 1; }
-	rm -rf $(TOP_ECO)
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO)/reports/asap7/cfe_top/base $(TOP_ECO)/logs/asap7/cfe_top/base
-	cp $(TOP_BE)/reports/asap7/cfe_top/base/scan_chains.txt $(TOP_ECO)/reports/asap7/cfe_top/base/
-	cd $(TOP_BE_RESULTS) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(TOP_ECO_RESULTS)/
-	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_1_grt.sdc
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
-	for mode in $$($(TOP_ECO_MAKE) -s print-ECO_HOLD_MODES | sed -n 's/^ECO_HOLD_MODES: //p'); do \
-	  ECO_HOLD_MODE=$$mode $(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_hold.tcl \
+	test -f $(ECO_FROM)/5_route.odb || { echo "eco-cfe_top: no routed $(ECO_FROM)/5_route.odb"; exit 1; }
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/reports/asap7/cfe_top/base $(ECO_WORK)/logs/asap7/cfe_top/base
+	cp $(TOP_BE)/reports/asap7/cfe_top/base/scan_chains.txt $(ECO_WORK)/reports/asap7/cfe_top/base/
+	cd $(ECO_FROM) && cp 5_route.odb 5_route.sdc $(PROJECT_ROOT)/$(ECO_RESULTS)/
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
+	for mode in $$($(ECO_MAKE) -s print-ECO_HOLD_MODES | sed -n 's/^ECO_HOLD_MODES: *//p'); do \
+	  ECO_HOLD_MODE=$$mode $(ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_hold.tcl \
 	    RUN_LOG_NAME_STEM=5_0_eco_hold_$$mode run || exit 1; \
 	done
-	$(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_0_eco_route run
-	test -f $(TOP_ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: no 5_1_grt.odb written"; exit 1; }
+	$(ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl RUN_LOG_NAME_STEM=5_0_eco_route run
+	test -f $(ECO_RESULTS)/5_1_grt.odb || { echo "eco-cfe_top: no 5_1_grt.odb written"; exit 1; }
 
-# The repair round's detailed route, fill, final report and GDS: the flow's
-# own steps, from the 5_1_grt.odb that eco-cfe_top wrote
+# A round's detailed route, fill, final report and GDS: the flow's own
+# steps, from the 5_1_grt.odb that eco-high-cfe_top wrote
 .PHONY: eco-route-cfe_top
 # The detailed route can stop on a pin without an access point (DRT-1231) on
 # a net whose wires were kept. Those pins' nets then lose their wires too,
 # the changed nets are routed globally again, and the route is repeated.
-ECO_ROUTE_LOG := $(TOP_ECO)/logs/asap7/cfe_top/base/5_2_route.log
+ECO_ROUTE_LOG = $(ECO_WORK)/logs/asap7/cfe_top/base/5_2_route.log
 eco-route-cfe_top:
-	rm -f $(TOP_ECO_RESULTS)/5_2_route.odb $(TOP_ECO_RESULTS)/5_3_fillcell.odb $(TOP_ECO_RESULTS)/6_*
+	rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_3_fillcell.odb $(ECO_RESULTS)/6_*
 	pins=""; for attempt in 1 2 3; do \
-	  if $(TOP_ECO_MAKE) do-5_2_route; then break; fi; \
+	  if $(ECO_MAKE) do-5_2_route; then break; fi; \
 	  new=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG)); \
 	  test -n "$$new" -a $$attempt -lt 3 || exit 1; \
 	  pins="$$pins $$new"; echo "eco-route-cfe_top: wires of the nets on$$pins removed too"; \
-	  ECO_EXTRA_PINS="$$pins" $(TOP_ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl \
+	  ECO_EXTRA_PINS="$$pins" $(ECO_MAKE) RUN_SCRIPT=$(PROJECT_ROOT)/flow/cfe_top/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=5_0_eco_route run || exit 1; \
 	done
-	$(TOP_ECO_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_ECO_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(ECO_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ECO_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of the top from its final database: GDS, LEF, pin
 # order, netlist, SPEF, and a timing model and SDC for each mode, one mode
@@ -277,5 +310,6 @@ project-checks: four-state four-state-fault switching switching-fault \
                 floorplan-final floorplan-final-fault scan-checks
 
 scan-checks:
-	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(PROJECT_ROOT)/$(FC_FINAL)
+	$(MAKE) scan-shift scan-shift-fault scan-shift-unknown scan-shift-unknown-fault \
+	  SCAN_ODB=$(PROJECT_ROOT)/$(FC_FINAL)
 	$(MAKE) scan-shift-top scan-shift-top-fault

@@ -682,7 +682,12 @@ flop) and stitched by placement. The scan flop has only QN, so chains invert.
 Synchronizer, reset-synchronizer and clock-switch registers stay out of the chains,
 and no chain ends on a synchronizer's first stage. scan_out is gated by scan_en, so
 it is constant in functional modes. A scan shift simulation through every chain
-checks the stitching.
+checks the stitching. A second shift of the partition holds every flop that is on
+no chain at X from the start (make scan-shift-unknown): its chains shift as before,
+so in shift no synchronizer value reaches a scan flop or a scan output. On that
+ground flat timing leaves the hold of the partitions' synchronizer first stages
+unchecked in shift, where both clock pins carry scan_clk through different trees
+of the top; their setup stays checked.
 
 The partition's two chains are split by clock domain, as given below. The 48
 synchronizer flops stay out.

@@ -368,8 +368,11 @@ foreach net [$block getNets] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-# Cells that the flow adds carry its own prefixes; the rest came from
-# synthesis and the scan swap.
+# Cells that the flow adds carry its own prefixes on the last part of their
+# name (a hold buffer inside a module is u_rpath/hold1983); the rest came
+# from synthesis and the scan swap. Matched on the whole name, the module's
+# hold and tree buffers counted as synthesized, and the partition read 61.6%
+# for 55.6% (run checks-k on fc-route-j).
 set flow_added {^(place|input|output|rebuffer|split|clone|wire|load_slew|max_cap|max_length|hold|fanout|clkbuf|clkload|delay|TAP|PHY|FILLER|DECAP|scan_out_gate)}
 set start_area  0.0
 set placed_area 0.0
@@ -386,7 +389,9 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt_count
   }
-  if {![regexp $flow_added [$inst getName]]} {
+  set leaf [$inst getName]
+  regsub {^.*[^\\]/} $leaf {} leaf
+  if {![regexp $flow_added $leaf]} {
     set start_area [expr {$start_area + $area}]
   }
 }

@@ -194,6 +194,29 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_clocks $channel_clock] -to [get_clocks core_clk]
 }
 
+# In shift both clock pins of a partition carry scan_clk, so the first
+# stages of its synchronizers, which are on no chain, sample the other
+# clock's registers as ordinary paths, and the top's trees reach the two pins
+# at different times: those stages missed hold by up to 28.8 ps at the fast
+# corner (run flat-k). In shift no value of a flop that is on no chain
+# reaches a scan flop or a scan output: the partition's scan shift test holds
+# all of them at X and its chains shift as before (make scan-shift-unknown).
+# Their hold is therefore not checked in shift; their setup still is.
+if {$mode eq "shift"} {
+  set first_stages {}
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ DFFHQN*"] {
+    set name [get_full_name $cell]
+    if {[string match {u_channel[0-7]/*} $name] && [string match {*meta$_DFF_P_} $name]} {
+      lappend first_stages [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    }
+  }
+  if {![llength $first_stages]} {
+    stop constraints "no synchronizer first stage found in the partitions"
+  }
+  set_false_path -hold -to $first_stages
+  puts "NOTE hold: [llength $first_stages] synchronizer first stages in the partitions have no hold check in shift"
+}
+
 # Again after the SDC, for its port loads
 read_all_parasitics
 

@@ -8,10 +8,11 @@ patience = 4
 
 [vars]
 partition = "build/fetch_channel_be/views"
-# The final database is the repair round's (make eco-cfe_top); -D
-# final=build/cfe_top_be/results/asap7/cfe_top/base judges the routed top
-# before it.
-final     = "build/cfe_top_eco/results/asap7/cfe_top/base"
+# The final database is the second repair round's (make eco-cfe_top); -D
+# final=build/cfe_top_eco/results/asap7/cfe_top/base judges the first
+# round's, and build/cfe_top_be/results/asap7/cfe_top/base the routed top
+# before both.
+final     = "build/cfe_top_eco2/results/asap7/cfe_top/base"
 
 [files]
 synth = "build/cfe_top_be/results/asap7/cfe_top/base/1_2_yosys.v"

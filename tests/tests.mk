@@ -13,11 +13,12 @@ export FLOW_HOME
 
 .PHONY: tests tests-fault four-state four-state-fault scan-shift scan-shift-fault \
         scan-netlist switching switching-fault top-netlist scan-shift-top scan-shift-top-fault \
+        scan-shift-unknown scan-shift-unknown-fault \
         switching-netlist switching-netlist-fault
 
-tests: four-state scan-shift switching
+tests: four-state scan-shift scan-shift-unknown switching
 
-tests-fault: four-state-fault scan-shift-fault switching-fault
+tests-fault: four-state-fault scan-shift-fault scan-shift-unknown-fault switching-fault
 
 # ----------------------------------------------------------------------------
 # Four-state run
@@ -94,6 +95,25 @@ scan-shift-fault: $(SCAN_NETLIST)
 	  fi; \
 	done; \
 	exit $$status
+
+# Shift with every flop that is on no chain (the partition's synchronizer
+# stages) held at X from the start: the chains must shift as before, so in
+# shift no value of those flops reaches a scan flop or a scan output. Flat
+# timing leaves the hold of the synchronizers' first stages unchecked in
+# shift on this ground (scripts/flat_timing.tcl). The fault holds one chain
+# flop at X as well, and passes only if the shift fails.
+scan-shift-unknown: $(SCAN_NETLIST)
+	@cd $(TESTS_ROOT) && $(PYTHON) tests/scan/scan_shift.py $(SCAN_OPTIONS) --unknown-nonscan \
+	  --work $(TESTS_BUILD)/scan/$(SCAN_TOP)/unknown
+
+scan-shift-unknown-fault: $(SCAN_NETLIST)
+	@cd $(TESTS_ROOT) && $(PYTHON) tests/scan/scan_shift.py $(SCAN_OPTIONS) --unknown-nonscan \
+	  --fault unknown:1 --work $(TESTS_BUILD)/scan/$(SCAN_TOP)/unknown_fault \
+	  > $(TESTS_BUILD)/scan/$(SCAN_TOP)/unknown_fault.log 2>&1; \
+	status=$$?; \
+	grep -v '^\S* shift [a-z_]*: \S* -> ' $(TESTS_BUILD)/scan/$(SCAN_TOP)/unknown_fault.log; \
+	if [ $$status = 1 ]; then echo "scan-shift-unknown-fault: caught"; \
+	else echo "scan-shift-unknown-fault: NOT caught (status $$status)"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Netlists of the top and the partition

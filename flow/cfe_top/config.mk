@@ -214,6 +214,10 @@ export ECO_SETUP_MARGIN       = 20
 # top-signoff-j).
 export ECO_HOLD_MARGIN        = 15
 export ECO_MAX_BUFFER_PERCENT = 10
+# Setup slack in ps below which the hold repair adds no buffer on a path
+export ECO_HOLD_SETUP_MARGIN  = 0
+# 1: slew and capacitance are repaired again after the timing repairs
+export ECO_SECOND_DESIGN_REPAIR = 1
 # Modes whose hold a session of its own repairs after the round's session
 # (flow/cfe_top/eco_hold.tcl), with its margin in ps: the flow and the round
 # time mode high, and mode low alone times each switch's lo_enable register

@@ -29,8 +29,16 @@ eco_snapshot
 # top-signoff-i; sign-off's port skew allows 50). Further delay stages bring
 # the source-clock registers nearer; rate_ack stays where the channel
 # clock's skew over the hierarchy wants it.
-set stages [eco_switch_stages $::env(ECO_SWITCH_SOURCE_STAGES) $::env(MACRO_CLOCK_BUFFER)]
-set leaves [eco_clock_leaves $::env(ECO_CLOCK_LEAF_UM) $::env(MACRO_CLOCK_BUFFER)]
+# A second round, on the first round's routed database, sets both to 0 and
+# makes no clock edits.
+set stages 0
+if {$::env(ECO_SWITCH_SOURCE_STAGES) > 0} {
+  set stages [eco_switch_stages $::env(ECO_SWITCH_SOURCE_STAGES) $::env(MACRO_CLOCK_BUFFER)]
+}
+set leaves 0
+if {$::env(ECO_CLOCK_LEAF_UM) > 0} {
+  set leaves [eco_clock_leaves $::env(ECO_CLOCK_LEAF_UM) $::env(MACRO_CLOCK_BUFFER)]
+}
 utl::info FLW 967 "ECO: $stages switch delay stages and $leaves clock leaf buffers added."
 
 # The parasitics follow the clock edits: every net from placement, and over
@@ -56,12 +64,20 @@ eco_report "after the electrical repair"
 # tile buffer net and left a flop input at 841 ps of slew.
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 eco_report "after the setup repair"
+# No hold buffer goes where it would leave setup below ECO_HOLD_SETUP_MARGIN.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) \
   -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 eco_report "after the hold repair"
-# Slew and capacitance once more, for the nets that the timing repairs made
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-eco_report "after the second electrical repair"
+# Slew and capacitance once more, for the nets that the timing repairs made.
+# The second round leaves it out (ECO_SECOND_DESIGN_REPAIR 0): on the first
+# round's routed database it stopped with RSZ-0074 (no global route to the
+# pins of a net that the hold repair had split, u_scorer/_07954_, run
+# top-eco-q).
+if {$::env(ECO_SECOND_DESIGN_REPAIR)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  eco_report "after the second electrical repair"
+}
 
 eco_legalize
 eco_report "at the end of the round"

@@ -31,6 +31,8 @@ FLAVOURS = ["R", "L", "SL"]
 FLOP_OUTPUT_DELAY = "#(0.02)"
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^(DFF|ASYNC_DFF|SDF)\w*_ASAP7_75t_\w+$")
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 AND_GATE = re.compile(r"^AND\d\w*_ASAP7_75t_\w+$")
@@ -495,8 +497,13 @@ def plant_fault(texts, modules, chains, fault, top):
         edits.append((second.instance.spans["SI"], first.instance.pins["SI"] + " "))
         description = (f"SI of {first.name} and {second.name} (positions {index} and {index + 1} "
                        f"of {chain['in']}) swapped")
+    elif kind == "unknown":
+        # Held at X by the bench rather than edited in the netlist
+        flop = flops[index]
+        description = f"output of {flop.name} (position {index} of {chain['in']}) held at X"
+        return texts, None, description, flop
     else:
-        raise CheckError(f"unknown fault {fault} (cut or swap, optionally :chain:position)")
+        raise CheckError(f"unknown fault {fault} (cut, swap or unknown, optionally :chain:position)")
 
     module = flops[index].module
     text = texts[module.source]
@@ -504,7 +511,7 @@ def plant_fault(texts, modules, chains, fault, top):
         text = text[:start] + value + text[end:]
     shift = sum(len(value) - (end - start) for (start, end), value in edits)
     if module.name == top:
-        return {**texts, module.source: text}, None, description
+        return {**texts, module.source: text}, None, description, None
 
     # Faulty copy of the block for the one instance on the chain
     copy_name = f"{module.name}_fault"
@@ -519,14 +526,29 @@ def plant_fault(texts, modules, chains, fault, top):
     source = modules[top].source
     start, end = parent.master_span
     parent_text = texts[source][:start] + copy_name + texts[source][end:]
-    return {**texts, source: parent_text}, copy, f"{description}, in {path} only"
+    return {**texts, source: parent_text}, copy, f"{description}, in {path} only", None
 
 
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
-def write_bench(path, module, scan_in_port, scan_out_port, clocks, held_high, cycles, period):
+def escaped(name):
+    return name if SIMPLE_NAME.match(name) else "\\" + name + " "
+
+
+def output_reference(cell, outputs):
+    """Hierarchical reference from the bench to a cell's output pin."""
+    pins = sorted(pin for pin in cell.pins if pin in outputs[cell.master])
+    if len(pins) != 1:
+        raise CheckError(f"{cell.name} ({cell.master}) has outputs {pins}, not one")
+    parts = [part for part in cell.path.split("/") if part]
+    parts.append(cell.instance.name.lstrip("\\"))
+    return "dut." + ".".join(escaped(part) for part in parts) + "." + pins[0]
+
+
+def write_bench(path, module, scan_in_port, scan_out_port, clocks, held_high, cycles, period,
+                unknown=()):
     width = len(port_bits(module, scan_in_port))
     lines = [
         "`timescale 1ns / 1ps",
@@ -565,6 +587,14 @@ def write_bench(path, module, scan_in_port, scan_out_port, clocks, held_high, cy
         "",
         f"  always #({period / 2.0}) shift_clk = ~shift_clk;",
         "",
+    ]
+    # Outputs held at X for the whole shift (--unknown-nonscan and the
+    # fault unknown)
+    if unknown:
+        lines.append("  initial begin")
+        lines += [f"    force {reference} = 1'bx;" for reference in unknown]
+        lines += ["  end", ""]
+    lines += [
         "  initial begin",
         '    $readmemb("pattern.mem", pattern);',
         '    observed = $fopen("observed.txt", "w");',
@@ -646,7 +676,11 @@ def main():
     parser.add_argument("--chains-report", action="append", default=[],
                         help="a stitcher's chain report, [MODULE=]PATH, whose chains must match "
                              "the walk (MODULE defaults to the top)")
-    parser.add_argument("--fault", help="cut or swap[:chain[:position]], planted after the walk")
+    parser.add_argument("--fault", help="cut, swap or unknown[:chain[:position]], planted after "
+                        "the walk (unknown holds the chain flop's output at X)")
+    parser.add_argument("--unknown-nonscan", action="store_true",
+                        help="hold the output of every flop that is on no chain at X for the "
+                             "whole shift: the chains must shift as before")
     parser.add_argument("--margin", type=int, default=200)
     parser.add_argument("--period", type=float, default=10.0)
     parser.add_argument("--seed", type=int, default=1)
@@ -691,10 +725,23 @@ def main():
             print(f"{label}: {chain['in']} -> {chain['out']}, {describe_lengths(chain)}, "
                   f"{chain['inversions']} inverting stages")
 
+        # Flops held at X
+        unknown = []
+        if options.unknown_nonscan:
+            on_chain = {flop.name for chain in chains for flop in chain["flops"]}
+            held = [cell for cell in cells if FLOP.match(cell.master) and cell.name not in on_chain]
+            if not held:
+                raise CheckError("--unknown-nonscan: every flop is on a chain, none to hold at X")
+            unknown = [output_reference(cell, outputs) for cell in held]
+            print(f"{label}: {len(held)} flops on no chain held at X, for example {held[0].name}")
+
         # Fault
         sources = list(texts)
         if options.fault:
-            damaged, copy, description = plant_fault(texts, modules, chains, options.fault, options.top)
+            damaged, copy, description, held_flop = plant_fault(texts, modules, chains,
+                                                                options.fault, options.top)
+            if held_flop is not None:
+                unknown.append(output_reference(held_flop, outputs))
             sources = []
             for index, (path, text) in enumerate(damaged.items()):
                 if text is texts[path]:
@@ -720,7 +767,7 @@ def main():
         clocks = set(options.clocks.split())
         held_high = set(options.high.split())
         width = write_bench(bench, module, options.scan_in, options.scan_out, clocks, held_high,
-                            cycles, options.period)
+                            cycles, options.period, unknown)
 
         # Shift
         observed = simulate(options.work, sources + library + options.models, bench)
