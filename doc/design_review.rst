@@ -258,10 +258,10 @@ holds. Its findings are listed below.
 ====  ==============================================  ========  ========================================  ========================================
 Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
 ====  ==============================================  ========  ========================================  ========================================
-N1    rate_ack moved with the switch's other          high      Fixed in two steps. rate_ack keeps its    make flat-timing on top-eco-p (run
-      registers. Over the hierarchy it is a sink of             own offset (-20 ps) and the source-clock  flat-k): channel clock skew 68.3 to 70.9
+N1    rate_ack moved with the switch's other          high      Fixed in two steps. rate_ack keeps its    make flat-timing on top-eco-q (run
+      registers. Over the hierarchy it is a sink of             own offset (-20 ps) and the source-clock  flat-l): channel clock skew 68.3 to 70.9
       its channel clock, so moving it 100 ps earlier            registers take -68 ps. The sign-off then  ps; sign-off port skew of mem_hi_clk
-      opens the channel clock's skew to about 100 ps            found rate_ack 58.4 ps after the mean of  31.6 ps (top-signoff-k)
+      opens the channel clock's skew to about 100 ps            found rate_ack 58.4 ps after the mean of  31.6 ps (top-signoff-l)
       on every channel in high and low, against 80              mem_hi_clk's port registers
       ps. Sign-off's port skew moves rate_ack and               (top-signoff-i, at most 50), so the
       the mean together and does not see it.                    repair round adds two delay stages (31.6
@@ -274,8 +274,8 @@ N2    The handshake inputs' padding shares their      high      Fixed. No reserv
       fc-route-i missed shift hold by 39.8 ps at FF             that their padding lies off their setup
       (axi_arready), and the top kept +1.8 ps on                paths is corrected.
       axi_rvalid[0].
-N3    The margins were measured on the partition's    medium    Measured. The full sign-off of the        Sign-off of run top-signoff-k; make
-      views, which differ from flat timing by tens              rebuilt top meets the AXI ports in every  flat-timing, run flat-k (-25.0 ps)
+N3    The margins were measured on the partition's    medium    Measured. The full sign-off of the        Sign-off of run top-signoff-l; make
+      views, which differ from flat timing by tens              rebuilt top meets the AXI ports in every  flat-timing, run flat-l (-25.0 ps)
       of ps on these ports (model-e, flat-h), and on            mode. Flat timing misses setup in high
       top-eco-l's tree, while the top is rebuilt.               on axi_rvalid (pending row).
 N4    With the offset, axi_rvalid's hold at FF in     medium    Open. The routed top keeps +39.8 ps or    Run top-route-i, timed outside sign-off

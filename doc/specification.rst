@@ -889,15 +889,17 @@ four-state run      Icarus at both levels, no control output unknown after      
 (make four-state)   reset                                                       fault target leaves out
                                                                                 each reset
 scan shift          shift simulation through the chains of a netlist, checked   routed partition; all 20
-(make scan-shift,   against the flow's chain reports                            chains of the placed top
-scan-shift-top)                                                                 with the routed partition
+(make scan-shift,   against the flow's chain reports; the partition again with  chains of the routed top
+scan-shift-top,     every flop off the chains held at X (section 10)            with the routed partition
+scan-shift-
+unknown)
 floorplan check     placed or routed design and flow settings against the       both levels, partition in
 (make               floorplan and scan targets (utilization, gaps, SLVT         CI
 floorplan-final)    share, pin sides and order, chains, macro orientation,
                     routing layers)
-flat timing         the hierarchy in sta, both netlists and every SPEF, each    written, with planted
-(make flat-timing)  mode at the slow and fast corners; core_clk and channel     faults; not yet run on a
-                    clock skew and insertion                                    routed top
+flat timing         the hierarchy in sta, both netlists and every SPEF, each    routed top, with planted
+(make flat-timing)  mode at the slow and fast corners; core_clk and channel     faults (section 13.5)
+                    clock skew and insertion
 Murphi models       section 11                                                  make model, outside CI
 (make model)
 ==================  ==========================================================  ==========================
@@ -1134,3 +1136,17 @@ code operand registers, shift hold into the APB bridge, whose scan tap lands its
 registers 114 ps after the core mean, and core_clk skew over the hierarchy, where
 the regional trees still differ by up to 165 ps before the root taps. The
 channel clocks' switch registers keep their delay stages (section 9.3).
+
+The top's final database comes from two repair rounds on the routed top of run
+top-route-i (make eco-cfe_top). The first edits the clock (section 9.3, and a
+buffer of their own for register loads more than 60 um from their leaf driver)
+and repairs slew, setup and hold at the slow and fast corners in mode high, with
+a hold session in mode low (run top-eco-p). It reads the nets that it creates on
+placement estimates, and one scan path between two scorer registers that its
+leaf buffers put on different branches missed hold by 4.4 ps at FF once routed
+(run top-signoff-k). The second round times the first round's routed database on
+its own extraction, with no clock edits and a hold margin of 5 ps, and added two
+hold buffers (run top-eco-q). The top then signs off in high, low and shift
+(run top-signoff-l). Over the hierarchy hold is met in every mode and corner,
+while core_clk's skew and insertion, channels 1 to 3's insertion in high and
+one setup class on axi_rvalid stay open (run flat-l).

@@ -4,12 +4,12 @@ cfe_top,bench_last_beat_to_tile_ns,13.37
 cfe_top,bench_low_rate_tile_rate_pct,49.77
 cfe_top,bench_score_cycles_per_cluster,4
 cfe_top,bench_tile_rate_pct,99.25
-cfe_top,cell_area_um2,10059.6
+cfe_top,cell_area_um2,10059.7
 cfe_top,core_area_um2,141109
 cfe_top,die_area_um2,144942
 cfe_top,excepted_endpoints,666
 cfe_top,exceptions,18
-cfe_top,hold_slack_ns,-0.00436
+cfe_top,hold_slack_ns,0.006068
 cfe_top,max_delays_ns,1
 cfe_top,period_ns,1
 cfe_top,power_mw,208.547
