@@ -90,7 +90,7 @@ wait "$rtl_checks"
 layout_checks=$!
 ( step scan_checks make scan-checks ) &
 scan_checks=$!
-( step model_compare make model-compare model-compare-fault MODEL_COMPARE_JOBS=2 ) &
+( step model_compare make -k model-compare model-compare-fault MODEL_COMPARE_JOBS=2 ) &
 model_compare=$!
 
 wait "$partition_signoff" "$top_signoff" "$layout_checks" "$scan_checks" "$model_compare"
