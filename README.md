@@ -47,7 +47,9 @@ buffers (+6.8 ps at FF in the round, and in sign-off).
 
 Release 1.0 is not made yet: it needs `make signoff` on a clean checkout of
 the release commit (about five hours), which this commit's sign-off has not
-had. What stays open is listed under "Closed and open" below and in
+had. The release bars (`signoff run --release`) already pass at both levels on
+this build, each level's record equal (check release-a in
+runs/cfe_top_closure.rst). What stays open is listed under "Closed and open" below and in
 signoff/pending: four figures of flat timing over the hierarchy (core_clk
 skew and insertion, channels 1 to 3 at up to 709.0 ps in high, setup -25.0 ps
 in high on axi_rvalid) and the hand-off models' differences from flat timing.
