@@ -98,5 +98,5 @@ flat-k,2026-12-25 20:44,6c0ae45,cfe_top,flat timing of top-eco-p (core_clk skew 
 top-eco-q,2026-12-25 23:14,645f7b0,cfe_top,second repair round on top-eco-p's routed database (2 hold buffers; router violations 0),+5.9,0.0,+5.9,+6.8,,0,74607,,cfe_top_closure.rst
 top-signoff-l,2026-12-26 00:08,645f7b0,cfe_top,full sign-off of top-eco-q with --record (SIGNOFF PASS),+5.9,0.0,+5.9,+6.1,0,0,74607,10059.7,cfe_top_closure.rst
 flat-l,2026-12-25 23:22,645f7b0,cfe_top,flat timing of top-eco-q (hold met in every mode; core_clk skew 158.5 ps; ch_clk1 709.0 ps in high),-25.0,-1729.3,+5.9,+3.1,,,,,cfe_top_closure.rst
-model-g,2026-12-25 23:35,645f7b0,cfe_top,hand-off models of top-eco-q against flat timing (hold 88.4 ps optimistic: one table per arc),,,,,,,,,cfe_top_closure.rst
+model-g,2026-12-25 23:35,645f7b0,cfe_top,hand-off models of top-eco-q against flat timing (hold 88.4 ps optimistic: one table per arc, between nominal and late),,,,,,,,,cfe_top_closure.rst
 checks-l,2026-12-26 00:15,645f7b0,cfe_top,project checks on top-eco-q (all pass; scan shift with off-chain flops at X; partition start utilization 55.6%),,,,,,,,,cfe_top_closure.rst

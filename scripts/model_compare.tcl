@@ -264,8 +264,11 @@ if {$side eq "flat"} {
   }
 
   # Port constraints for the model: every command of this mode that names
-  # only ports and clocks. The derates are left out, because the view's
-  # delays already carry the late derate of the session that wrote it.
+  # only ports and clocks. The derates are left out, on the premise that the
+  # view's delays carry the late derate of the session that wrote it. Run
+  # model-g found a clock-to-output arc between the nominal and the late
+  # path; kept here, the derates did not bring the comparison within its
+  # tolerance either.
   write_sdc -digits 4 $stem.mode.sdc
   set channel [open $stem.mode.sdc]
   set text [string map [list "\\\n" " "] [read $channel]]

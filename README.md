@@ -83,7 +83,7 @@ comparison (run model-g) and the project's checks (run checks-l) use.
 | core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 637.5 ps, skew 158.5 ps (misses) | flat-l, `make flat-timing` |
 | Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | skew 68.3 to 70.9 ps; latest 690.1 to 699.9 ps and 702.4 to 709.0 ps on channels 1 to 3 in high (miss), 658.6 to 692.0 ps in low | flat-l, `make flat-timing` |
 | Flat timing over the hierarchy, routed | >= 0 | setup -25.0 ps (high, slow, 172 endpoints, axi_rvalid into the partitions' trackers, miss), +5.9 ps (low), +373.7 ps (shift); hold met in every mode and corner: +6.8 ps at fast in high and low, +3.1 ps in shift (the partitions' synchronizer first stages unchecked in shift, on the ground of the scan shift with off-chain flops at X) | flat-l, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 43.4 ps setup and 88.4 ps hold in the functional modes, 99.3 ps setup and 91.0 ps hold in shift, 409.8 to 630.9 ps on mem_rst_n (misses): a model's arc holds one value, the late one, so hold read from it is optimistic by the derates' spread, and the asynchronous bound is referred to the internal clock | model-g, `make model-compare` |
+| Hand-off models against flat timing | within 10 ps | up to 43.4 ps setup and 88.4 ps hold in the functional modes, 99.3 ps setup and 91.0 ps hold in shift, 409.8 to 630.9 ps on mem_rst_n (misses): a model's arc holds one value, between the nominal and the late path, so hold read from it is optimistic, and the asynchronous bound is referred to the internal clock | model-g, `make model-compare` |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-l |
 | Score interval | <= 4.0 cycles | 4.0 | bench, top-signoff-l |
 | Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
@@ -122,8 +122,8 @@ buffers and gate), channels 1 to 3 at up to 709.0 ps in high, and setup
 -25.0 ps in high on axi_rvalid into the partitions' trackers (the path that
 carries the partition's hold padding for shift, timed from a reference pin
 with no reconvergence credit). The hand-off models differ from flat timing
-by up to 88.4 ps in hold, optimistic: a Liberty arc holds one value, which
-write_timing_model takes from the late path (run model-g); the top's sign-off
+by up to 88.4 ps in hold, optimistic: a Liberty arc holds one value, and
+write_timing_model's lies between the nominal and the late path (run model-g); the top's sign-off
 reads the partition's views the same way, and flat timing, which reads the
 partition's netlist, meets hold. The switch registers of the channel clocks
 are still placed at their partitions' AXI registers by delay stages (290
