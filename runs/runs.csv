@@ -101,4 +101,4 @@ flat-l,2026-12-25 23:22,645f7b0,cfe_top,flat timing of top-eco-q (hold met in ev
 model-g,2026-12-25 23:35,645f7b0,cfe_top,hand-off models of top-eco-q against flat timing (hold 88.4 ps optimistic: one table per arc, between nominal and late),,,,,,,,,cfe_top_closure.rst
 checks-l,2026-12-26 00:15,645f7b0,cfe_top,project checks on top-eco-q (all pass; scan shift with off-chain flops at X; partition start utilization 55.6%),,,,,,,,,cfe_top_closure.rst
 release-a,2026-12-26 01:31,645f7b0,both,signoff --release on the build of fc-route-j and top-eco-q (SIGNOFF PASS at both levels; records equal),,,,,,,,,cfe_top_closure.rst
-full-d,2026-12-26 02:50,fb36695,both,make signoff on a clean clone (partition SIGNOFF PASS and --release PASS; top route and first round byte for byte; in progress at landing),,,,,,,,,cfe_top_closure.rst
+full-d,2026-12-26 02:50,fb36695,both,make signoff on a clean clone (partition SIGNOFF PASS and --release PASS; top route and both repair rounds byte for byte; in progress at landing),,,,,,,,,cfe_top_closure.rst
