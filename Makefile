@@ -35,6 +35,7 @@ help:
 	@echo "make views-commit         copy the hand-off LEF, Liberty, SDC and pin order into views/cfe_top (committed)"
 	@echo "make flat-timing          flat timing of the hierarchy in every mode and corner (-fault: planted faults)"
 	@echo "make model-compare        hand-off timing models against flat timing (-fault: planted faults)"
+	@echo "make core-clock-latency   core_clk latency of every top register on one top database (LATENCY_ODB)"
 	@echo "make signoff              both levels from a clean checkout to GDS, sign-off and the project checks"
 
 # ----------------------------------------------------------------------------
@@ -246,6 +247,21 @@ views-commit:
 	cp $(TOP_HANDOFF)/cfe_top.lef $(TOP_HANDOFF)/cfe_top_pins.csv $(TOP_HANDOFF)/cfe_top_*.lib \
 	  $(TOP_HANDOFF)/cfe_top_*.sdc $(TOP_VIEWS)/
 	ls -l $(TOP_VIEWS)
+
+# core_clk late latency of every top register and partition pin on one of
+# the top's databases, in mode high at the slow corner alone. The parasitics
+# are placement, global_routing or a SPEF file.
+LATENCY_ODB        ?= $(TOP_BE_RESULTS)/4_cts.odb
+LATENCY_PARASITICS ?= placement
+LATENCY_OUT        ?= build/latency/core_clk.txt
+.PHONY: core-clock-latency
+core-clock-latency:
+	mkdir -p $(dir $(LATENCY_OUT))
+	CORE_LATENCY_ODB=$(abspath $(LATENCY_ODB)) CORE_LATENCY_OUT=$(abspath $(LATENCY_OUT)) \
+	CORE_LATENCY_PARASITICS=$(if $(filter placement global_routing,$(LATENCY_PARASITICS)),$(LATENCY_PARASITICS),$(abspath $(LATENCY_PARASITICS))) \
+	$(TOP_BE_MAKE) CORNERS=slow RUN_SCRIPT=$(PROJECT_ROOT)/scripts/core_clock_latency.tcl \
+	  RUN_LOG_NAME_STEM=core_clock_latency run > $(basename $(LATENCY_OUT)).log 2>&1
+	grep '^core_clock_latency' $(basename $(LATENCY_OUT)).log
 
 # The top is synthesized and placed against the placed partition's views
 # until the routed partition's views replace them.

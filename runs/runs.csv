@@ -102,3 +102,5 @@ model-g,2026-12-25 23:35,645f7b0,cfe_top,hand-off models of top-eco-q against fl
 checks-l,2026-12-26 00:15,645f7b0,cfe_top,project checks on top-eco-q (all pass; scan shift with off-chain flops at X; partition start utilization 55.6%),,,,,,,,,cfe_top_closure.rst
 release-a,2026-12-26 01:31,645f7b0,both,signoff --release on the build of fc-route-j and top-eco-q (SIGNOFF PASS at both levels; records equal),,,,,,,,,cfe_top_closure.rst
 full-d,2026-12-26 02:50,fb36695,both,make signoff on a clean clone (partition SIGNOFF PASS and --release PASS; top route and both repair rounds byte for byte; in progress at landing),,,,,,,,,cfe_top_closure.rst
+top-cts-k,2026-12-26 04:41,e2fe038+,cfe_top,tree stage with the root balance judged through the gates (skew over the hierarchy 158.8 to 135.2 ps; latest 637.0 to 613.4 ps; option left off),-287.3,,,-60.5,,,,,cfe_top_closure.rst
+top-grt-k,2026-12-26 05:23,e2fe038+,cfe_top,global route of top-cts-k (overflow 0; skew 164.0 to 144.0 ps; latest 671.9 to 650.0 ps; not routed),,,,-22.1,0,,,,cfe_top_closure.rst

@@ -140,6 +140,9 @@ export ROOT_BALANCE_BUFFER    = BUFx4f_ASAP7_75t_L
 export ROOT_BALANCE_PS        = 30
 export ROOT_BALANCE_DELAY_PS  = 50
 export ROOT_BALANCE_BUFFERS   = 2
+# 1 judges each root by the registers behind the gates on its tree as well
+# (trial top-cts-k: tree-stage skew 158.8 to 135.2 ps, not yet routed)
+export ROOT_BALANCE_THROUGH_GATES ?= 0
 # Buffer of each gap gate's scan enable, at the gap's head (clock_tree.tcl)
 export GAP_ENABLE_BUFFER      = BUFx4f_ASAP7_75t_L
 export CHANNEL_DELAY_STAGE_PS = 16

@@ -330,7 +330,9 @@ proc batch_taps {items} {
 # trunk net one level up (the leaf buffer's input), the leaf or a net of the
 # region's ungated tree, at the one that lands their registers nearest the
 # mean. The gated trees differ in size, so they differ in insertion.
-proc tree_registers {net} {
+# With through_gates, the registers behind clock gates that hang on the tree
+# count as well.
+proc tree_registers {net {through_gates 0}} {
   set pins {}
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -341,17 +343,33 @@ proc tree_registers {net} {
         continue
       }
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {[is_tree_cell $inst]} {
         set output [$inst findITerm Y]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend queue [$output getNet]
         }
-      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
         lappend pins [iterm_name $iterm]
       }
     }
   }
   return $pins
+}
+
+# About 24 registers spread over the list
+proc register_sample {registers} {
+  set step [expr {max(1, [llength $registers] / 24)}]
+  set sample {}
+  for {set index 0} {$index < [llength $registers]} {incr index $step} {
+    lappend sample [lindex $registers $index]
+  }
+  return $sample
 }
 
 proc sample_mean {names clock} {
@@ -397,11 +415,7 @@ dict for {region entry} $::core_leaves {
     if {[llength $registers] == 0} {
       continue
     }
-    set step [expr {max(1, [llength $registers] / 24)}]
-    set sample {}
-    for {set index 0} {$index < [llength $registers]} {incr index $step} {
-      lappend sample [lindex $registers $index]
-    }
+    set sample [register_sample $registers]
     set now [sample_mean $sample $clock]
     if {$now eq ""} {
       continue
@@ -409,7 +423,7 @@ dict for {region entry} $::core_leaves {
     lassign [iterm_point $iterm] x y
     lappend roots [dict create input $iterm candidates $candidates x $x y $y \
                      extra [expr {$now - $leaf_time}] target $mean reach $::env(TAP_REACH_UM) \
-                     measure [list sample_mean $sample $clock] label [$inst getName]]
+                     measure [list sample_mean $sample $clock] label [$inst getName] out $out]
   }
 }
 set moved 0
@@ -454,9 +468,17 @@ utl::info FLW 998 [format "Mean arrival of %s after the roots: %.1f ps." $clock 
 # stayed as it was (run top-cts-i).
 set balance_master [[ord::get_db] findMaster $::env(ROOT_BALANCE_BUFFER)]
 set balance_limit  $::env(ROOT_BALANCE_PS)
+# A buffer in front of an ungated buffer also delays the gates hung on its
+# tree. With ROOT_BALANCE_THROUGH_GATES each root is judged by every register
+# below it: judged by its own 9 registers, region 5's ungated buffer took two
+# buffers (46 ps) that delayed the 877 gated registers below it up to 637 ps
+# (run top-route-i; trial top-cts-k).
 set balanced_roots {}
 foreach root $placed_roots {
   dict set root buffers 0
+  if {$::env(ROOT_BALANCE_THROUGH_GATES)} {
+    dict set root measure [list sample_mean [register_sample [tree_registers [dict get $root out] 1]] $clock]
+  }
   lappend balanced_roots $root
 }
 for {set round 1} {$round <= $::env(ROOT_BALANCE_BUFFERS)} {incr round} {
