@@ -143,6 +143,9 @@ export ROOT_BALANCE_BUFFERS   = 2
 # 1 judges each root by the registers behind the gates on its tree as well
 # (trial top-cts-k: tree-stage skew 158.8 to 135.2 ps, not yet routed)
 export ROOT_BALANCE_THROUGH_GATES ?= 0
+# 1 measures every root of a balance round before the round edits any
+# (trial top-cts-l)
+export ROOT_BALANCE_MEASURE_FIRST ?= 0
 # Buffer of each gap gate's scan enable, at the gap's head (clock_tree.tcl)
 export GAP_ENABLE_BUFFER      = BUFx4f_ASAP7_75t_L
 export CHANNEL_DELAY_STAGE_PS = 16

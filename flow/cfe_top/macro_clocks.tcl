@@ -481,11 +481,26 @@ foreach root $placed_roots {
   }
   lappend balanced_roots $root
 }
+# An edit drops the estimated wire of each net that it touches until the
+# next estimate_parasitics, and every later root on that net then reads
+# early (11.6 ps for one pin on clknet_core_ungated5). With
+# ROOT_BALANCE_MEASURE_FIRST, all roots of a round are measured before the
+# round's first edit.
 for {set round 1} {$round <= $::env(ROOT_BALANCE_BUFFERS)} {incr round} {
   set changed 0
   set next {}
+  set measured {}
+  if {$::env(ROOT_BALANCE_MEASURE_FIRST)} {
+    foreach root $balanced_roots {
+      lappend measured [{*}[dict get $root measure]]
+    }
+  }
   foreach root $balanced_roots {
-    set time [{*}[dict get $root measure]]
+    if {$::env(ROOT_BALANCE_MEASURE_FIRST)} {
+      set time [lindex $measured [llength $next]]
+    } else {
+      set time [{*}[dict get $root measure]]
+    }
     if {$time ne "" && $mean - $time > $balance_limit \
           && abs($time + $::env(ROOT_BALANCE_DELAY_PS) - $mean) < $mean - $time} {
       set input [dict get $root input]
