@@ -104,3 +104,5 @@ release-a,2026-12-26 01:31,645f7b0,both,signoff --release on the build of fc-rou
 full-d,2026-12-26 02:50,fb36695,both,make signoff on a clean clone (partition SIGNOFF PASS and --release PASS; top route and both repair rounds byte for byte; in progress at landing),,,,,,,,,cfe_top_closure.rst
 top-cts-k,2026-12-26 04:41,e2fe038+,cfe_top,tree stage with the root balance judged through the gates (skew over the hierarchy 158.8 to 135.2 ps; latest 637.0 to 613.4 ps; option left off),-287.3,,,-60.5,,,,,cfe_top_closure.rst
 top-grt-k,2026-12-26 05:23,e2fe038+,cfe_top,global route of top-cts-k (overflow 0; skew 164.0 to 144.0 ps; latest 671.9 to 650.0 ps; not routed),,,,-22.1,0,,,,cfe_top_closure.rst
+top-cts-l,2026-12-26 06:34,1d44879+,cfe_top,tree stage with the root balance measured before its edits (skew over the hierarchy 135.2 to 118.6 ps; latest 613.4 to 597.2 ps; option left off),-292.5,,,-63.2,,,,,cfe_top_closure.rst
+top-grt-l,2026-12-26 07:17,1d44879+,cfe_top,global route of top-cts-l (overflow 0; skew 144.0 to 130.8 ps; latest 650.0 to 637.4 ps; not routed),,,,-31.3,0,,,,cfe_top_closure.rst
