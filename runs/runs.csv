@@ -106,3 +106,4 @@ top-cts-k,2026-12-26 04:41,e2fe038+,cfe_top,tree stage with the root balance jud
 top-grt-k,2026-12-26 05:23,e2fe038+,cfe_top,global route of top-cts-k (overflow 0; skew 164.0 to 144.0 ps; latest 671.9 to 650.0 ps; not routed),,,,-22.1,0,,,,cfe_top_closure.rst
 top-cts-l,2026-12-26 06:34,1d44879+,cfe_top,tree stage with the root balance measured before its edits (skew over the hierarchy 135.2 to 118.6 ps; latest 613.4 to 597.2 ps; option left off),-292.5,,,-63.2,,,,,cfe_top_closure.rst
 top-grt-l,2026-12-26 07:17,1d44879+,cfe_top,global route of top-cts-l (overflow 0; skew 144.0 to 130.8 ps; latest 650.0 to 637.4 ps; not routed),,,,-31.3,0,,,,cfe_top_closure.rst
+full-e,2026-12-26 09:36,e2fe038,both,release 1.0: make signoff on a clean clone (9 of 12 steps; failed: top sign-off on routing by an OOM kill beside the --release run; flat timing and model comparison as pending) and signoff --release (SIGNOFF PASS at both levels; records equal),+5.9,0.0,+5.9,+6.1,0,0,74607,10059.7,cfe_top_closure.rst
