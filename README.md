@@ -12,8 +12,8 @@ the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
 ![Routed top level](doc/images/cfe_top_routed.png)
 
-The routed top of release 1.0 (677.8 x 213.8 um, run full-e, whose database equals
-that of run top-eco-q byte for byte), made by
+The routed top of release 1.0 (677.8 x 213.8 um, run full-e, whose netlist and DEF equal
+those of run top-eco-q byte for byte), made by
 `make top-picture PARTITION_VIEWS=$PWD/build/fetch_channel_be/views
 PICTURE_ODB=build/cfe_top_eco2/results/asap7/cfe_top/base/6_final.odb
 PICTURE_PNG=doc/images/cfe_top_routed.png`): eight partitions in the south row,
@@ -30,8 +30,8 @@ and the placed partition in doc/images/fetch_channel_placed.png.
 of it (run full-e, 4 h 36 min) built both levels to GDS, and `signoff run
 --release` on that build gave **SIGNOFF PASS** at `fetch_channel` (28 checks)
 and at `cfe_top` (31 checks) in high, low and shift, each level's
-record in runs/signoff.csv equal. Its databases are byte for byte those of the
-work build's runs fc-route-j, top-route-i, top-eco-p and top-eco-q, so every
+record in runs/signoff.csv equal. Its netlists and DEFs are byte for byte those of
+the work build's runs fc-route-j, top-route-i, top-eco-p and top-eco-q, so every
 figure below is the release run's and the same as those runs' figures. Later
 commits add records and two clock-tree options that are off by default and
 leave the build unchanged (trials top-cts-k and top-cts-l).
