@@ -341,11 +341,22 @@ cycles, and the requirement's predictor-to-AR budget is unchanged.
 
 The input register and the code register form a two-entry slice with a registered
 code_ready. A code that arrives while the code register is full waits in the input
-register and moves on at the edge at which the code register would have accepted it
-from the port before, so the scoring rate and the interval between layers are
-unchanged.
-A skid register of its own would add no rate, because the code register frees at
-most once every 4 core cycles (a layer with no cluster).
+register. It enters the code register at the edge at which the code before it moves
+to the active register, which is when the first row of that code's layer is loaded,
+or at the end token of a layer with no cluster. The layer registers of the new code
+are selected in the next cycle. A layer therefore starts as soon as the layer before
+it has issued its end token, and its first cluster enters the multiply 4 core
+cycles after the previous cluster, as every other cluster does. A layer of n
+clusters takes 4n core cycles, and a layer with none takes 4. A skid register of
+its own would add no rate, because the code register frees at most once every 4
+core cycles.
+
+Each score and each layer-end token holds one of eight credits of the selector's
+pending queue from its issue until it is dropped at the compare or leaves the queue.
+A discarded score returns its credit 10 core cycles after issue and a marker 11 or
+more, so layers of one cluster, with two tokens every 4 cycles, keep about six
+tokens in flight. Eight credits cover that, and only a selector that cannot
+broadcast or pass on a marker stalls scoring.
 
 The code operand register holds the 256-bit code of the cluster in flight. It
 loads from the code register for a layer's first cluster and from the active code

@@ -53,7 +53,7 @@ module scorer (
 );
 
   localparam int STAGES  = 9;
-  localparam int CREDITS = 4;
+  localparam int CREDITS = 8;
 
   // Input register
   logic         input_valid;
@@ -68,6 +68,7 @@ module scorer (
   logic         code_full;
   logic         code_started;
   logic         code_take;
+  logic         code_handoff;
   logic         code_accept;
   logic         code_loaded;
   logic         code_clk;
@@ -92,7 +93,7 @@ module scorer (
   logic         table_slot;
   logic         table_fetch;
   logic         table_upper;
-  logic [2:0]   credits;
+  logic [3:0]   credits;
   logic         new_code;
 
   // Token pipeline
@@ -153,7 +154,10 @@ module scorer (
   // Code register
   // ------------------------------------------------------------------
 
-  assign code_accept = input_full && !code_full;
+  // A code may enter in the cycle in which its predecessor moves to the active
+  // register, so that the next layer's registers are ready by the time the
+  // last cluster of a one-cluster layer has left the multiply.
+  assign code_accept = input_full && (!code_full || code_handoff);
   assign code_loaded = code_accept || (code_full && !code_take);
 
   // The input register and the code register form a two-entry slice. A
@@ -170,20 +174,20 @@ module scorer (
       layer_fetch  <= 1'b0;
     end else begin
       input_open   <= code_ready;
-      input_held   <= input_full && code_full;
+      input_held   <= input_full && !code_accept;
       layer_fetch  <= code_accept;
       code_full    <= code_loaded;
       code_started <= !code_take && (code_started || start_layer);
-      code_ready   <= !code_loaded || (!code_ready && !(input_full && code_full));
+      code_ready   <= !code_loaded || (!code_ready && !(input_full && !code_accept));
     end
   end
 
-  // The code register loads in every cycle in which it is empty, so that its
-  // gate enable comes straight from code_full and not from the input
-  // register's decode.
+  // The code register loads in every cycle in which it is empty or hands its
+  // code on, so that its gate enable comes from registers and not from the
+  // input register's decode.
   clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (!code_full),
+    .enable      (!code_full || code_handoff),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
@@ -221,12 +225,14 @@ module scorer (
 
   // Every token, cluster or layer end, holds one credit of the selector's
   // queue from issue until it is dropped at the compare or leaves the queue.
-  // A layer's first cluster is issued on the cycle the layer starts.
+  // A layer's first cluster is issued on the cycle the layer starts if the
+  // previous cluster has left the first multiply stage. Otherwise the layer
+  // starts without it and the cursor issues it once spacing runs out.
   assign start_layer   = code_full && !layer_fetch && !code_started && !layer_active && context_ready;
-  assign start_cluster = start_layer && code_count != 10'd0 && credits != 3'd0;
+  assign start_cluster = start_layer && code_count != 10'd0 && spacing == 2'd0 && credits != 4'd0;
   assign issue_cluster = start_cluster
-                      || (layer_active && !end_pending && spacing == 2'd0 && credits != 3'd0);
-  assign issue_end     = layer_active && end_pending && credits != 3'd0;
+                      || (layer_active && !end_pending && spacing == 2'd0 && credits != 4'd0);
+  assign issue_end     = layer_active && end_pending && credits != 4'd0;
   assign issue_index   = start_layer ? code_first : cursor;
 
   always_ff @(posedge clk) begin
@@ -237,7 +243,7 @@ module scorer (
       cursor       <= '0;
       remaining    <= '0;
       spacing      <= '0;
-      credits      <= 3'(CREDITS);
+      credits      <= 4'(CREDITS);
     end else begin
       if (start_cluster) begin
         layer_active <= 1'b1;
@@ -267,7 +273,7 @@ module scorer (
         spacing <= spacing - 2'd1;
       end
 
-      credits <= credits - 3'(issue_cluster || issue_end) + 3'(credit_return);
+      credits <= credits - 4'(issue_cluster || issue_end) + 4'(credit_return);
     end
   end
 
@@ -347,7 +353,8 @@ module scorer (
 
   // The code moves to the active register when the layer's first row is
   // loaded, at least one edge after the previous layer's last operand.
-  assign code_take = (mac[1] && token_new[1]) || (issue_end && new_code);
+  assign code_handoff = mac[1] && token_new[1];
+  assign code_take    = code_handoff || (issue_end && new_code);
 
   // ------------------------------------------------------------------
   // Row and operands

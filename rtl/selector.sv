@@ -39,7 +39,7 @@ module selector (
 );
 
   localparam int CONTEXTS = 4;
-  localparam int PENDING  = 4;
+  localparam int PENDING  = 8;
   localparam int ORDERS   = 16;
 
   // Layer context queue
@@ -69,9 +69,9 @@ module selector (
   logic [8:0]  pending_cluster [PENDING];
   logic [19:0] pending_addr    [PENDING];
   logic [2:0]  pending_layer   [PENDING];
-  logic [1:0]  pending_write;
-  logic [1:0]  pending_read;
-  logic [2:0]  pending_count;
+  logic [2:0]  pending_write;
+  logic [2:0]  pending_read;
+  logic [3:0]  pending_count;
   logic        head_valid;
   logic        head_marker;
   logic        send_cluster;
@@ -164,9 +164,9 @@ module selector (
       pending_read  <= '0;
       pending_count <= '0;
     end else begin
-      pending_write <= pending_write + 2'(compare_valid);
-      pending_read  <= pending_read + 2'(pending_pop);
-      pending_count <= pending_count + 3'(compare_valid) - 3'(pending_pop);
+      pending_write <= pending_write + 3'(compare_valid);
+      pending_read  <= pending_read + 3'(pending_pop);
+      pending_count <= pending_count + 4'(compare_valid) - 4'(pending_pop);
     end
   end
 
@@ -189,7 +189,7 @@ module selector (
   // descriptor is sent only with nothing in flight and every queue seen
   // ready. Both broadcast registers are cleared by a flush before desc_flush
   // rises, so no partition sees desc_valid and desc_flush together.
-  assign head_valid   = pending_count != 3'd0;
+  assign head_valid   = pending_count != 4'd0;
   assign head_marker  = pending_marker[pending_read];
   assign send_cluster = head_valid && !head_marker && (&desc_ready) && !broadcast_valid
                      && !desc_valid && !flush && order_room;
