@@ -79,10 +79,11 @@ C3    A memory reset during a drain would cut a tile  high      A drain that has
 C4    The predictor and map pairs turned R90 put      high      All twelve SRAMs stand upright (R0 or     Run top-place-1 (all twelve upright).
       fins and gates across the rest of the die,                MY) in one row above the partitions. The  Floorplan check at the top: not yet
       which a FinFET process does not allow.                    north band is removed.                    covered
-M1    The messages model: a mem_rst_n pulse that the  high      The minimum length covers the slowest     In part: cfe_top_tb runs mem_reset and
-      top sees and a channel misses ends the flush              channel's synchronizer, its               reset_min, fetch_channel_tb run
-      with stale beats in that channel, and the                 stat_ch_ready path and a clock switch in  mem_reset (16 ns). A reset during a
-      packer pairs one with a new beat.                         progress (16 ns).                         clock switch: not yet covered
+M1    The messages model: a mem_rst_n pulse that the  high      The minimum length (16 ns) lets the       In part: cfe_top_tb runs mem_reset and
+      top sees and a channel misses ends the flush              slowest channel sample the assertion      reset_min, fetch_channel_tb run
+      with stale beats in that channel, and the                 behind a clock switch in progress, and    mem_reset (16 ns). A reset during a
+      packer pairs one with a new beat.                         the flush ends only after every           clock switch: not yet covered
+                                                                stat_ch_ready has been seen low.
 M2    The pipeline model: a count taken at            medium    The count follows the SRAM write.         Murphi model tile_pipeline; cfe_top_tb
       acceptance lets a drain read the last row in                                                        run workload in part. The forced case:
       the cycle it is written, which a single-port                                                        not yet covered

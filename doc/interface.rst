@@ -11,8 +11,8 @@ width of one channel's signal. Data buses are little-endian, so byte b of a word
 sits at bits ``[8*b+7 : 8*b]``. A handshake takes place at a rising clock edge at
 which valid and ready are both 1. A valid signal, once asserted, is held with its
 payload unchanged until the handshake. A reset of the valid's own domain ends it
-(section 7). The only other exception is a partition's wr_valid, which is withdrawn
-when desc_flush empties the packer and when core_rst_n is asserted (section 3).
+(section 7). The only other exception is a partition's wr_valid, which falls one
+cycle after desc_flush or core_rst_n is asserted (section 3).
 Every output is driven from a register unless a table below says otherwise. The
 fixed burst fields (axi_arlen, axi_arsize, axi_arburst and axi_araddr[5:0] of every
 channel) are constant outputs tied at the top level, with no timing arc.
@@ -29,7 +29,9 @@ is the state while the reset is asserted and in the first cycle after it ends.
 The clocks are mutually asynchronous. The resets are asynchronous inputs and are
 synchronized inside each clock domain that uses them, so each takes effect two to
 three cycles of that domain's clock after it is asserted and ends two to three
-cycles after it is released.
+cycles after it is released. core_rst_n reaches each channel's clock domain through
+the core synchronizer and then the channel's own, and section 7 gives its delay
+there.
 
 =================  =====  ======  ============================================================
 Port               Dir    Width   Description
@@ -58,44 +60,51 @@ bursts of a channel use one AXI ID, which is not brought out, so the memory
 controller returns them in issue order and never interleaves them. The values
 after reset are those of mem_rst_n.
 
-=================  =====  ==========  ======  ==============================================
-Port               Dir    Width       Reset   Description
-=================  =====  ==========  ======  ==============================================
-axi_arvalid        out    8           0       Read address valid
-axi_arready        in     8                   Read address ready
-axi_araddr         out    8 x 32      0       Byte address of the burst, 64-byte aligned
-axi_arlen          out    8 x 8       3       Always 3 (four beats)
-axi_arsize         out    8 x 3       4       Always 4 (16 bytes per beat)
-axi_arburst        out    8 x 2       1       Always 1 (INCR)
-axi_rvalid         in     8                   Read data valid
-axi_rready         out    8           0       Read data ready
-axi_rdata          in     8 x 128             Read data
-axi_rresp          in     8 x 2               Read response: 2 (SLVERR) and 3 (DECERR) are errors
-axi_rlast          in     8                   Last beat of a burst
-rate_lo            in     8                   Set point: 0 selects mem_hi_clk, 1 selects mem_lo_clk
-rate_ack           out    8           0       Follows rate_lo once the channel clock has switched
-=================  =====  ==========  ======  ==============================================
+=================  =====  ==========  ==============  ==============================================
+Port               Dir    Width       Reset           Description
+=================  =====  ==========  ==============  ==============================================
+axi_arvalid        out    8           0               Read address valid
+axi_arready        in     8                           Read address ready
+axi_araddr         out    8 x 32      none (valid     Byte address of the burst, 64-byte aligned
+                                      only with
+                                      axi_arvalid)
+axi_arlen          out    8 x 8       3               Always 3 (four beats)
+axi_arsize         out    8 x 3       4               Always 4 (16 bytes per beat)
+axi_arburst        out    8 x 2       1               Always 1 (INCR)
+axi_rvalid         in     8                           Read data valid
+axi_rready         out    8           0               Read data ready
+axi_rdata          in     8 x 128                     Read data
+axi_rresp          in     8 x 2                       Read response: 2 (SLVERR) and 3 (DECERR) are errors
+axi_rlast          in     8                           Last beat of a burst
+rate_lo            in     8                           Set point: 0 selects mem_hi_clk, 1 selects mem_lo_clk
+rate_ack           out    8           none, follows   Follows rate_lo once the channel clock has switched
+                                      rate_lo
+                                      (section 4.5)
+=================  =====  ==========  ==============  ==============================================
 
 2.3 Dense-engine ports (core_clk)
 ---------------------------------
 
 The values after reset are those of core_rst_n.
 
-==============  =====  ======  ======  =========================================================
-Port            Dir    Width   Reset   Description
-==============  =====  ======  ======  =========================================================
-code_data       in     256             Activation code, 32 signed INT8 values, value k at [8k+7:8k]
-code_layer      in     3               Layer whose clusters the code is scored against
-code_valid      in     1               Code valid
-code_ready      out    1       0       Code ready
-tile_data       out    1024    0       Tile row; bits [256k+255:256k] come from tile buffer pair k
-tile_valid      out    1       0       Tile row valid, on 256 consecutive cycles per tile
-tile_first      out    1       0       First row (row 0) of a tile
-pos_data        out    256     0       Position word: 16 original positions of 16 bits,
-                                       position j at [16j+15:16j]
-pos_valid       out    1       0       Position word valid
-pos_last        out    1       0       Layer-end marker
-==============  =====  ======  ======  =========================================================
+==============  =====  ======  ===========  =========================================================
+Port            Dir    Width   Reset        Description
+==============  =====  ======  ===========  =========================================================
+code_data       in     256                  Activation code, 32 signed INT8 values, value k at [8k+7:8k]
+code_layer      in     3                    Layer whose clusters the code is scored against
+code_valid      in     1                    Code valid
+code_ready      out    1       0            Code ready
+tile_data       out    1024    none (valid  Tile row; bits [256k+255:256k] come from tile buffer pair k
+                               only with
+                               tile_valid)
+tile_valid      out    1       0            Tile row valid, on 256 consecutive cycles per tile
+tile_first      out    1       0            First row (row 0) of a tile
+pos_data        out    256     none (valid  Position word: 16 original positions of 16 bits,
+                               only with    position j at [16j+15:16j]
+                               pos_valid)
+pos_valid       out    1       0            Position word valid
+pos_last        out    1       0            Layer-end marker
+==============  =====  ======  ===========  =========================================================
 
 The tile and position ports have no ready, because the engine accepts a row in every
 cycle.
@@ -127,44 +136,50 @@ channel's top-level AXI ports. Its other signal ports are in the core_clk domain
 are registered on the top side. The partition's parameter TRACKER_ENTRIES (128)
 sets the number of outstanding bursts, and the top instantiates it without override.
 
-=================  =====  ======  ======  ============================================================
-Port               Dir    Width   Reset   Description
-=================  =====  ======  ======  ============================================================
-core_clk           in     1               Core clock
-ch_clk             in     1               Channel clock, from the top's channel_clock_switch
-core_rst_n         in     1               Core reset, active low, already synchronized to core_clk
-mem_rst_n          in     1               Memory reset, active low, asynchronous; synchronized on ch_clk
-test_mode          in     1               Releases the internal reset synchronizers for scan
-scan_en            in     1               Scan shift enable
-scan_in            in     2               Scan chain inputs
-scan_out           out    2       0       Scan chain outputs (0 in the RTL, stitched in the layout)
-axi_*              -      -               One channel's AXI read port, as in section 2.2 (ch_clk)
-desc_valid         in     1               Descriptor valid (one stripe of one cluster)
-desc_ready         out    1       0       Descriptor queue not full
-desc_addr          in     32              Stripe byte address, 4 KiB aligned
-desc_flush         in     1               Level: empty the descriptor queue and the packer,
-                                          and set the cluster sequence count to 0
-wr_valid           out    1       0       Tile word valid
-wr_ready           in     1               Tile word accepted (the pair arbiter's grant)
-wr_slot            out    1       0       Slot of the word's cluster (sequence bit 0)
-wr_row             out    7       0       Word index within the stripe, 0 to 127
-wr_data            out    256     0       Tile word
-slot_open          in     2               Slot s is open for writes
-slot_gen           in     2               Generation of the cluster that slot s is open for
-stat_ch_ready      out    1       0       Channel side out of reset and both FIFOs' reset
-                                          handshakes done
-stat_resp_err      out    1       0       One-cycle pulse per beat with an error response
-stat_last_err      out    1       0       One-cycle pulse per burst whose RLAST was misplaced
-=================  =====  ======  ======  ============================================================
+=================  =====  ======  ===========  ============================================================
+Port               Dir    Width   Reset        Description
+=================  =====  ======  ===========  ============================================================
+core_clk           in     1                    Core clock
+ch_clk             in     1                    Channel clock, from the top's channel_clock_switch
+core_rst_n         in     1                    Core reset, active low, already synchronized to core_clk
+mem_rst_n          in     1                    Memory reset, active low, asynchronous; synchronized on ch_clk
+test_mode          in     1                    Releases the internal reset synchronizers for scan
+scan_en            in     1                    Scan shift enable
+scan_in            in     2                    Scan chain inputs
+scan_out           out    2       0            Scan chain outputs (0 in the RTL, stitched in the layout)
+axi_*              -      -                    One channel's AXI read port, as in section 2.2 (ch_clk)
+desc_valid         in     1                    Descriptor valid (one stripe of one cluster)
+desc_ready         out    1       0            Descriptor queue not full. A partition takes up to
+                                               seven descriptors while its AR port is blocked
+desc_addr          in     32                   Stripe byte address, 4 KiB aligned
+desc_flush         in     1                    Level: empty the descriptor queue and the packer,
+                                               and set the cluster sequence count to 0
+wr_valid           out    1       0            Tile word valid
+wr_ready           in     1                    Tile word accepted (the pair arbiter's grant)
+wr_slot            out    1       0            Slot of the word's cluster (sequence bit 0)
+wr_row             out    7       0            Word index within the stripe, 0 to 127
+wr_data            out    256     none (valid  Tile word
+                                  only with
+                                  wr_valid)
+slot_open          in     2                    Slot s is open for writes
+slot_gen           in     2                    Generation of the cluster that slot s is open for
+stat_ch_ready      out    1       0            Channel side out of reset and both FIFOs' reset
+                                               handshakes done
+stat_resp_err      out    1       0            One-cycle pulse per beat with an error response
+stat_last_err      out    1       0            One-cycle pulse per burst whose RLAST was misplaced
+=================  =====  ======  ===========  ============================================================
 
 The partition counts the descriptors it accepts, from 0 after a core reset or a
 flush. The n-th descriptor is cluster sequence n (two bits, wrapping). Its stripe
 goes to slot n[0], and its words may be written only while slot_open[n[0]] is 1 and
-slot_gen[n[0]] equals n[1]. A partition presents wr_valid only for a word that passes
-this check against the slot state of the same cycle. desc_ready and wr_valid are 0
-while core_rst_n is asserted. While desc_flush is 1, wr_valid is 0 and beats that
-reach the packer are discarded. A word that is waiting for wr_ready when desc_flush
-or core_rst_n is asserted is withdrawn and never written.
+slot_gen[n[0]] equals n[1]. The partition checks a word against the slot state of
+the previous cycle when it loads it, and holds a presented word until it is granted
+or withdrawn. desc_flush and core_rst_n act at the edge that samples them, so
+desc_ready and wr_valid fall one cycle after either is asserted, and the top
+discards a word granted in that cycle. They then stay 0 while either lasts, and
+beats that reach the packer during desc_flush are discarded. A word that is waiting
+for wr_ready when desc_flush or core_rst_n is asserted is withdrawn and never
+written.
 
 4 Function at the ports
 =======================
@@ -200,13 +215,15 @@ second cycle while the code register is full and the input register is empty.
 
 Each selected cluster is broadcast as one descriptor to all eight channels in a
 cycle in which all eight have desc_ready. The stripe address is
-LAYER_BASE + ((c - FIRST) mod 512) x 4096. Channel i reads its stripe as 64 bursts,
-in order, at stripe address + 64 x b for b = 0 to 63, each with ARLEN 3, ARSIZE 4
-and ARBURST INCR. Beat j of burst b holds bytes 64b + 16j to 64b + 16j + 15 of the
+LAYER_BASE + ((c - FIRST) mod 512) x 4096, modulo 2^32. Channel i reads its stripe
+as 64 bursts, in order, at stripe address + 64 x b for b = 0 to 63, each with
+ARLEN 3, ARSIZE 4 and ARBURST INCR. Beat j of burst b holds bytes 64b + 16j to 64b + 16j + 15 of the
 stripe. The channel counts beats itself, so a burst is always 4 beats. An RLAST on
 any beat but the fourth, or its absence on the fourth, counts one RLAST error for
 the burst. A response of SLVERR or DECERR counts one response error for that beat.
-In both cases the beat's data is still written.
+In both cases the beat's data is still written. An error is counted when the
+partition's packer puts the beat into a tile word. Beats discarded before that, by
+desc_flush or by a core reset, are not counted.
 
 The channel issues bursts whenever its tracker has a free entry. An entry is
 allocated at the AR handshake and freed at the handshake of its burst's first beat.
@@ -242,7 +259,8 @@ layer has left, a layer-end marker goes out in a cycle with tile_valid = 0. It h
 pos_valid = 1, pos_last = 1, pos_data[2:0] = the layer, pos_data[31:16] = the
 number of tiles delivered for that layer, and all other bits 0. A layer with no
 cluster selected (COUNT = 0, BUDGET = 0, or no score at the threshold) puts out the
-marker alone. Markers are sent in the order of the codes.
+marker alone. Markers are sent in the order of the codes, and a layer's marker
+leaves before the first tile of any later code.
 
 4.4 Fixed latencies
 -------------------
@@ -253,10 +271,10 @@ assertions in the top-level testbench.
 ===============================================  ==========================================
 Path                                             Bound
 ===============================================  ==========================================
-code handshake to axi_arvalid of the layer's     17 core cycles + 6 channel cycles
-first selected cluster, at every channel
-(predictor row read to AR valid, plus the input
-and code registers)
+code handshake to axi_arvalid of the layer's     17 core cycles + 6 channel cycles when the
+first selected cluster, at every channel         layer's first cluster is selected. Each
+(predictor row read to AR valid, plus the input  cluster scored ahead of the first selected
+and code registers)                              one adds 4 core cycles
 tile read request to tile_data at the pins       5 core cycles
 last beat of a cluster (at the last channel to   2 channel cycles + 17 core cycles
 deliver it) to tile_first of that cluster, the
@@ -269,7 +287,8 @@ previous drain having finished
 Each channel's clock comes from its own glitch-free switch. rate_lo[i] is
 asynchronous. The switch stops the old clock after a low phase and then starts the
 new one, so that no pulse on ch_clk is shorter than 0.5 ns. rate_ack[i] is
-registered on the channel's own clock and equals rate_lo[i] once the new clock runs.
+registered on the channel's own clock and equals rate_lo[i] once the new clock runs,
+at most 4 cycles of the old clock and 5 of the new after rate_lo[i] changes.
 The switch has no reset and follows rate_lo[i] through a memory reset, so the
 channel side keeps a clock to see its reset. Because the controller is reset with
 the channels, it must hold rate_lo[i] steady from the start of a switch until
@@ -295,9 +314,10 @@ already in the beat FIFO are written during the switch as usual.
 Registers are 32 bits wide, at byte addresses. Fields not listed read 0 and ignore
 writes. An address not in the table completes with apb_pslverr = 1, reads 0 and
 changes nothing. Every register is 0 after core_rst_n, and apb_rst_n alone changes
-none. Values are sampled by the core side when a code enters the code register
-(section 4.1), so a write to a layer's registers takes effect from the next code
-for that layer that enters it.
+none. The predictor and map tables keep their rows through every reset, and their
+contents at power-up are undefined. Values are sampled by the core side when a code
+enters the code register (section 4.1), so a write to a layer's registers takes
+effect from the next code for that layer that enters it.
 
 =====================  ======  ======  =======================================================
 Register               Offset  Access  Fields
@@ -326,8 +346,8 @@ ERRORS[c]              0x220   RW      channel c at 0x220 + 4c: [15:0] response 
 =====================  ======  ======  =======================================================
 
 The APB access to TABLE_CTRL completes after the SRAM access. A write with both
-bits 1 does the write and not the read. Table accesses take SRAM cycles that the
-scorer and selector leave free, so they wait while a layer is being scored. BUDGET
+bits 1 does the write and not the read. Table accesses use SRAM cycles that scoring
+and draining leave free, so they also complete while a layer is being scored. BUDGET
 and COUNT above 512 are outside this contract.
 
 6 Requests that meet
@@ -379,20 +399,29 @@ Reset          Min length   Effect of this reset alone
 =============  ===========  ================================================================
 core_rst_n     16 ns        Core-side logic, table control, tile buffer state and registers
                             reset, the TABLE_DATA staging words included. code_ready and
-                            apb_pready stay 0. Each channel stops
-                            issuing, keeps axi_rready at 1 and discards the beats of bursts
-                            issued before the reset until none is outstanding. An AR already
-                            offered is completed and its beats are discarded.
+                            apb_pready stay 0. Each channel stops issuing, keeps axi_rready
+                            at 1 and discards the beats of bursts issued before the reset
+                            until none is outstanding. An AR already offered is completed
+                            and its beats are discarded. Each channel offers no new AR later
+                            than 3 core_clk plus 3 channel cycles after the assertion, and
+                            keeps axi_rready at 1 from at most 4 core_clk plus 5 channel
+                            cycles after it. When core_rst_n is asserted with apb_rst_n, as
+                            at power-up, it must stay asserted until at least 50 ns after
+                            apb_rst_n is asserted.
 mem_rst_n      16 ns        Channel sides and the memory controllers' AXI slaves reset
                             together (an integration assumption). The top stops broadcasting,
                             empties every descriptor queue, lets a drain that has started
                             finish all 256 rows, drops every other undrained cluster, counts
                             the drops in DROPPED, and resumes from cluster sequence 0 in every
-                            channel once all eight channels report stat_ch_ready and its own
+                            channel once all eight channels report stat_ch_ready, each after
+                            it has been seen low since the assertion, and its own
                             synchronized mem_rst_n is released. No partly written tile is
                             shown.
 apb_rst_n      80 ns        APB bridge only. Registers keep their values. An access in flight
-                            completes in the core domain and its response is dropped.
+                            completes in the core domain and its response is dropped. An
+                            access is in flight once the bridge has sampled its access phase
+                            with the core side out of reset. The APB master is reset with the
+                            bridge and does not repeat an access after apb_rst_n.
 =============  ===========  ================================================================
 
 Every Gray FIFO between clocks is cleared on both sides by a reset of either domain,

@@ -160,15 +160,20 @@ and the edge that may miss it), and a release is seen after at least 2 edges.
 =============  ===========  ==========================================================================
 Reset          Min length   Derivation
 =============  ===========  ==========================================================================
-mem_rst_n      16 ns        The slowest channel side must see the assertion (3 x 2 ns on mem_lo_clk)
-                            and its stat_ch_ready must fall in the core domain (3 x 1 ns) before the
-                            top sees the release (at least 2 x 1 ns after it). That needs 7 ns. A
-                            clock switch in progress can pause ch_clk for t_switch = 9 ns, so the
-                            minimum is 7 + 9 = 16 ns, which is 8 cycles of mem_lo_clk.
+mem_rst_n      16 ns        The top ends the flush only after each channel's stat_ch_ready has been
+                            seen low (section 4.2), so the length only has to let the slowest
+                            channel sample the assertion. A clock switch in progress can pause
+                            ch_clk for t_switch = 9 ns, and one mem_lo_clk cycle (2 ns) follows, so
+                            11 ns is needed. 16 ns (8 cycles of mem_lo_clk) is used.
 core_rst_n     16 ns        The core side sees it within 3 ns. The channel side must see it through
                             its own synchronizer on ch_clk (3 x 2 ns) to stop issuing and start
                             discarding, possibly behind a 9 ns switch pause, which gives 15 ns. 16 ns
-                            is used for symmetry with mem_rst_n.
+                            is used for symmetry with mem_rst_n. When core_rst_n is asserted with
+                            apb_rst_n, as at power-up, it must stay asserted until at least 50 ns
+                            after apb_rst_n is asserted. The bridge clears its request flop up to
+                            4 apb_clk edges (40 ns) after apb_rst_n, and the core side's request
+                            synchronizer needs up to 3 ns more. A core side that left reset earlier
+                            would carry out the request flop's power-up value.
 apb_rst_n      80 ns        The bridge sees it within 3 apb_clk cycles (30 ns). Its four-phase
                             request and acknowledge to the core side must settle to idle before the
                             bridge leaves reset, which takes at most two synchronizer passes of
@@ -178,8 +183,7 @@ apb_rst_n      80 ns        The bridge sees it within 3 apb_clk cycles (30 ns). 
 The message model (section 11) found that the flush is only sound if every channel
 and the top see each assertion of mem_rst_n: with a shorter pulse a channel that
 never saw it keeps its stale beats while the top restarts, and the packer pairs a
-stale beat with a new one. The mem_rst_n minimum length therefore bounds the
-stat_ch_ready path, not just the synchronizers.
+stale beat with a new one.
 
 4.2 Memory-reset flush at the top
 ---------------------------------
@@ -202,9 +206,10 @@ flush and does the following:
    no SRAM write and no count.
 
 The flush ends when the top's synchronized mem_rst_n is released, all eight
-partitions report stat_ch_ready and no drain is running. The slots then return to
-the start state (sequence 0 in slot 0, sequence 1 in slot 1, both generations 0)
-and every channel resumes from cluster sequence 0 with the held cluster.
+partitions report stat_ch_ready, each stat_ch_ready has been seen low during the
+flush, and no drain is running. The slots then return to the start state (sequence
+0 in slot 0, sequence 1 in slot 1, both generations 0) and every channel resumes
+from cluster sequence 0 with the held cluster.
 
 5 Slot rules and tile order
 ===========================
@@ -234,8 +239,12 @@ The tile buffer pipeline is as follows, per pair:
    drain reads its last row. The next drain can start in the following cycle, so
    tiles leave back to back.
 
-slot_open, slot_gen and desc_flush are registered on the top side, and each
-partition checks the slot state of the same cycle before it presents wr_valid.
+slot_open, slot_gen and desc_flush are registered on the top side. Each partition
+checks a word against the slot state of the previous cycle when it loads it. A slot
+closes only when its cluster is complete or at a flush, and the write register
+discards a word accepted while the top's flush is active (from a cycle before
+desc_flush), so the older state only delays a word or gives the top a word that it
+discards.
 Step 3 keeps the count from running ahead of the SRAM write, so a drain never reads
 a row in the cycle in which it is written, and step 5 keeps the next cluster out of
 a slot until every row has been read. Both were confirmed by the pipeline model.
@@ -297,7 +306,8 @@ low_rate_tile_rate_pct       low_rate     tile_rate_pct with every        49.77 
 
 The requirement fixes two latencies. The interface reference adds the input and
 code registers to the first and bounds the path from the last beat to tile_first.
-They are split as follows, with the queues empty and a slot free.
+They are split as follows, with the queues empty and a slot free, and the path from
+the code handshake with the layer's first cluster selected.
 
 =================================  ========================  ===============================================
 Path                               Bound                     Budget
@@ -755,8 +765,9 @@ controller's AXI slave resets in the same step as its channel.
 The pipeline model leaves out the other three pairs (an input says when they have
 the cluster complete), cuts a stripe to 2 words per channel (a tile of 4 rows), and
 leaves out the map read, the position word, the output registers after the SRAM
-read, the layer-end marker and core_rst_n. The flush may start and end in any cycle
-that the message model allows.
+read, the layer-end marker and core_rst_n. It checks a word against the slot state
+of the same cycle, where the partition uses that of the previous cycle (section 5).
+The flush may start and end in any cycle that the message model allows.
 
 11.3 What was decided and found
 -------------------------------
@@ -770,8 +781,7 @@ Writing the models forced these decisions:
 3. The count follows the SRAM write, and a drain reads row 0 in its start cycle.
 4. A slot reopens in the cycle of its last row read.
 5. The write register samples the flush at acceptance.
-6. wr_ready, slot_open, slot_gen and desc_flush are registered, and a partition's
-   wr_valid uses the slot state of the same cycle.
+6. wr_ready, slot_open, slot_gen and desc_flush are registered on the top side.
 
 Each rejected alternative gives a counterexample, and each is a case in section
 12.2, where the runs that cover it are named.
@@ -786,9 +796,10 @@ its own reset       count different sequences and a word of the old
 Controllers switch  Channel 0 holds a beat with axi_rready 0 waiting   Each controller switches alone, after       switch_blocked_beat
 together            for channel 1's words, channel 1 has stopped for   completing an offered beat
                     the switch: deadlock
-mem_rst_n shorter   The top sees the pulse and ends the flush while    Minimum length covers the slowest channel   mem_reset_min_length
-than a channel's    a channel never saw it: a stale second beat        and its stat_ch_ready path (section 4.1)
-synchronizer        reaches the emptied packer
+mem_rst_n shorter   The top sees the pulse and ends the flush while    Minimum length lets the slowest channel     mem_reset_min_length
+than a channel's    a channel never saw it: a stale second beat        sample it, and the flush waits until every
+synchronizer        reaches the emptied packer                         stat_ch_ready has been seen low (sections
+                                                                       4.1 and 4.2)
 Count at            The drain starts on the count and reads the last   Count with the SRAM write                   drain_back_to_back
 acceptance          row in the cycle it is written (single-port
                     conflict)
