@@ -95,10 +95,10 @@ M3    The pipeline model: a slot reopened at drain    high      The slot reopens
 M4    The pipeline model: a word accepted in the      medium    The write register samples the flush at   Murphi model tile_pipeline; cfe_top_tb
       first flush cycle is written after a short                acceptance and discards the word.         runs reset_min and mem_reset in part.
       flush into the restarted slot.                                                                      The forced case: not yet covered
-S1    With a registered ARVALID the release delay d   low       The read latency of the requirement is    fetch_channel_tb run full_rate (100% at
-      is at least 1, so full rate holds up to L =               read as the inclusive count L + 1. The    511, 99.833% at 512)
-      4N - d, one cycle short of 4N in an exclusive             RTL has d = 1, so L_max = 511.
-      count.
+S1    With a registered ARVALID the release delay d   low       None. The RTL has d = 1, so full rate     fetch_channel_tb run full_rate (100% at
+      is at least 1, so full rate holds up to L =               holds up to L_max = 4N - 1 = 511, one     511, 99.833% at 512)
+      4N - d, one cycle short of 4N.                            cycle short of 4N = 512, and the bound
+                                                                is listed as a miss.
 ====  ==============================================  ========  ========================================  ========================================
 
 A review of the later changes (128 tracker entries, the single SRAM row, the

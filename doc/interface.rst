@@ -225,16 +225,15 @@ In both cases the beat's data is still written. An error is counted when the
 partition's packer puts the beat into a tile word. Beats discarded before that, by
 desc_flush or by a core reset, are not counted.
 
-The channel issues bursts whenever its tracker has a free entry. An entry is
-allocated at the AR handshake and freed at the handshake of its burst's first beat.
+The channel issues bursts whenever its tracker has a free entry. The tracker
+reserves an entry when the AR register loads, one cycle before the earliest AR
+handshake, and frees it at the edge of the handshake of its burst's first beat.
 Beats that wait for a slot back up in the beat FIFO (16 entries) and then through
 axi_rready. Let L be the read latency in channel cycles, counted from the edge of
 the AR handshake to the edge of the first beat's handshake. With a latency of at
-most L_max = 4 x TRACKER_ENTRIES - d, the channel sustains one burst every 4 channel
-cycles. d is the partition's release delay. The tracker reserves an entry when the
-AR register loads and frees it at the edge of the first beat's handshake, so d = 1
-and L_max = 511 channel cycles at TRACKER_ENTRIES = 128. At L_max + 1 the channel
-no longer keeps full rate. The bound is derived in the Firozabad-CFE specification,
+most L_max = 4 x TRACKER_ENTRIES - 1 (511 channel cycles at TRACKER_ENTRIES = 128),
+the channel sustains one burst every 4 channel cycles. At L_max + 1 it no longer
+keeps full rate. The bound is derived in the Firozabad-CFE specification,
 section 6.1.
 
 4.3 Tile buffer and tile port

@@ -266,22 +266,26 @@ every 4 channel cycles, and the entry freed by burst k must carry burst k + N, s
 
 ARVALID comes from a register and may not be withdrawn, so the tracker reserves an
 entry when the AR register loads, one cycle before the earliest handshake, and the
-credit returns at the edge of the first-beat handshake. A freed entry can
-therefore load the AR register in the next cycle, which gives d = 1. At N = 128
-this is L_max = 4 x 128 - 1 = 511 channel cycles. The requirement's "read latency
-of four times the entry count" is read as the inclusive count L + 1, which d = 1
-meets exactly.
+credit returns at the edge of the first-beat handshake. A freed entry can load the
+AR register at that edge, and its AR handshake follows one cycle later at the
+earliest, which gives d = 1 and
+
+    L_max = 4N - 1,
+
+511 channel cycles at N = 128. The target of full rate up to L = 4N (512 channel
+cycles at N = 128) is missed by one cycle, and the miss stands in the pending list.
+d = 0 would need ARVALID to rise before the entry that it uses has been freed.
 
 The partition testbench (run full_rate) holds the latency fixed over ten clusters
 and measures the share of channel cycles that carry a beat, leaving out the fill
 and the drain. Its results are given below.
 
-===================================  ===========  ==============================  ===========
-Figure                               Latency L    Result                          Goal
-===================================  ===========  ==============================  ===========
-full_rate_pct_at_bound               511          100%                            100%
-full_rate_pct_beyond_bound           512          99.833%                         below 100%
-===================================  ===========  ==============================  ===========
+===================================  ===========  ==============================
+Figure                               Latency L    Result
+===================================  ===========  ==============================
+full_rate_pct_at_bound               511          100%
+full_rate_pct_beyond_bound           512          99.833%
+===================================  ===========  ==============================
 
 The top-level testbench measures the rates of the whole design. The workload run
 uses random in-order latency up to 3N channel cycles, inside the bound, and the

@@ -43,16 +43,18 @@ it on the same build, used the memory. The --release run passed that check,
 and so did `signoff run --only routing` on the build afterwards (record full-e
 in runs/cfe_top_closure.rst).
 
-The design is **not signed off** in the full sense: the sign-off command
-passes at both levels, but two of the project's own checks on the release
-database still miss, each with its figure and cause in signoff/pending. Flat
-timing over the hierarchy (`make flat-timing`) misses core_clk's skew (158.5
-ps) and insertion (637.5 ps), channels 1 to 3's insertion in high (up to
-709.0 ps) and setup in high (-25.0 ps on axi_rvalid into the partitions'
-trackers); it meets hold in every mode and corner. The hand-off models differ
-from flat timing by more than the 10 ps allowed (`make model-compare`). The
-switching test, scan shift through all 20 chains, the four-state run and the
-floorplan check pass on the release database.
+The design is **not signed off** in the full sense: the sign-off command passes
+at both levels, but two of the project's own checks on the release database
+still miss, and so does the full-rate latency target, each with its figure and
+cause in signoff/pending. Flat timing over the hierarchy (`make flat-timing`)
+misses core_clk's skew (158.5 ps) and insertion (637.5 ps), channels 1 to 3's
+insertion in high (up to 709.0 ps) and setup in high (-25.0 ps on axi_rvalid
+into the partitions' trackers); it meets hold in every mode and corner. The
+hand-off models differ from flat timing by more than the 10 ps allowed
+(`make model-compare`). A channel keeps full rate up to a read latency of 511
+channel cycles, one short of the target of 4 x TRACKER_ENTRIES. The switching
+test, scan shift through all 20 chains, the four-state run and the floorplan
+check pass on the release database.
 
 The final database comes from two repair rounds on the routed top of
 top-route-i (`make eco-cfe_top`). The first (run top-eco-p) edits the clock
@@ -88,7 +90,7 @@ adds two hold buffers.
 | Hand-off models against flat timing | within 10 ps | up to 43.4 ps setup and 88.4 ps hold in the functional modes, 99.3 ps setup and 91.0 ps hold in shift, 409.8 to 630.9 ps on mem_rst_n (misses): a model's arc holds one value, between the nominal and the late path, so hold read from it is optimistic, and the asynchronous bound is referred to the internal clock | full-e, `make model-compare` |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, full-e |
 | Score interval | <= 4.0 cycles | 4.0 | bench, full-e |
-| Full rate up to 4 x TRACKER_ENTRIES latency | 511 cycles at 128 entries | 100% at 511, 99.83% at 512 | partition bench |
+| Full rate up to a read latency of 4 x TRACKER_ENTRIES channel cycles | 512 cycles at 128 entries | 511 cycles (miss): 100% at 511, 99.833% of cycles carry a beat at 512. ARVALID is registered and cannot be withdrawn, so an entry freed at a first beat reaches an AR handshake one cycle later | partition bench run full_rate |
 | Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-e |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | full-e, runs/coverage.rst |
 | Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 (86.7%, control 100%) | full-e, runs/mutants.rst |
@@ -128,7 +130,10 @@ with no reconvergence credit). The hand-off models differ from flat timing
 by up to 88.4 ps in hold, optimistic: a Liberty arc holds one value, and
 write_timing_model's lies between the nominal and the late path (runs model-g and full-e); the top's sign-off
 reads the partition's views the same way, and flat timing, which reads the
-partition's netlist, meets hold. The switch registers of the channel clocks
+partition's netlist, meets hold. Full rate holds up to a read latency of 511
+channel cycles at 128 tracker entries, one short of 4 x TRACKER_ENTRIES, because
+the registered ARVALID gives a release delay of one cycle (partition bench run
+full_rate). The switch registers of the channel clocks
 are still placed at their partitions' AXI registers by delay stages (290
 buffers in top-route-i, and 32 more from the first repair round), since no
 level of the spines lies that late (specification, section 9.3). Release 1.0
