@@ -79,10 +79,11 @@ C3    A memory reset during a drain would cut a tile  high      A drain that has
 C4    The predictor and map pairs turned R90 put      high      All twelve SRAMs stand upright (R0 or     Run top-place-1 (all twelve upright).
       fins and gates across the rest of the die,                MY) in one row above the partitions. The  Floorplan check at the top: not yet
       which a FinFET process does not allow.                    north band is removed.                    covered
-M1    The messages model: a mem_rst_n pulse that the  high      The minimum length covers the slowest     In part: cfe_top_tb runs mem_reset and
-      top sees and a channel misses ends the flush              channel's synchronizer, its               reset_min, fetch_channel_tb run
-      with stale beats in that channel, and the                 stat_ch_ready path and a clock switch in  mem_reset (16 ns). A reset during a
-      packer pairs one with a new beat.                         progress (16 ns).                         clock switch: not yet covered
+M1    The messages model: a mem_rst_n pulse that the  high      The minimum length (16 ns) lets the       In part: cfe_top_tb runs mem_reset and
+      top sees and a channel misses ends the flush              slowest channel sample the assertion      reset_min, fetch_channel_tb run
+      with stale beats in that channel, and the                 behind a clock switch in progress, and    mem_reset (16 ns). A reset during a
+      packer pairs one with a new beat.                         the flush ends only after every           clock switch: not yet covered
+                                                                stat_ch_ready has been seen low.
 M2    The pipeline model: a count taken at            medium    The count follows the SRAM write.         Murphi model tile_pipeline; cfe_top_tb
       acceptance lets a drain read the last row in                                                        run workload in part. The forced case:
       the cycle it is written, which a single-port                                                        not yet covered
@@ -94,10 +95,10 @@ M3    The pipeline model: a slot reopened at drain    high      The slot reopens
 M4    The pipeline model: a word accepted in the      medium    The write register samples the flush at   Murphi model tile_pipeline; cfe_top_tb
       first flush cycle is written after a short                acceptance and discards the word.         runs reset_min and mem_reset in part.
       flush into the restarted slot.                                                                      The forced case: not yet covered
-S1    With a registered ARVALID the release delay d   low       The read latency of the requirement is    fetch_channel_tb run full_rate (100% at
-      is at least 1, so full rate holds up to L =               read as the inclusive count L + 1. The    511, 99.833% at 512)
-      4N - d, one cycle short of 4N in an exclusive             RTL has d = 1, so L_max = 511.
-      count.
+S1    With a registered ARVALID the release delay d   low       None. The RTL has d = 1, so full rate     fetch_channel_tb run full_rate (100% at
+      is at least 1, so full rate holds up to L =               holds up to L_max = 4N - 1 = 511, one     511, 99.833% at 512)
+      4N - d, one cycle short of 4N.                            cycle short of 4N = 512, and the bound
+                                                                is listed as a miss.
 ====  ==============================================  ========  ========================================  ========================================
 
 A review of the later changes (128 tracker entries, the single SRAM row, the
