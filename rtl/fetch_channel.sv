@@ -65,7 +65,8 @@ module fetch_channel #(
   logic stop;
 
   // core_rst_n and desc_flush come from registers at the top and act at the
-  // edge that samples them, so no port offers a transfer a cycle into either.
+  // edge that samples them, so desc_ready and wr_valid fall a cycle after
+  // either is asserted.
 
   reset_sync u_mem_reset_sync (
     .clk       (ch_clk),

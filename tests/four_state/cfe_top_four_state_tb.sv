@@ -16,10 +16,12 @@ module cfe_top_four_state_tb;
   localparam real APB_PERIOD  = 10.0;
   localparam real SCAN_PERIOD = 10.0;
 
-  // Resets are asserted after power-up, away from every clock edge, and held
-  // for exactly their minimum lengths.
+  // Resets are asserted together after power-up, away from every clock edge,
+  // and held for exactly their minimum lengths. core_rst_n asserted with
+  // apb_rst_n must be held 50 ns, so that the APB bridge clears its request
+  // before the core side leaves reset.
   localparam real RESET_START      = 0.25;
-  localparam real CORE_RESET_NS    = 16.0;
+  localparam real CORE_RESET_NS    = 50.0;
   localparam real MEM_RESET_NS     = 16.0;
   localparam real APB_RESET_NS     = 80.0;
   localparam int  IDLE_CYCLES      = 400;
