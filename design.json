@@ -60,11 +60,11 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=score",
+      "+test=score,short_layers",
       "+test=low_rate",
       "+test=mixed_rate",
       "+test=errors",
-      "+test=budgets",
+      "+test=budgets,last_cluster",
       "+test=table_load",
       "+test=core_reset",
       "+test=mem_reset",

@@ -813,7 +813,9 @@ controllers are bench models whose read data is a function of channel and addres
 and every run compares tiles, rows, position words, markers and status counters
 with the model. Every run also checks the AXI address rules, axi_rready and
 code_ready during a core reset, the tile and marker order, and the path from the
-last beat to tile_first. It has twelve runs, listed below.
+last beat to tile_first. It has twelve runs, listed below. Two of them go on with a
+second test after a core reset (+test=score,short_layers and +test=budgets,last_cluster),
+and each test can also run alone.
 
 =============  =====================================================================================
 Run            Content
@@ -821,7 +823,10 @@ Run            Content
 workload       sustained high-rate traffic on 16 clusters, random in-order latency of 1 to
                3 x TRACKER_ENTRIES channel cycles, FIGURE tile_rate_pct, activity for power
 score          nothing selected, 7 codes on layers of 512 and 200 clusters, STATUS read while
-               scoring, FIGURE score_cycles_per_cluster
+               scoring, FIGURE score_cycles_per_cluster. Then short_layers offers 32 codes back
+               to back on layers of 0, 1, 2 and 3 clusters with nothing selected, and fails when
+               the mean interval of 24 layer-end markers after the fourth exceeds 4 core cycles
+               per cluster (4 for a layer of none)
 low_rate       every channel on mem_lo_clk with gaps in AR and R, then back to mem_hi_clk,
                FIGURE low_rate_tile_rate_pct
 mixed_rate     channels on both clocks, the controllers switch set points under traffic by the
@@ -832,7 +837,12 @@ errors         error responses on about one beat in 7 and a misplaced RLAST on a
                data still delivered
 budgets        thresholds at and beyond the score extremes (524,288 and -520,192), empty layers
                (BUDGET 0 and COUNT 0), budgets below, at and above the selected count, cluster
-               numbers wrapping at 512, a base near the top of the address space
+               numbers wrapping at 512, a base near the top of the address space. Then
+               last_cluster offers each layer of 2 to 7 clusters with the next code right behind
+               its own, from an idle engine and behind a layer of 2 clusters. The last cluster's
+               score is exactly the threshold and then one below it. Under its code the layer's
+               other rows and the next layer's first row score lower, and so does its row under
+               the next code
 table_load     table loads over APB while a layer is scored and fetched, rows read back through
                the staging words, field widths, read-only registers and holes in the map
 core_reset     core_rst_n in mid-drain and mid-fetch (the latter at the minimum length), a code

@@ -31,6 +31,8 @@ OP_APB_READ_ANY = 12
 OP_RESET_STEP_APB = 13
 OP_CODE_GAPS = 14
 OP_TEST_MODE = 15
+OP_INTERVAL_START = 16
+OP_CHECK_INTERVAL = 17
 
 EXPECT_END = 0
 EXPECT_TILE = 1
@@ -165,6 +167,13 @@ class Case:
 
     def code_gaps(self, percent):
         self.program.append(line(OP_CODE_GAPS, a=percent))
+
+    def interval_start(self):
+        self.program.append(line(OP_INTERVAL_START))
+
+    def check_interval(self, clusters, skip, count, bound):
+        """Mean interval of markers skip to skip + count after the start, at most bound core cycles."""
+        self.program.append(line(OP_CHECK_INTERVAL, x=clusters, a=skip, b=count, c=bound))
 
     def memory(self, latency_min=1, latency_max=8, arready_gap=0, rvalid_gap=0, resp_period=0,
                last_period=0, switching=0, switch_min=400, switch_max=900, switches_required=0):
@@ -652,9 +661,85 @@ def case_switching():
     return case
 
 
+def last_cluster_code(case, clusters, next_first, next_code):
+    """A code under which the layer's last cluster alone reaches its own score.
+
+    The layer's other clusters and the next layer's first cluster score lower
+    under this code, and the last cluster scores lower under the next code, so
+    a score mixed from any of these misses the threshold.
+    """
+    last = clusters[-1]
+    rivals = clusters[:-1] + [next_first]
+    while True:
+        code = case.random_code()
+        score = case.score_of(last, code)
+        if (all(case.score_of(cluster, code) < score for cluster in rivals)
+                and case.score_of(last, next_code) < score):
+            return code, score
+
+
+def case_last_cluster():
+    case = Case("last_cluster", 14)
+    case.memory(latency_min=1, latency_max=8)
+    sizes = list(range(2, 8))
+    spans = {size: list(range(64 + 8 * (size - 2), 64 + 8 * (size - 2) + size)) for size in sizes}
+    leading = [48, 49]
+    following = [32, 33, 34]
+
+    # predictor rows of every cluster, map rows only where one can be selected
+    for cluster in [cluster for size in sizes for cluster in spans[size]] + leading + following:
+        row = cfe.pack([case.random.randint(-128, 127) for _ in range(32)], 8)
+        case.load_row(cfe.TABLE_PREDICTOR, cluster, row)
+    for cluster in [spans[size][-1] for size in sizes] + leading[-1:] + following:
+        positions = cfe.pack([case.random.randrange(1 << 16) for _ in range(16)], 16)
+        case.load_row(cfe.TABLE_MAP, cluster, positions)
+
+    for size in sizes:
+        case.set_layer(size - 2, budget=1, first=spans[size][0], count=size, base=0x02000000 + size * 0x10000)
+    case.set_layer(7, budget=1, first=leading[0], count=len(leading), base=0x02100000)
+    case.set_layer(6, threshold=-28416, budget=1, first=following[0], count=len(following), base=0x02400000)
+
+    # Each layer's code is followed at once by one for layer 6, which waits
+    # for the code register while the last cluster is scored, from an idle
+    # engine and again right behind a code for a layer of 2 clusters (layer
+    # 7), whose own last cluster is checked the same way. The last cluster
+    # is exactly at the threshold in the first round and one below it in the
+    # second, so a wrong score changes the selection either way.
+    for margin in (0, 1):
+        for size in sizes:
+            for behind in (False, True):
+                next_code = case.random_code()
+                code, score = last_cluster_code(case, spans[size], following[0], next_code)
+                case.set_layer(size - 2, threshold=score + margin)
+                if behind:
+                    leading_code, leading_score = last_cluster_code(case, leading, spans[size][0], code)
+                    case.set_layer(7, threshold=leading_score + margin)
+                    case.code(7, leading_code)
+                events = case.code(size - 2, code)
+                assert events[-1]["count"] == (1 if margin == 0 else 0)
+                case.code(6, next_code)
+                case.wait_events()
+        case.check_counts()
+    return case
+
+
+def case_short_layers():
+    case = Case("short_layers", 15)
+    for clusters in (0, 1, 2, 3):
+        case.set_layer(clusters, threshold=HIGHEST, budget=1, first=0, count=clusters,
+                       base=0x03000000 + clusters * 0x00100000)
+        case.interval_start()
+        for _ in range(32):
+            case.code(clusters)
+        case.wait_events()
+        case.check_interval(clusters, skip=4, count=24, bound=4 * max(clusters, 1))
+    case.check_counts()
+    return case
+
+
 CASES = [case_workload, case_score, case_low_rate, case_mixed_rate, case_errors, case_budgets,
          case_table_load, case_core_reset, case_mem_reset, case_apb_reset, case_reset_min, case_latency,
-         case_switching]
+         case_switching, case_last_cluster, case_short_layers]
 
 
 # ----------------------------------------------------------------------------

@@ -20,6 +20,7 @@ module cfe_top_tb;
   localparam real LO_PHASE   = 0.37;
   localparam real APB_PHASE  = 2.71;
   localparam real RELEASE_LEAD = 0.1;
+  localparam real NEXT_TEST_RESET = 20.0;
 
   localparam int PROGRAM_DEPTH = 4096;
   localparam int EXPECT_DEPTH  = 4096;
@@ -54,6 +55,9 @@ module cfe_top_tb;
   localparam int OP_RESET_STEP_APB = 13;
   localparam int OP_CODE_GAPS      = 14;
   localparam int OP_TEST_MODE      = 15;
+  localparam int OP_INTERVAL_START = 16;
+  localparam int OP_CHECK_INTERVAL = 17;
+  localparam int OP_NEXT_TEST      = 18;
 
   localparam int EXPECT_END     = 0;
   localparam int EXPECT_TILE    = 1;
@@ -169,6 +173,12 @@ module cfe_top_tb;
   // --------------------------------------------------------------------------
 
   string  test_name = "workload";
+  string  test_names [$];
+  int     test_index = 0;
+  int     expect_base = 0;
+  int     test_expect_start [8];
+  int     test_first_marker [8];
+  int     interval_base = 0;
   int     seed = 1;
   int     scan_runs = 0;
   real    core_period = 1.0;
@@ -704,6 +714,7 @@ module cfe_top_tb;
 
   int          expect_pointer = 0;
   logic        in_tile = 1'b0;
+  logic        tile_unexpected = 1'b0;
   int          tile_row_index = 0;
   int          current_row = -1;
   logic [31:0] tile_address = '0;
@@ -820,19 +831,23 @@ module cfe_top_tb;
             fail($sformatf("tile_first at row %0d of a tile", tile_row_index + 1));
           take_expected(EXPECT_TILE);
           entry = expect_memory[expect_pointer];
-          if (int'(entry[383:376]) != EXPECT_TILE) begin
+          tile_unexpected = int'(entry[383:376]) != EXPECT_TILE;
+          if (tile_unexpected && int'(entry[383:376]) == EXPECT_MARKER) begin
+            fail($sformatf("tile with position word %h where the layer-end marker of layer %0d (%0d tiles) is expected",
+                           pos_data[63:0], entry[375:352], entry[351:320]));
+          end else if (tile_unexpected) begin
             fail($sformatf("tile started where expected entry %0d is of kind %0d", expect_pointer,
                            entry[383:376]));
-          end
-          tile_address = entry[351:320];
-          tile_signature_expected = entry[319:288];
-          expected_positions = entry[255:0];
-          if (!pos_valid || pos_last || pos_data != expected_positions)
-            fail($sformatf("tile %0d (address %h): position word %h valid %b last %b, expected %h",
-                           expect_pointer, tile_address, pos_data, pos_valid, pos_last,
-                           expected_positions));
-          if (int'(entry[383:376]) == EXPECT_TILE)
+          end else begin
+            tile_address = entry[351:320];
+            tile_signature_expected = entry[319:288];
+            expected_positions = entry[255:0];
+            if (!pos_valid || pos_last || pos_data != expected_positions)
+              fail($sformatf("tile %0d (address %h): position word %h valid %b last %b, expected %h",
+                             expect_pointer, tile_address, pos_data, pos_valid, pos_last,
+                             expected_positions));
             expect_pointer++;
+          end
           if (drop_window && edge_time < mem_reset_start + DRAIN_MARGIN * core_period)
             bound_drained++;
           else
@@ -875,7 +890,7 @@ module cfe_top_tb;
         if (in_tile) begin
           current_row = tile_row_index;
           expected_row = tile_row(tile_address, tile_row_index);
-          if (tile_data != expected_row)
+          if (!tile_unexpected && tile_data != expected_row)
             fail($sformatf("tile at %h row %0d: data differs, word 0 %h expected %h, word 31 %h expected %h",
                            tile_address, tile_row_index, tile_data[31:0], expected_row[31:0],
                            tile_data[1023:992], expected_row[1023:992]));
@@ -893,7 +908,7 @@ module cfe_top_tb;
             tiles_seen++;
             tiles_in_order++;
             previous_drain_end = edge_time;
-            if (tile_signature != tile_signature_expected)
+            if (!tile_unexpected && tile_signature != tile_signature_expected)
               fail($sformatf("tile at %h: signature %h, model %h", tile_address, tile_signature,
                              tile_signature_expected));
           end
@@ -911,6 +926,15 @@ module cfe_top_tb;
             fail("pos_valid without tile_first or pos_last");
           end else begin
             take_expected(EXPECT_MARKER);
+
+            // missing tiles are reported one by one, and the marker is then
+            // checked against its own entry
+            while (expect_kind(expect_pointer) == EXPECT_TILE) begin
+              entry = expect_memory[expect_pointer];
+              fail($sformatf("tile at %h (layer %0d) missing: layer-end marker %h came first",
+                             entry[351:320], entry[375:352], pos_data[31:0]));
+              expect_pointer++;
+            end
             entry = expect_memory[expect_pointer];
             if (int'(entry[383:376]) != EXPECT_MARKER) begin
               fail($sformatf("layer-end marker %h where expected entry %0d is of kind %0d",
@@ -1234,6 +1258,77 @@ module cfe_top_tb;
     apb_check(STATUS, status, 32'hFFFFFFFF, 1'b0, "STATUS");
   endtask
 
+  // Mean interval between layer-end markers of one group of codes, from the
+  // marker a given number after the group's start
+  task automatic check_interval(input logic [383:0] command);
+    int  clusters;
+    int  first;
+    int  count;
+    int  bound;
+    real interval;
+    real mean;
+    real shortest;
+    real longest;
+    string noun;
+
+    clusters = int'(command[375:352]);
+    noun = clusters == 1 ? "cluster" : "clusters";
+    first = interval_base + int'(command[351:320]);
+    count = int'(command[319:288]);
+    bound = int'(command[287:256]);
+    if (count < 1 || first + count >= markers_seen) begin
+      fail($sformatf("layers of %0d %s: %0d markers seen, too few to measure their interval",
+                     clusters, noun, markers_seen - interval_base));
+      return;
+    end
+    mean = (marker_time[(first + count) % CODE_DEPTH] - marker_time[first % CODE_DEPTH])
+           / core_period / real'(count);
+    shortest = 1.0e9;
+    longest = 0.0;
+    for (int index = first + 1; index <= first + count; index++) begin
+      interval = (marker_time[index % CODE_DEPTH] - marker_time[(index - 1) % CODE_DEPTH]) / core_period;
+      if (interval < shortest)
+        shortest = interval;
+      if (interval > longest)
+        longest = interval;
+    end
+    $display("layers of %0d %s: layer-end markers every %.2f core cycles (%.0f to %.0f apart, %0d intervals), bound %0d",
+             clusters, noun, mean, shortest, longest, count, bound);
+    if (mean > real'(bound) + 0.001)
+      fail($sformatf("layers of %0d %s: layer-end markers every %.2f core cycles, bound %0d",
+                     clusters, noun, mean, bound));
+  endtask
+
+  // The next test of a chained run starts once every event of the one before
+  // has been seen, behind a core reset, so that it finds the registers,
+  // counters and error words at their reset values as when run alone.
+  task automatic next_test();
+    int   junction;
+    logic latency_kept;
+    junction = test_expect_start[test_index + 1] - 1;
+    while (!(expect_pointer >= junction && code_taken == code_pushed && !in_tile))
+      @(negedge core_tick);
+    repeat (200)
+      @(negedge core_tick);
+    if (expect_pointer != junction)
+      fail($sformatf("test %s: events after the end of the expected list", test_names[test_index]));
+    if (drop_window)
+      check_drop_bound();
+    for (int index = 0; index < CODE_DEPTH; index++)
+      drops_by_code[index] = 0;
+    test_index++;
+    expect_base = test_expect_start[test_index];
+    test_first_marker[test_index] = markers_seen;
+
+    // every fetched stripe has left as a tile, so the last-beat check stays in step
+    latency_kept = !any_reset_seen;
+    pulse_core_reset(NEXT_TEST_RESET);
+    @(negedge core_tick);
+    if (latency_kept)
+      any_reset_seen = 1'b0;
+    $display("test %s from %.3f ns", test_names[test_index], $realtime);
+  endtask
+
   task automatic run_program();
     logic [383:0] command;
     int           op;
@@ -1276,7 +1371,7 @@ module cfe_top_tb;
         OP_CODE_GAPS:
           code_gap = int'(command[351:320]);
         OP_WAIT_EVENTS: begin
-          target = int'(command[351:320]);
+          target = expect_base + int'(command[351:320]);
           wait (expect_pointer >= target && code_taken == code_pushed && !in_tile);
           repeat (int'(command[319:288]))
             @(negedge core_tick);
@@ -1312,6 +1407,12 @@ module cfe_top_tb;
         OP_TEST_MODE:
           if (scan_runs)
             set_test_mode(command[320]);
+        OP_INTERVAL_START:
+          interval_base = markers_seen;
+        OP_CHECK_INTERVAL:
+          check_interval(command);
+        OP_NEXT_TEST:
+          next_test();
         default:
           fail($sformatf("unknown command %0d at line %0d", op, index));
       endcase
@@ -1331,6 +1432,8 @@ module cfe_top_tb;
     real count;
     real slope;
     real interval;
+    int  first_marker;
+    int  end_marker;
     int  total_switches;
     int  total_stops;
 
@@ -1354,13 +1457,17 @@ module cfe_top_tb;
     end
 
     // steady-state scoring interval, fitted over the markers after the first
-    if (test_name == "score") begin
+    for (int test = 0; test < test_names.size() && test < 8; test++) begin
+      if (test_names[test] != "score")
+        continue;
+      first_marker = test_first_marker[test];
+      end_marker = test + 1 < test_names.size() ? test_first_marker[test + 1] : markers_seen;
       sum_n = 0.0;
       sum_i = 0.0;
       sum_nn = 0.0;
       sum_ni = 0.0;
       count = 0.0;
-      for (int index = 2; index < markers_seen && index < CODE_DEPTH; index++) begin
+      for (int index = first_marker + 2; index < end_marker && index < CODE_DEPTH; index++) begin
         interval = (marker_time[index] - marker_time[index - 1]) / core_period;
         sum_n += real'(marker_clusters[index]);
         sum_i += interval;
@@ -1397,6 +1504,9 @@ module cfe_top_tb;
 
   initial begin
     string path;
+    int    name_start;
+    int    program_end;
+    int    expect_end;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1409,12 +1519,38 @@ module cfe_top_tb;
       program_memory[index] = '0;
     for (int index = 0; index < EXPECT_DEPTH; index++)
       expect_memory[index] = '0;
-    path = {"tests/cases/", test_name, "_program.hex"};
-    $readmemh(path, program_memory);
-    path = {"tests/cases/", test_name, "_expect.hex"};
-    $readmemh(path, expect_memory);
-    if (program_memory[0] == '0)
-      fail($sformatf("no program for test %s", test_name));
+    // +test=A,B runs the programs of A and B one after the other
+    name_start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(name_start, index - 1));
+        name_start = index + 1;
+      end
+    end
+    if (test_names.size() > 8)
+      fail("more than 8 tests in one run");
+    program_end = 0;
+    expect_end = 0;
+    for (int test = 0; test < test_names.size() && test < 8; test++) begin
+      if (test > 0) begin
+        program_memory[program_end] = {8'(OP_NEXT_TEST), 376'd0};
+        program_end++;
+        expect_memory[expect_end] = {8'(EXPECT_SEGMENT), 376'd0};
+        expect_end++;
+      end
+      test_expect_start[test] = expect_end;
+      test_first_marker[test] = 0;
+      path = {"tests/cases/", test_names[test], "_program.hex"};
+      $readmemh(path, program_memory, program_end);
+      path = {"tests/cases/", test_names[test], "_expect.hex"};
+      $readmemh(path, expect_memory, expect_end);
+      if (program_memory[program_end] == '0)
+        fail($sformatf("no program for test %s", test_names[test]));
+      while (program_end < PROGRAM_DEPTH - 1 && program_memory[program_end] != '0)
+        program_end++;
+      while (expect_end < EXPECT_DEPTH - 1 && expect_memory[expect_end] != '0)
+        expect_end++;
+    end
     $display("cfe_top_tb: test %s, seed %0d, core period %.3f ns", test_name, seed, core_period);
 
     // every domain in reset, then released in turn
