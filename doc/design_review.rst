@@ -300,6 +300,36 @@ N8    Review row K3 keeps the +40 ps offset with a    low       Fixed. Records o
       cited runs without records.                               refers to this change.
 ====  ==============================================  ========  ========================================  ========================================
 
+The scorer's pacing at layer boundaries was changed after two faults were found
+on the release RTL (runs last_cluster and short_layers, record Scorer pacing at
+layer boundaries): a layer's first cluster now waits 4 cycles behind the
+previous cluster, the code register takes the next code at the edge that hands
+its code to the active register, and the selector's credits grow from 4 to 8.
+The change was reviewed by an engineer outside it, from the requirements, the
+plan and the change, with a unit testbench of the scorer and selector that
+checks every score, descriptor, marker and code entry against a model and the
+4-cycle spacing, credits and queue depths by assertion (layers of 0 to 512
+clusters, random mixes, code_valid gaps, selector stalls, table reads, flushes
+and core resets, about 2,100 runs). It found the RTL sound and the two rows
+below.
+
+====  ==============================================  ========  ========================================  ========================================
+Id    Finding and failing case                        Severity  Fix or reason for none                    Covered by
+====  ==============================================  ========  ========================================  ========================================
+P1    The specification had the code after a layer    low       Fixed in the text: that code enters one   Document only
+      with no cluster enter the code register at                cycle after the end token.
+      that layer's end token. It enters one cycle
+      later, so layers of no cluster still take 4
+      cycles.
+P2    An engine that offers each code exactly 4       low       Open. code_ready is registered and its    Not yet covered
+      cycles after its previous handshake gets one              port drives only the input register, so
+      layer every 5 cycles on layers of 0 or 1                  while the code register is full it can
+      cluster. code_ready rises only every other                rise only every other cycle. A third
+      cycle while the code register is full, so each            code entry would remove the wait. An
+      such offer waits a cycle. The release RTL                 engine that holds code_valid, or offers
+      behaves the same on layers of no cluster.                 every 3 cycles, gets 4.
+====  ==============================================  ========  ========================================  ========================================
+
 
 2 Checked and found sound
 =========================

@@ -356,14 +356,15 @@ cycles, and the requirement's predictor-to-AR budget is unchanged.
 The input register and the code register form a two-entry slice with a registered
 code_ready. A code that arrives while the code register is full waits in the input
 register. It enters the code register at the edge at which the code before it moves
-to the active register, which is when the first row of that code's layer is loaded,
-or at the end token of a layer with no cluster. The layer registers of the new code
-are selected in the next cycle. A layer therefore starts as soon as the layer before
-it has issued its end token, and its first cluster enters the multiply 4 core
-cycles after the previous cluster, as every other cluster does. A layer of n
-clusters takes 4n core cycles, and a layer with none takes 4. A skid register of
-its own would add no rate, because the code register frees at most once every 4
-core cycles.
+to the active register, when the first row of that code's layer is loaded. The code
+of a layer with no cluster leaves at its end token, and the next code enters one
+cycle later. The layer registers of the new code are selected in the next cycle. A
+layer therefore starts as soon as the layer before it has issued its end token, and
+its first cluster enters the multiply 4 core cycles after the previous cluster, as
+every other cluster does. A layer of n clusters takes 4n core cycles, and a layer
+with none takes 4 (bench run short_layers measures 4.00, 4.00, 8.00 and 12.00 core
+cycles between markers at 0 to 3 clusters). A skid register of its own would add no
+rate, because the code register frees at most once every 4 core cycles.
 
 Each score and each layer-end token holds one of eight credits of the selector's
 pending queue from its issue until it is dropped at the compare or leaves the queue.
