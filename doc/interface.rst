@@ -196,14 +196,17 @@ value. Weight k of a predictor row sits at row bits [8k+7:8k]. Cluster c is sele
 when its score is at least THRESHOLD (signed 32-bit compare) and fewer than BUDGET
 clusters of this layer have been selected. Every cluster of the layer is scored,
 even after the budget is used. Scoring proceeds at one cluster per 4 core cycles,
-and a selected cluster that cannot be broadcast stalls the scorer. No cluster is
+also across layers: with the next code waiting at the port, a layer of n clusters
+takes 4n core cycles, and a layer with none takes 4. A selected cluster that cannot
+be broadcast stalls the scorer. No cluster is
 dropped except by a memory reset.
 
 An accepted code passes through an input register into the code register, which
-holds it until the scorer starts its layer. It enters the code register at the
-edge after the handshake when the code register is empty. A code accepted while
-the code register is full waits in the input register until the scorer has started
-the layer of the code ahead of it. At most two codes are therefore held behind the
+holds it until the first row of its layer is loaded, or until the end token of a
+layer with no cluster. It enters the code register at the edge after the handshake
+when the code register is empty. A code accepted while the code register is full
+waits in the input register and enters at the edge at which the code ahead of it
+leaves, or at the next edge after a layer with no cluster. At most two codes are therefore held behind the
 port, and codes are scored in the order of their handshakes. code_ready is driven
 from a register and does not depend on code_valid of the same cycle. It is 0 while
 the core side is in reset and while both registers hold a code. Because a handshake
