@@ -16,7 +16,12 @@ fetch_channel  2008a2a         27 of 30, 90.0%   17 of 20, 85.0%    66 s
 fetch_channel  input register  27 of 30, 90.0%   17 of 20, 85.0%    102 s
 cfe_top        2008a2a         26 of 30, 86.7%   19 of 20, 95.0%    456 s
 cfe_top        input register  26 of 30, 86.7%   20 of 20, 100%     708 s
+cfe_top        2f9bafd         26 of 30, 86.7%   20 of 20, 100%     670 s
 =============  ==============  ================  =================  ==========
+
+Row 2f9bafd is the landing check on the scorer's layer-boundary repair and the
+bench runs last_cluster and short_layers (-j 4). Its top draw left the same four
+partition survivors.
 
 The draw follows the synthesized design, so the top's draw changed with the
 scorer. Three mutants fell in the new input register and code_ready logic
