@@ -1183,7 +1183,14 @@ placement estimates, and one scan path between two scorer registers that its
 leaf buffers put on different branches missed hold by 4.4 ps at FF once routed
 (run top-signoff-k). The second round times the first round's routed database on
 its own extraction, with no clock edits and a hold margin of 5 ps, and added two
-hold buffers (run top-eco-q). The top then signs off in high, low and shift
-(run top-signoff-l). Over the hierarchy hold is met in every mode and corner,
-while core_clk's skew and insertion, channels 1 to 3's insertion in high and
-one setup class on axi_rvalid stay open (run flat-l).
+hold buffers (run top-eco-q). The top then signed off in high, low and shift
+(run top-signoff-l), and the same layout is release 1.0.
+
+With the scorer's layer-boundary repair the top was laid out again the same
+way (runs top-route-n, top-eco-r and top-eco-s). Its sign-off (run
+top-signoff-n) passes every check but four small items: one broadcast buffer's
+slew at SS, hold at FF in shift on scan_in[1], core_clk's port skew (50.2 ps)
+and one clock pin's slew at TT. Over the hierarchy the insertion of core_clk
+(594.6 ps) and of every channel clock (at most 689.4 ps) is met, while
+core_clk's skew (128.3 ps), the setup class on axi_rvalid and hold in shift on
+scan_in[1] stay open (run flat-n).

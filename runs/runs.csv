@@ -107,3 +107,11 @@ top-grt-k,2026-12-26 05:23,e2fe038+,cfe_top,global route of top-cts-k (overflow 
 top-cts-l,2026-12-26 06:34,1d44879+,cfe_top,tree stage with the root balance measured before its edits (skew over the hierarchy 135.2 to 118.6 ps; latest 613.4 to 597.2 ps; option left off),-292.5,,,-63.2,,,,,cfe_top_closure.rst
 top-grt-l,2026-12-26 07:17,1d44879+,cfe_top,global route of top-cts-l (overflow 0; skew 144.0 to 130.8 ps; latest 650.0 to 637.4 ps; not routed),,,,-31.3,0,,,,cfe_top_closure.rst
 full-e,2026-12-26 09:36,e2fe038,both,release 1.0: make signoff on a clean clone (9 of 12 steps; failed: top sign-off on routing by an OOM kill beside the --release run; flat timing and model comparison as pending) and signoff --release (SIGNOFF PASS at both levels; records equal),+5.9,0.0,+5.9,+6.1,0,0,74607,10059.7,cfe_top_closure.rst
+fc-route-k,2026-12-26 16:56,8d68e77,fetch_channel,rebuild of fc-route-j's configuration on this machine (SIGNOFF PASS; record 17 of 17 equal; the figures of fc-route-j),+18.3,0.0,+51.0,+8.0,0,0,21209,3187.0,cfe_top_closure.rst
+top-route-n,2026-12-26 18:58,8d68e77,cfe_top,route of the scorer's layer-boundary repair on fc-route-k's views (flow SPEF; repair rounds follow),-26.8,,,-21.4,0,0,,,cfe_top_closure.rst
+top-eco-r,2026-12-26 20:00,8d68e77,cfe_top,first repair round on top-route-n (setup +21.9 ps after its setup repair; hold +9.9 ps after its session in low; router violations 0),+21.9,,,+9.9,,0,,,cfe_top_closure.rst
+top-eco-s,2026-12-26 20:28,8d68e77,cfe_top,second repair round on top-eco-r's routed database (read +8.7 ps setup and +7.4 ps hold on top-eco-r's extraction; router violations 0),+8.7,,,+7.4,,0,,,cfe_top_closure.rst
+top-signoff-n,2026-12-26 21:15,8d68e77,cfe_top,full sign-off of top-eco-s with --record (SIGNOFF FAIL on four small items now pending: one pin's slew 324.6 ps; hold -9.5 ps in shift at FF; core_clk port skew 50.2 ps; one clock pin's slew 74.5 ps at TT),+8.7,0.0,+8.7,-9.5 (shift),0,0,75670,10189.3,cfe_top_closure.rst
+flat-n,2026-12-26 21:19,8d68e77,cfe_top,flat timing of top-eco-s (insertion met: core_clk 594.6 ps; channel clocks at most 689.4 ps; core_clk skew 128.3 ps; hold -1.9 ps in shift fast),-24.8,-1472.8,+8.7,-1.9 (shift),,,,,cfe_top_closure.rst
+model-h,2026-12-26 20:40,8d68e77,cfe_top,hand-off models of top-eco-s against flat timing (up to 42.1 ps setup and 88.5 ps hold in the functional modes),,,,,,,,,cfe_top_closure.rst
+checks-n,2026-12-26 21:30,8d68e77,cfe_top,project checks on top-eco-s (four-state; switching on RTL and netlists; scan shift 20 chains 46256 flops; floorplan at both levels; all pass with their faults caught),,,,,,,,,cfe_top_closure.rst

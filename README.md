@@ -12,11 +12,10 @@ the scorer, selector, tile buffers, APB registers and twelve 256 x 256 SRAMs.
 
 ![Routed top level](doc/images/cfe_top_routed.png)
 
-The routed top of release 1.0 (677.8 x 213.8 um, run full-e, whose netlist and DEF equal
-those of run top-eco-q byte for byte), made by
-`make top-picture PARTITION_VIEWS=$PWD/build/fetch_channel_be/views
+The routed top on the present RTL (677.8 x 213.8 um, the final database of run
+top-eco-s), made by `make top-picture PARTITION_VIEWS=$PWD/build/fetch_channel_be/views
 PICTURE_ODB=build/cfe_top_eco2/results/asap7/cfe_top/base/6_final.odb
-PICTURE_PNG=doc/images/cfe_top_routed.png`): eight partitions in the south row,
+PICTURE_PNG=doc/images/cfe_top_routed.png`: eight partitions in the south row,
 all twelve SRAMs upright in the north row, the logic band between them, cells
 coloured by unit. The clock distribution is in doc/images/cfe_top_clock.png
 (`make clock-picture`: trunk red, channel spines blue, regional gates' trees
@@ -26,123 +25,138 @@ and the placed partition in doc/images/fetch_channel_placed.png.
 
 ## Status
 
-**Release 1.0 is commit e2fe038.** `make signoff JOBS=8` on a clean checkout
-of it (run full-e, 4 h 36 min) built both levels to GDS, and `signoff run
---release` on that build gave **SIGNOFF PASS** at `fetch_channel` (28 checks)
-and at `cfe_top` (31 checks) in high, low and shift, each level's
-record in runs/signoff.csv equal. Its netlists and DEFs are byte for byte those of
-the work build's runs fc-route-j, top-route-i, top-eco-p and top-eco-q, so every
-figure below is the release run's and the same as those runs' figures. Later
-commits add records and two clock-tree options that are off by default and
-leave the build unchanged (trials top-cts-k and top-cts-l).
+The present RTL mends two faults of the scorer at the boundary between layers
+that release 1.0 has: the last cluster of a layer was scored with a corrupted
+sum when the next code followed at once, and layers of one and two clusters
+took 6 and 9 core cycles instead of 4 and 8 (record Scorer pacing at layer
+boundaries in runs/). The bench runs last_cluster and short_layers fail on
+release 1.0's RTL and pass on this one.
 
-Inside make signoff, the top's own sign-off step gave SIGNOFF FAIL on one
-check: the routing check's rule session for one tile was killed by the
-kernel's out-of-memory killer, while the top's --release run, started beside
-it on the same build, used the memory. The --release run passed that check,
-and so did `signoff run --only routing` on the build afterwards (record full-e
-in runs/cfe_top_closure.rst).
+The top was laid out again on this RTL (commit 8d68e77, whose RTL is this
+commit's) in the work build, with the steps of `make signoff` run one by one:
+the partition rebuilt from its unchanged configuration (run fc-route-k, the
+figures of fc-route-j), `make route-cfe_top` (top-route-n), the two repair
+rounds of `make eco-cfe_top` (top-eco-r, top-eco-s), the hand-off views and
+the sign-off of both levels. Every figure below comes from those runs unless
+it names another. This layout has not yet been rebuilt by `make signoff` on a
+clean checkout.
 
-The design is **not signed off** in the full sense: the sign-off command passes
-at both levels, but two of the project's own checks on the release database
-still miss, and so does the full-rate latency target, each with its figure and
-cause in signoff/pending. Flat timing over the hierarchy (`make flat-timing`)
-misses core_clk's skew (158.5 ps) and insertion (637.5 ps), channels 1 to 3's
-insertion in high (up to 709.0 ps) and setup in high (-25.0 ps on axi_rvalid
-into the partitions' trackers); it meets hold in every mode and corner. The
-hand-off models differ from flat timing by more than the 10 ps allowed
-(`make model-compare`). A channel keeps full rate up to a read latency of 511
-channel cycles, one short of the target of 4 x TRACKER_ENTRIES. The switching
-test, scan shift through all 20 chains, the four-state run and the floorplan
-check pass on the release database.
+The partition gives **SIGNOFF PASS** (28 checks, record equal). The top gives
+**SIGNOFF FAIL** in run top-signoff-n, with 27 checks passed and four small
+misses, each in signoff/pending with its figure, so that a run with the
+present pending list reads SIGNOFF OPEN: one pin's slew at SS (324.6 ps
+against 320, a BUFx2 on the desc_addr[20] broadcast), hold at FF in shift
+(-9.5 ps on scan_in[1] into channel 0's scan input), core_clk's port skew at
+SS (50.2 ps against 50, 2 of 1,545 port registers) and one clock pin's slew
+at TT (74.5 ps against 60). A third repair round on this database is the next
+step. The design is therefore **not signed off**.
 
-The final database comes from two repair rounds on the routed top of
-top-route-i (`make eco-cfe_top`). The first (run top-eco-p) edits the clock
-(two further delay stages in front of each switch's source-clock registers
-for mem_hi_clk's port skew, a clock buffer of their own for register loads
-far from their leaf driver for the clock slew) and repairs slew, setup and
-hold, in mode high and in a hold session in mode low. The second round (run
-top-eco-q) times the first round's routed database on its own extraction and
-adds two hold buffers.
+Over the hierarchy (`make flat-timing`, run flat-n) this layout meets the
+insertion targets of core_clk (594.6 ps) and of every channel clock (at most
+689.4 ps), which release 1.0 missed. core_clk's skew (128.3 ps), setup in
+high (-24.8 ps on axi_rvalid into the partitions' trackers) and hold in shift
+at the fast corner (-1.9 ps, the scan_in[1] path above) still miss. The
+hand-off models differ from flat timing by more than the 10 ps allowed (`make
+model-compare`, run model-h). A channel keeps full rate up to a read latency
+of 511 channel cycles, one short of the target of 4 x TRACKER_ENTRIES. The
+switching test, scan shift through all 20 chains, the four-state run and the
+floorplan check pass on this layout.
+
+**Release 1.0 is commit e2fe038** (run full-e): `make signoff` on a clean
+checkout of it and `signoff run --release` gave SIGNOFF PASS at both levels
+with the previous scorer, and its flat timing and model comparison missed as
+recorded in runs/cfe_top_closure.rst. It contains the two scorer faults
+above.
+
+The final database comes from two repair rounds on the routed top
+(`make eco-cfe_top`). The first (top-eco-r) edits the clock (two further
+delay stages in front of each switch's source-clock registers for
+mem_hi_clk's port skew, a clock buffer of their own for register loads far
+from their leaf driver for the clock slew) and repairs slew, setup and hold,
+in mode high and in a hold session in mode low. The second round (top-eco-s)
+times the first round's routed database on its own extraction and repairs the
+hold endpoints left.
 
 | Target (specification) | Goal | Measured | Source |
 | --- | --- | --- | --- |
-| Partition setup, slow corner, routed | >= 0 | +18.3 ps (high), +51.0 ps (low), +723.6 ps (shift) | full-e |
-| Partition hold, fast corner, routed | >= 0 | +8.0 ps in every mode, with the AXI inputs held 85 and 90 ps early in shift | full-e |
-| Partition static IR drop | <= 1.0% | 0.36% | full-e |
-| Partition DRC, LVS, overflow | 0 | 0, 0, 0 | full-e |
+| Partition setup, slow corner, routed | >= 0 | +18.3 ps (high), +51.0 ps (low), +723.6 ps (shift) | fc-route-k |
+| Partition hold, fast corner, routed | >= 0 | +8.0 ps in every mode, with the AXI inputs held 85 and 90 ps early in shift | fc-route-k |
+| Partition static IR drop | <= 1.0% | 0.36% | fc-route-k |
+| Partition DRC, LVS, overflow | 0 | 0, 0, 0 | fc-route-k |
 | Partition insertion (mean arrival, slow) | within budget | core_clk 186 ps (fc-route-b), channel clock 231.2 ps (fc-route-j) | fc-route-b, fc-route-j |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 28 checks passed | full-e |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 31 checks passed | full-e |
-| Top setup, routed | >= 0 | SS +5.9 ps (high and low), TT +179.3 ps, FF +236.6 ps; shift +566.6 ps at SS | full-e |
-| Top hold, routed | >= 0 | SS +20.2 ps, TT +17.9 ps (shift +17.7), FF +6.8 ps (shift +6.1) | full-e |
-| Top global route overflow, router violations | 0 | 0, 0 | full-e |
-| Top DRC | 0 beyond the stock classes | 0 (137,347 stock markers) | full-e |
-| Top LVS | clean | clean | full-e |
-| Top static IR drop | <= 2.0% | 0.97% (6.8 mV) on VDD, 0.95% on VSS | full-e |
-| Top power at the workload's activity | - | 208.5 mW (SRAMs taken at 6 mW each) | full-e |
-| Top port registers from the mean | <= 50 ps | core_clk 47.4 ps, mem_hi_clk 31.6 ps at SS; mem_lo_clk 42.1 ps (at most 100) | full-e |
-| Top clock pin slew at TT | <= 60 ps | 56.9 ps, 0 of 11,204 pins over | full-e |
-| Top electrical | 0 | 0 slew and capacitance pins over in every mode and corner (worst slew 317.8 ps at SS, limit 320) | full-e |
-| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 637.5 ps, skew 158.5 ps (misses) | full-e, `make flat-timing` |
-| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | skew 68.3 to 70.9 ps; latest 690.1 to 699.9 ps and 702.4 to 709.0 ps on channels 1 to 3 in high (miss), 658.6 to 692.0 ps in low | full-e, `make flat-timing` |
-| Flat timing over the hierarchy, routed | >= 0 | setup -25.0 ps (high, slow, 172 endpoints, axi_rvalid into the partitions' trackers, miss), +5.9 ps (low), +373.7 ps (shift); hold met in every mode and corner: +6.8 ps at fast in high and low, +3.1 ps in shift (the partitions' synchronizer first stages unchecked in shift, on the ground of the scan shift with off-chain flops at X) | full-e, `make flat-timing` |
-| Hand-off models against flat timing | within 10 ps | up to 43.4 ps setup and 88.4 ps hold in the functional modes, 99.3 ps setup and 91.0 ps hold in shift, 409.8 to 630.9 ps on mem_rst_n (misses): a model's arc holds one value, between the nominal and the late path, so hold read from it is optimistic, and the asynchronous bound is referred to the internal clock | full-e, `make model-compare` |
-| Tile rate, sustained workload | >= 95% | 99.25% | bench, full-e |
-| Score interval | <= 4.0 cycles | 4.0 | bench, full-e |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, record equal | fc-route-k |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks passed, four items over (below), each pending | top-signoff-n |
+| Top setup, routed | >= 0 | SS +8.7 ps (high and low), TT +157.1 ps, FF +211.9 ps; shift +555.9 ps at SS | top-signoff-n |
+| Top hold, routed | >= 0 | SS +23.6 ps, TT +16.3 ps, FF +7.3 ps in high and low; shift +10.2, +6.9 and -9.5 ps (miss, scan_in[1] into channel 0) | top-signoff-n |
+| Top global route overflow, router violations | 0 | 0, 0 | top-route-n, top-eco-s |
+| Top DRC | 0 beyond the stock classes | 0 (138,510 stock markers) | top-signoff-n |
+| Top LVS | clean | clean | top-signoff-n |
+| Top static IR drop | <= 2.0% | 0.97% (6.8 mV) on VDD, 0.91% on VSS | top-signoff-n |
+| Top power at the workload's activity | - | 208.9 mW (SRAMs taken at 6 mW each) | top-signoff-n |
+| Top port registers from the mean | <= 50 ps | core_clk 50.2 ps (miss, 2 of 1,545), mem_hi_clk 26.8 ps at SS; mem_lo_clk 28.4 ps (at most 100) | top-signoff-n |
+| Top clock pin slew at TT | <= 60 ps | 74.5 ps at one pin (miss, 1 of 11,340) | top-signoff-n |
+| Top electrical | 0 | slew: one pin at SS, 324.6 ps against 320 (miss); capacitance 0 over | top-signoff-n |
+| core_clk over the hierarchy (slow) | insertion <= 600 ps, skew <= 100 ps | insertion 594.6 ps, skew 128.3 ps (miss) | flat-n, `make flat-timing` |
+| Channel clocks over the hierarchy (slow) | latest <= 700 ps, skew <= 80 ps | latest 671.8 to 689.4 ps, skew 68.6 to 70.2 ps | flat-n, `make flat-timing` |
+| Flat timing over the hierarchy, routed | >= 0 | setup -24.8 ps (high, slow, 158 endpoints, axi_rvalid into the partitions' trackers, miss), +8.7 ps (low), +353.1 ps (shift); hold +7.3 ps at fast in high and low, -1.9 ps in shift at fast (miss, one endpoint) | flat-n, `make flat-timing` |
+| Hand-off models against flat timing | within 10 ps | up to 42.1 ps setup and 88.5 ps hold in the functional modes, 89.7 ps setup and 90.2 ps hold in shift, 417.3 to 626.1 ps on mem_rst_n (misses): a model's arc holds one value, between the nominal and the late path, so hold read from it is optimistic, and the asynchronous bound is referred to the internal clock | model-h, `make model-compare` |
+| Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-n |
+| Score interval | <= 4.0 cycles | 4.0; across layers 4.00, 4.00, 8.00 and 12.00 cycles a layer of 0 to 3 clusters | bench runs score and short_layers |
 | Full rate up to a read latency of 4 x TRACKER_ENTRIES channel cycles | 512 cycles at 128 entries | 511 cycles (miss): 100% at 511, 99.833% of cycles carry a beat at 512. ARVALID is registered and cannot be withdrawn, so an entry freed at a first beat reaches an AR handshake one cycle later | partition bench run full_rate |
-| Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-e |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | full-e, runs/coverage.rst |
-| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 (86.7%, control 100%) | full-e, runs/mutants.rst |
-| Channels between partitions | <= 12 um | 11.772 um | floorplan check, full-e |
-| Floorplan check | pass | both levels pass every item (partition start utilization 55.6% of 4,589 um2, target 55 to 61%); planted pin_order, orientation and gap faults caught | full-e |
-| SLVT share | <= 25% of cells | partition 10.9% of 21,209; top 18.9% of 74,607 | full-e |
-| Cells, top own logic (size check at 54,000) | - | 47,797 synthesis, 74,607 routed | full-e |
-| Top cell area | - | 10,059.7 um2 (utilisation 58.9%) | full-e |
-| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-route-d, top-route-f, top-eco-l, top-eco-p and top-eco-q, and of release 1.0 | `make switching`, `make switching-netlist` |
-| Scan shift | every chain | all 20 chains (46,120 flops, 3,876 shift cycles) on the release netlists (1,491 s); the partition's two chains, also with its 48 off-chain flops held at X; planted cut, swap and unknown faults caught | `make scan-checks` |
-| Four-state run | no unknown control output after reset | pass at both levels; planted reset faults caught | full-e |
+| Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-n |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-n, fc-route-k, runs/coverage.rst |
+| Mutants killed | - | partition 27 of 30 and 17 of 20, top 26 of 30 and 20 of 20 (86.7%, control 100%) | top-signoff-n, runs/mutants.rst |
+| Channels between partitions | <= 12 um | 11.772 um | floorplan check, checks-n |
+| Floorplan check | pass | both levels pass every item (partition start utilization 55.6% of 4,589 um2, target 55 to 61%); planted pin_order, orientation and gap faults caught | checks-n |
+| SLVT share | <= 25% of cells | partition 10.9% of 21,209 (fc-route-j); top 18.9% of 74,607 (full-e), not read again for top-eco-s | fc-route-j, full-e |
+| Cells, top own logic (size check at 54,000) | - | 48,576 synthesis, 45,579 logic cells, 75,670 placed | top-signoff-n |
+| Top cell area | - | 10,189.3 um2 (utilisation 59.0%) | top-signoff-n |
+| Set-point switching test | 100 per partition, no loss, no pulse < 0.5 ns | 2,840 switches, no loss, shortest pulse 0.500 ns, on RTL and on the netlists of top-eco-s and of the earlier top layouts | `make switching`, `make switching-netlist`, checks-n |
+| Scan shift | every chain | all 20 chains (46,256 flops, 3,876 shift cycles) on top-eco-s's netlists (1,763 s); the partition's two chains, also with its 48 off-chain flops held at X; planted cut, swap and unknown faults caught | `make scan-checks`, checks-n |
+| Four-state run | no unknown control output after reset | pass at both levels, with core_rst_n held 50 ns beside apb_rst_n; planted reset faults caught | checks-n |
 
 ## Closed and open
 
 Closed: the specification and interface (doc/), the design review with its
-rounds on the plan, the later changes and the clock plan (K1 to K7, N1 to N8),
-two Murphi models (`make model`), the Python reference model, full-size RTL of
-both levels, the function checks at both levels (bench, coverage, mutants,
-gatesim, rtl, equivalence), the four-state run, the switching test on RTL and
-on the routed netlists, scan shift through all 20 chains, flat timing of the
-hierarchy and the model comparison (scripts with planted faults), the
-partition's full sign-off, and the top's full sign-off (top-signoff-l, and
-release 1.0 with --release in run full-e): the
-designed clock distribution, routing without violations, DRC, LVS, IR drop,
-capacitance and slew, port skew and clock slew, setup and hold in every mode
-and corner; over the hierarchy, hold in every mode and corner and both channel
-clocks' skew (flat-l); the floorplan check at both levels; the hand-off views
-under version control (views/cfe_top) and the integration notes.
+rounds on the plan, the later changes, the clock plan and the scorer's
+layer-boundary repair (K1 to K7, N1 to N8, P1), two Murphi models (`make
+model`), the Python reference model, full-size RTL of both levels, the
+function checks at both levels (bench, coverage, mutants, gatesim, rtl,
+equivalence), the four-state run, the switching test on RTL and on the routed
+netlists, scan shift through all 20 chains, flat timing of the hierarchy and
+the model comparison (scripts with planted faults), the partition's full
+sign-off, release 1.0 with --release at both levels (run full-e), and on the
+present layout the top's routing, DRC, LVS, IR drop, capacitance, setup in
+every mode and corner, hold in high and low, both insertion targets over the
+hierarchy and the channel clocks' skew; the floorplan check at both levels;
+the hand-off views under version control (views/cfe_top, from top-eco-s) and
+the integration notes.
 
-Open, each with its figure and cause in signoff/pending. Over the hierarchy
-(`make flat-timing`, runs flat-l and full-e): core_clk skew 158.5 ps and insertion 637.5
-ps (the tile buffer's row 2 registers land late behind two root balance
-buffers, chosen by their region's 9 ungated registers), channels 1 to 3 at up to 709.0 ps in high, and setup
--25.0 ps in high on axi_rvalid into the partitions' trackers (the path that
-carries the partition's hold padding for shift, timed from a reference pin
-with no reconvergence credit). The hand-off models differ from flat timing
-by up to 88.4 ps in hold, optimistic: a Liberty arc holds one value, and
-write_timing_model's lies between the nominal and the late path (runs model-g and full-e); the top's sign-off
-reads the partition's views the same way, and flat timing, which reads the
-partition's netlist, meets hold. Full rate holds up to a read latency of 511
-channel cycles at 128 tracker entries, one short of 4 x TRACKER_ENTRIES, because
-the registered ARVALID gives a release delay of one cycle (partition bench run
-full_rate). The switch registers of the channel clocks
-are still placed at their partitions' AXI registers by delay stages (290
-buffers in top-route-i, and 32 more from the first repair round), since no
-level of the spines lies that late (specification, section 9.3). Release 1.0
-is made from commit e2fe038 (run full-e), with these items open. The core_clk
-items have had three attempts at the tree stage after the designed
-distribution: the root balance (top-cts-i, top-cts-j), the balance judged
+Open, each with its figure and cause in signoff/pending. The top's sign-off
+on the present layout (top-signoff-n): one pin's slew at SS, hold at FF in
+shift on scan_in[1], core_clk's port skew (50.2 ps) and one clock pin's slew
+at TT, left for a third repair round. Over the hierarchy (`make flat-timing`,
+run flat-n): core_clk skew 128.3 ps, setup -24.8 ps in high on axi_rvalid
+into the partitions' trackers (the path that carries the partition's hold
+padding for shift, timed from a reference pin with no reconvergence credit)
+and hold -1.9 ps in shift at the fast corner. The hand-off models differ from
+flat timing by up to 88.5 ps in hold, optimistic: a Liberty arc holds one
+value, and write_timing_model's lies between the nominal and the late path
+(run model-h); the top's sign-off reads the partition's views the same way,
+and flat timing, which reads the partition's netlist, meets hold in high and
+low. Full rate holds up to a read latency of 511 channel cycles at 128
+tracker entries, one short of 4 x TRACKER_ENTRIES, because the registered
+ARVALID gives a release delay of one cycle (partition bench run full_rate).
+An engine that offers each code exactly 4 cycles after its previous
+handshake gets one layer every 5 cycles on layers of 0 or 1 cluster, because
+code_ready rises only every other cycle while the code register is full
+(design review row P2). The switch registers of the channel clocks are still
+placed at their partitions' AXI registers by delay stages, since no level of
+the spines lies that late (specification, section 9.3). The core_clk items
+have had three attempts at the tree stage after the designed distribution on
+release 1.0's RTL: the root balance (top-cts-i, top-cts-j), the balance judged
 through the gates (top-cts-k) and measured before its edits (top-cts-l, 118.6
-ps of skew at the tree stage and 130.8 ps at global route). None is routed
-yet.
+ps of skew at the tree stage and 130.8 ps at global route). None is routed.
 Known weak points of the benches are listed in runs/mutants.rst and in the
 design review.
 
