@@ -77,5 +77,8 @@ the four survivors being the partition's known ones (Mutant runs and the
 remaining survivors).
 
 The change adds four pending entries of 33 bits to the selector and one credit
-bit to the scorer. The top is laid out again on it (run top-route-n,
-Top-level closure).
+bit to the scorer. The top was laid out again on it (runs top-route-n to
+top-signoff-n, recorded with the top's closure runs): the synthesized top grew
+from 47,797 to 48,576 cells, and its sign-off missed four small items: the clock
+slew and port skew of two scorer registers, one broadcast buffer's slew and
+hold on one scan input.
