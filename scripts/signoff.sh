@@ -6,7 +6,7 @@
 # Usage: scripts/signoff.sh [--jobs N]
 #
 # Builds the partition to GDS and its views, signs it off, builds the top
-# against those views to GDS, runs its two repair rounds, writes its
+# against those views to GDS, runs its three repair rounds, writes its
 # hand-off views, signs it off, and runs the project's own checks on the
 # results. Steps that need nothing of each other run side by side: the RTL
 # checks from the start, the partition's sign-off beside the top's route,

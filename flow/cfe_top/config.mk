@@ -238,6 +238,13 @@ export ECO_HOLD_MODE_MARGIN   = 10
 # register clock loads get a buffer of their own (eco.tcl)
 export ECO_SWITCH_SOURCE_STAGES = 2
 export ECO_CLOCK_LEAF_UM      = 60
+# Clock nets whose register loads go behind a further delay stage, and
+# cells given another master (instance and master pairs); the third round
+# names them (Makefile, ECO3_ARGS). ECO_NAME prefixes the names of the
+# round's clock buffers, which differ from round to round.
+export ECO_CLOCK_DELAY_NETS  ?=
+export ECO_RESIZE            ?=
+export ECO_NAME              ?= eco
 # incremental: only the nets that the round changes are routed again, the
 # others keep their wires; full: every signal wire is removed and the top is
 # routed again (eco.tcl)

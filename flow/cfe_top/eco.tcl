@@ -39,7 +39,24 @@ set leaves 0
 if {$::env(ECO_CLOCK_LEAF_UM) > 0} {
   set leaves [eco_clock_leaves $::env(ECO_CLOCK_LEAF_UM) $::env(MACRO_CLOCK_BUFFER)]
 }
-utl::info FLW 967 "ECO: $stages switch delay stages and $leaves clock leaf buffers added."
+set delays 0
+if {[llength $::env(ECO_CLOCK_DELAY_NETS)]} {
+  set delays [eco_clock_delay $::env(ECO_CLOCK_DELAY_NETS) $::env(MACRO_CLOCK_BUFFER)]
+}
+utl::info FLW 967 "ECO: $stages switch delay stages, $leaves clock leaf buffers and $delays clock delay stages added."
+
+# Cells given another master by name (ECO_RESIZE: instance and master
+# pairs), for a pin that the repairs leave over a limit (run top-signoff-n:
+# place17547, a BUFx2 on the desc_addr[20] broadcast, drove 48.8 fF to
+# 324.6 ps of slew at SS against 320; repair_design left it as it was in
+# the second round).
+foreach {name master} $::env(ECO_RESIZE) {
+  if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+    utl::error FLW 971 "ECO: no cell $name to resize."
+  }
+  replace_cell $name $master
+  utl::info FLW 972 "ECO: $name resized to $master."
+}
 
 # The parasitics follow the clock edits: every net from placement, and over
 # that the extraction of each net that the edits left as it was. (Edited

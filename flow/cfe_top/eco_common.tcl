@@ -156,9 +156,39 @@ proc eco_clock_leaves {reach master} {
     }
     if {[llength $far]} {
       utl::info FLW 966 "ECO: [llength $far] of [llength $loads] register loads of [$net getName] beyond $reach um from its driver, behind a buffer of their own."
-      eco_clock_split $net $far $master eco_clock_leaf$count
+      eco_clock_split $net $far $master $::env(ECO_NAME)_clock_leaf$count
       incr count
     }
+  }
+  return $count
+}
+
+# The register clock loads of each clock net named move behind one further
+# buffer of MASTER, which delays their clock by that stage (run
+# top-signoff-n: the input_code registers behind clock gate gated4_95 stood
+# 48.1 to 50.2 ps before the mean arrival of core_clk at SS, where sign-off's
+# port skew allows 50).
+proc eco_clock_delay {names master} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      utl::error FLW 968 "ECO: no clock net $name."
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+          [regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} {
+      utl::error FLW 969 "ECO: clock net $name has no register loads."
+    }
+    eco_clock_split $net $loads $master $::env(ECO_NAME)_clock_delay$count
+    utl::info FLW 970 "ECO: [llength $loads] register loads of $name behind a further delay stage."
+    incr count
   }
   return $count
 }
