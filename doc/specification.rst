@@ -1174,8 +1174,8 @@ registers 114 ps after the core mean, and core_clk skew over the hierarchy, wher
 the regional trees still differ by up to 165 ps before the root taps. The
 channel clocks' switch registers keep their delay stages (section 9.3).
 
-The top's final database comes from two repair rounds on the routed top of run
-top-route-i (make eco-cfe_top). The first edits the clock (section 9.3, and a
+Release 1.0's final database came from two repair rounds on the routed top of
+run top-route-i (make eco-cfe_top). The first edits the clock (section 9.3, and a
 buffer of their own for register loads more than 60 um from their leaf driver)
 and repairs slew, setup and hold at the slow and fast corners in mode high, with
 a hold session in mode low (run top-eco-p). It reads the nets that it creates on
@@ -1187,10 +1187,16 @@ hold buffers (run top-eco-q). The top then signed off in high, low and shift
 (run top-signoff-l), and the same layout is release 1.0.
 
 With the scorer's layer-boundary repair the top was laid out again the same
-way (runs top-route-n, top-eco-r and top-eco-s). Its sign-off (run
-top-signoff-n) passes every check but four small items: one broadcast buffer's
-slew at SS, hold at FF in shift on scan_in[1], core_clk's port skew (50.2 ps)
-and one clock pin's slew at TT. Over the hierarchy the insertion of core_clk
-(594.6 ps) and of every channel clock (at most 689.4 ps) is met, while
-core_clk's skew (128.3 ps), the setup class on axi_rvalid and hold in shift on
-scan_in[1] stay open (run flat-n).
+way (runs top-route-n, top-eco-r and top-eco-s), and two further rounds
+followed. The third (run top-eco-t) resizes the one broadcast buffer over the
+slew limit, gives the one register clock load beyond 60 um of its leaf driver
+a buffer of its own, puts a further delay stage in front of the input_code
+registers that stood earliest against core_clk's mean, and repairs hold in a
+session in mode shift. The fourth (run top-eco-u) is the second round again,
+for the one scan path that the third round read on placement estimates of its
+new clock net. The top then signed off in high, low and shift (run
+top-signoff-p), with hold at FF in shift (+1.4 ps, scan_in[1]) its thinnest
+figure. Over the hierarchy the insertion of core_clk (594.6 ps) and of every
+channel clock (at most 689.4 ps) and hold in every mode are met, while
+core_clk's skew (128.3 ps) and the setup class on axi_rvalid stay open (run
+flat-p).

@@ -115,3 +115,11 @@ top-signoff-n,2026-12-26 21:15,8d68e77,cfe_top,full sign-off of top-eco-s with -
 flat-n,2026-12-26 21:19,8d68e77,cfe_top,flat timing of top-eco-s (insertion met: core_clk 594.6 ps; channel clocks at most 689.4 ps; core_clk skew 128.3 ps; hold -1.9 ps in shift fast),-24.8,-1472.8,+8.7,-1.9 (shift),,,,,cfe_top_closure.rst
 model-h,2026-12-26 20:40,8d68e77,cfe_top,hand-off models of top-eco-s against flat timing (up to 42.1 ps setup and 88.5 ps hold in the functional modes),,,,,,,,,cfe_top_closure.rst
 checks-n,2026-12-26 21:30,8d68e77,cfe_top,project checks on top-eco-s (four-state; switching on RTL and netlists; scan shift 20 chains 46256 flops; floorplan at both levels; all pass with their faults caught),,,,,,,,,cfe_top_closure.rst
+top-eco-t,2026-12-26 22:54,8d68e77,cfe_top,third repair round on top-eco-s's routed database (place17547 to BUFx4f; a leaf buffer for the one clock load 102 um from its driver; a delay stage on the four leaf nets of the input_code registers behind gated4_95; a hold session in shift: 3 hold buffers; router violations 0),+8.7,,,+10.6,,0,,,cfe_top_closure.rst
+top-signoff-o,2026-12-26 23:50,8d68e77,cfe_top,full sign-off of top-eco-t (SIGNOFF FAIL: 29 passed; the four items of top-signoff-n cleared; hold -7.9 ps at FF on the scan path into the register behind the new leaf buffer),+8.7,0.0,+8.7,-7.9,0,0,75678,10190.8,cfe_top_closure.rst
+flat-o,2026-12-26 23:20,8d68e77,cfe_top,flat timing of top-eco-t (hold +8.0 ps in shift fast; -7.9 ps in high and low fast; setup and clocks as flat-n),-24.8,-1472.7,+8.7,-7.9,,,,,cfe_top_closure.rst
+top-eco-u,2026-12-27 00:05,8d68e77,cfe_top,fourth repair round on top-eco-t's routed database (the second round's settings: 2 hold buffers on the scan path into select_active; router violations 0),+8.7,,,+9.3,,0,,,cfe_top_closure.rst
+top-signoff-p,2026-12-27 01:06,8d68e77,cfe_top,full sign-off of top-eco-u with --record: SIGNOFF PASS (30 checks),+8.7,0.0,+8.7,+1.4 (shift),0,0,75680,10191.0,cfe_top_closure.rst
+flat-p,2026-12-27 00:25,8d68e77,cfe_top,flat timing of top-eco-u (hold met in every mode: +8.0 ps at fast; setup -24.8 ps in high slow; core_clk skew 128.3 ps; insertion met),-24.8,-1472.7,+8.7,+8.0,,,,,cfe_top_closure.rst
+model-i,2026-12-27 00:35,8d68e77,cfe_top,hand-off models of top-eco-u against flat timing (up to 42.1 ps setup and 88.5 ps hold in the functional modes; the figures of model-h),,,,,,,,,cfe_top_closure.rst
+checks-o,2026-12-27 01:05,8d68e77,cfe_top,project checks on top-eco-u (four-state; switching on the netlists; scan shift 20 chains 46256 flops; floorplan at both levels; all pass with their faults caught),,,,,,,,,cfe_top_closure.rst

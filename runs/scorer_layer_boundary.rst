@@ -81,4 +81,5 @@ bit to the scorer. The top was laid out again on it (runs top-route-n to
 top-signoff-n, recorded with the top's closure runs): the synthesized top grew
 from 47,797 to 48,576 cells, and its sign-off missed four small items: the clock
 slew and port skew of two scorer registers, one broadcast buffer's slew and
-hold on one scan input.
+hold on one scan input. Two further repair rounds cleared them, and the top
+gave SIGNOFF PASS (runs top-eco-t to top-signoff-p).
