@@ -56,8 +56,9 @@ keeps full rate up to a read latency of 511 channel cycles, one short of the
 target of 4 x TRACKER_ENTRIES. An engine that offers each code exactly 4
 cycles after its previous handshake gets one layer every 5 cycles on layers of
 0 or 1 cluster (design review row P2). Each of the others is in
-signoff/pending with its cause. The switching test, scan shift through all 20 chains, the
-four-state run and the floorplan check pass on this layout (run checks-o).
+signoff/pending with its cause. The switching test, scan shift through all
+20 chains, the four-state run and the floorplan check pass on this layout
+(run checks-o).
 
 **Release 1.0 is commit e2fe038** (run full-e): `make signoff` on a clean
 checkout of it and `signoff run --release` gave SIGNOFF PASS at both levels
