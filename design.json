@@ -60,7 +60,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
-      "+test=score,short_layers",
+      "+test=score,short_layers,paced_codes",
       "+test=low_rate",
       "+test=mixed_rate",
       "+test=errors",

@@ -33,6 +33,7 @@ OP_CODE_GAPS = 14
 OP_TEST_MODE = 15
 OP_INTERVAL_START = 16
 OP_CHECK_INTERVAL = 17
+OP_CODE_PACE = 19
 
 EXPECT_END = 0
 EXPECT_TILE = 1
@@ -136,7 +137,8 @@ class Case:
     def random_code(self):
         return cfe.pack([self.random.randint(-128, 127) for _ in range(32)], 8)
 
-    def code(self, layer, code=None, probe=False):
+    def code(self, layer, code=None, probe=False, pace=0):
+        """One code; a pace above 0 offers it exactly that many cycles after the last handshake."""
         if code is None:
             code = self.random_code()
         events = self.model.accept_code(layer, code)
@@ -150,7 +152,7 @@ class Case:
             else:
                 self.expect.append(line(EXPECT_MARKER, x=layer, a=event["count"], b=event["clusters"],
                                         c=self.codes, data=event["positions"]))
-        self.program.append(line(OP_CODE, x=1 if probe else 0, a=layer, data=code))
+        self.program.append(line(OP_CODE, x=(pace << 8) | (1 if probe else 0), a=layer, data=code))
         self.codes += 1
         return events
 
@@ -167,6 +169,10 @@ class Case:
 
     def code_gaps(self, percent):
         self.program.append(line(OP_CODE_GAPS, a=percent))
+
+    def code_pace(self, cycles):
+        """Offer each code exactly this many cycles after the last handshake (0: as code_gaps says)."""
+        self.program.append(line(OP_CODE_PACE, a=cycles))
 
     def interval_start(self):
         self.program.append(line(OP_INTERVAL_START))
@@ -737,9 +743,35 @@ def case_short_layers():
     return case
 
 
+def case_paced_codes():
+    case = Case("paced_codes", 16)
+    for clusters, pace in ((0, 4), (1, 4), (2, 4), (2, 8)):
+        case.set_layer(clusters, threshold=HIGHEST, budget=1, first=0, count=clusters,
+                       base=0x03000000 + clusters * 0x00100000)
+        case.code_pace(pace)
+        case.interval_start()
+        for _ in range(32):
+            case.code(clusters)
+        case.wait_events()
+        case.check_interval(clusters, skip=4, count=24, bound=4 * max(clusters, 1))
+
+    # mixed layers, each code offered as the layer before it ends
+    case.code_pace(0)
+    case.interval_start()
+    previous = 2
+    for _ in range(40):
+        clusters = case.random.randrange(3)
+        case.code(clusters, pace=4 * max(previous, 1))
+        previous = clusters
+    case.wait_events()
+    case.check_interval(2, skip=4, count=32, bound=0)
+    case.check_counts()
+    return case
+
+
 CASES = [case_workload, case_score, case_low_rate, case_mixed_rate, case_errors, case_budgets,
          case_table_load, case_core_reset, case_mem_reset, case_apb_reset, case_reset_min, case_latency,
-         case_switching, case_last_cluster, case_short_layers]
+         case_switching, case_last_cluster, case_short_layers, case_paced_codes]
 
 
 # ----------------------------------------------------------------------------

@@ -58,6 +58,7 @@ module cfe_top_tb;
   localparam int OP_INTERVAL_START = 16;
   localparam int OP_CHECK_INTERVAL = 17;
   localparam int OP_NEXT_TEST      = 18;
+  localparam int OP_CODE_PACE      = 19;
 
   localparam int EXPECT_END     = 0;
   localparam int EXPECT_TILE    = 1;
@@ -665,14 +666,19 @@ module cfe_top_tb;
   logic [255:0] code_queue_data [0:CODE_DEPTH-1];
   logic [2:0]   code_queue_layer [0:CODE_DEPTH-1];
   logic         code_queue_probe [0:CODE_DEPTH-1];
+  int           code_queue_pace [0:CODE_DEPTH-1];
   int           code_pushed = 0;
   int           code_taken = 0;
   int           code_gap = 0;
+  int           code_pace = 0;
+  longint       code_handshake_cycle = 0;
   logic         code_ready_seen = 1'b0;
   int           core_reset_cycles = 0;
   real          code_handshake_time = 0.0;
 
   always @(negedge core_tick) begin
+    int pace;
+
     core_cycle++;
     if (!core_rst_n)
       core_reset_cycles++;
@@ -688,6 +694,7 @@ module cfe_top_tb;
           probe_armed[ch] = 1'b1;
       end
       code_taken++;
+      code_handshake_cycle = core_cycle;
       progress_cycle = core_cycle;
     end
     if (run_started && core_reset_cycles > 3 && code_ready)
@@ -695,10 +702,18 @@ module cfe_top_tb;
     if (scan_out != '0)
       fail("scan_out not 0 while scan_en is 0");
     code_ready_seen = code_ready;
+    pace = code_queue_pace[code_taken % CODE_DEPTH] > 0 ? code_queue_pace[code_taken % CODE_DEPTH] : code_pace;
 
     if (!core_rst_n) begin
       code_valid = 1'b0;
       code_taken = code_pushed;
+    end else if (code_taken < code_pushed && pace > 0) begin
+      // paced: the next code is first offered at the edge pace cycles after
+      // the last handshake, then held until taken
+      code_valid = (code_valid && code_handshake_cycle != core_cycle)
+                || core_cycle - code_handshake_cycle >= longint'(pace - 1);
+      code_data = code_queue_data[code_taken % CODE_DEPTH];
+      code_layer = code_queue_layer[code_taken % CODE_DEPTH];
     end else if (code_taken < code_pushed && (code_valid || int'($urandom_range(99)) >= code_gap)) begin
       code_valid = 1'b1;
       code_data = code_queue_data[code_taken % CODE_DEPTH];
@@ -1259,27 +1274,38 @@ module cfe_top_tb;
   endtask
 
   // Mean interval between layer-end markers of one group of codes, from the
-  // marker a given number after the group's start
+  // marker a given number after the group's start. A bound of 0 stands for
+  // 4 cycles per cluster of each layer (4 for a layer of none), for groups
+  // of mixed layers.
   task automatic check_interval(input logic [383:0] command);
     int  clusters;
     int  first;
     int  count;
-    int  bound;
+    real bound;
     real interval;
     real mean;
     real shortest;
     real longest;
-    string noun;
+    string label;
 
     clusters = int'(command[375:352]);
-    noun = clusters == 1 ? "cluster" : "clusters";
+    label = clusters == 1 ? "layers of 1 cluster" : $sformatf("layers of %0d clusters", clusters);
+    if (code_pace > 0)
+      label = {label, $sformatf(", codes offered %0d cycles after the last handshake", code_pace)};
     first = interval_base + int'(command[351:320]);
     count = int'(command[319:288]);
-    bound = int'(command[287:256]);
+    bound = real'(command[287:256]);
     if (count < 1 || first + count >= markers_seen) begin
-      fail($sformatf("layers of %0d %s: %0d markers seen, too few to measure their interval",
-                     clusters, noun, markers_seen - interval_base));
+      fail($sformatf("%s: %0d markers seen, too few to measure their interval", label,
+                     markers_seen - interval_base));
       return;
+    end
+    if (bound == 0.0) begin
+      for (int index = first + 1; index <= first + count; index++)
+        bound += 4.0 * real'(marker_clusters[index % CODE_DEPTH] > 1 ? marker_clusters[index % CODE_DEPTH] : 1);
+      bound = bound / real'(count);
+      label = $sformatf("layers of 0 to %0d clusters, codes offered 4n cycles after the last handshake (n of the layer before)",
+                        clusters);
     end
     mean = (marker_time[(first + count) % CODE_DEPTH] - marker_time[first % CODE_DEPTH])
            / core_period / real'(count);
@@ -1292,11 +1318,10 @@ module cfe_top_tb;
       if (interval > longest)
         longest = interval;
     end
-    $display("layers of %0d %s: layer-end markers every %.2f core cycles (%.0f to %.0f apart, %0d intervals), bound %0d",
-             clusters, noun, mean, shortest, longest, count, bound);
-    if (mean > real'(bound) + 0.001)
-      fail($sformatf("layers of %0d %s: layer-end markers every %.2f core cycles, bound %0d",
-                     clusters, noun, mean, bound));
+    $display("%s: layer-end markers every %.2f core cycles (%.0f to %.0f apart, %0d intervals), bound %.2f",
+             label, mean, shortest, longest, count, bound);
+    if (mean > bound + 0.001)
+      fail($sformatf("%s: layer-end markers every %.2f core cycles, bound %.2f", label, mean, bound));
   endtask
 
   // The next test of a chained run starts once every event of the one before
@@ -1366,10 +1391,13 @@ module cfe_top_tb;
           code_queue_data[code_pushed % CODE_DEPTH] = command[255:0];
           code_queue_layer[code_pushed % CODE_DEPTH] = command[322:320];
           code_queue_probe[code_pushed % CODE_DEPTH] = command[352];
+          code_queue_pace[code_pushed % CODE_DEPTH] = int'(command[375:360]);
           code_pushed++;
         end
         OP_CODE_GAPS:
           code_gap = int'(command[351:320]);
+        OP_CODE_PACE:
+          code_pace = int'(command[351:320]);
         OP_WAIT_EVENTS: begin
           target = expect_base + int'(command[351:320]);
           wait (expect_pointer >= target && code_taken == code_pushed && !in_tile);
