@@ -64,8 +64,16 @@ module scorer (
   logic [255:0] input_code;
   logic [2:0]   input_layer;
 
+  // Wait register
+  logic         wait_full;
+  logic         wait_next;
+  logic         wait_clk;
+  logic [255:0] wait_code;
+  logic [2:0]   wait_layer;
+
   // Code register
   logic         code_full;
+  logic         code_free;
   logic         code_started;
   logic         code_take;
   logic         code_handoff;
@@ -147,54 +155,71 @@ module scorer (
   end
 
   // A code arrived at the last edge if code_ready was 1 there. Otherwise the
-  // register still holds a code that waits for the code register.
+  // register still holds a code that waits for the wait register.
   assign input_full = input_open ? input_valid : input_held;
 
   // ------------------------------------------------------------------
-  // Code register
+  // Wait and code registers
   // ------------------------------------------------------------------
 
   // A code may enter in the cycle in which its predecessor moves to the active
   // register, so that the next layer's registers are ready by the time the
-  // last cluster of a one-cluster layer has left the multiply.
-  assign code_accept = input_full && (!code_full || code_handoff);
+  // last cluster of a one-cluster layer has left the multiply. The wait
+  // register's code goes first.
+  assign code_free   = !code_full || code_handoff;
+  assign code_accept = (wait_full || input_full) && code_free;
   assign code_loaded = code_accept || (code_full && !code_take);
+  assign wait_next   = code_free ? wait_full && input_full : wait_full || input_full;
 
-  // The input register and the code register form a two-entry slice. A
-  // handshake is seen only one cycle after its edge, so while the code
-  // register stays full, code_ready rises again only after a cycle at 0 that
-  // left the input register empty.
+  // A handshake is seen only one cycle after its edge, so code_ready leaves
+  // room for codes at two edges in a row. It is 1 while the wait register is
+  // empty, and a second code behind a full wait register stays in the input
+  // register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_open   <= 1'b0;
       input_held   <= 1'b0;
+      wait_full    <= 1'b0;
       code_full    <= 1'b0;
       code_started <= 1'b0;
       code_ready   <= 1'b0;
       layer_fetch  <= 1'b0;
     end else begin
       input_open   <= code_ready;
-      input_held   <= input_full && !code_accept;
+      input_held   <= input_full && wait_full && !code_free;
+      wait_full    <= wait_next;
       layer_fetch  <= code_accept;
       code_full    <= code_loaded;
       code_started <= !code_take && (code_started || start_layer);
-      code_ready   <= !code_loaded || (!code_ready && !(input_full && !code_accept));
+      code_ready   <= !wait_next;
     end
   end
 
-  // The code register loads in every cycle in which it is empty or hands its
-  // code on, so that its gate enable comes from registers and not from the
-  // input register's decode.
+  // The wait and code registers load in every cycle in which they are empty
+  // or pass their code on, so that their gate enables come from registers
+  // and not from the input register's decode.
+  clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (!wait_full || code_free),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_code  <= input_code;
+    wait_layer <= input_layer;
+  end
+
   clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (!code_full || code_handoff),
+    .enable      (code_free),
     .test_enable (scan_en),
     .gated_clk   (code_clk)
   );
 
   always_ff @(posedge code_clk) begin
-    code_q       <= input_code;
-    code_layer_q <= input_layer;
+    code_q       <= wait_full ? wait_code : input_code;
+    code_layer_q <= wait_full ? wait_layer : input_layer;
   end
 
   // Layer registers
