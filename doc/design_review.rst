@@ -321,13 +321,13 @@ P1    The specification had the code after a layer    low       Fixed in the tex
       that layer's end token. It enters one cycle
       later, so layers of no cluster still take 4
       cycles.
-P2    An engine that offers each code exactly 4       low       Open. code_ready is registered and its    Not yet covered
-      cycles after its previous handshake gets one              port drives only the input register, so
-      layer every 5 cycles on layers of 0 or 1                  while the code register is full it can
-      cluster. code_ready rises only every other                rise only every other cycle. A third
-      cycle while the code register is full, so each            code entry would remove the wait. An
-      such offer waits a cycle. The release RTL                 engine that holds code_valid, or offers
-      behaves the same on layers of no cluster.                 every 3 cycles, gets 4.
+P2    An engine that offers each code exactly 4       low       Fixed. A wait register between the        cfe_top_tb run score,short_layers,
+      cycles after its previous handshake gets one              input and code registers (260 flops)      paced_codes. Test paced_codes measures
+      layer every 5 cycles on layers of 0 or 1                  makes a third code entry, and code_ready  4.00 core cycles a layer at 0 and 1
+      cluster. code_ready rises only every other                is 1 while it is empty. code_ready stays  cluster with codes offered 4 cycles
+      cycle while the code register is full, so each            registered and the code ports still       after the last handshake (5.00 before
+      such offer waits a cycle. The release RTL                 drive only the input register. The        the fix), 8.00 at 2 clusters, and 5.12
+      behaves the same on layers of no cluster.                 code-to-AR latency is unchanged.          on a paced random mix (bound 5.12)
 ====  ==============================================  ========  ========================================  ========================================
 
 

@@ -205,13 +205,20 @@ An accepted code passes through an input register into the code register, which
 holds it until the first row of its layer is loaded, or until the end token of a
 layer with no cluster. It enters the code register at the edge after the handshake
 when the code register is empty. A code accepted while the code register is full
-waits in the input register and enters at the edge at which the code ahead of it
-leaves, or at the next edge after a layer with no cluster. At most two codes are therefore held behind the
-port, and codes are scored in the order of their handshakes. code_ready is driven
-from a register and does not depend on code_valid of the same cycle. It is 0 while
-the core side is in reset and while both registers hold a code. Because a handshake
-reaches the scorer one cycle after its edge, code_ready can also be 0 in every
-second cycle while the code register is full and the input register is empty.
+moves into a wait register at the edge after the handshake. It enters the code
+register at the edge at which the code ahead of it leaves, or at the next edge
+after a layer with no cluster. Codes are scored in the order of their handshakes.
+
+code_ready is driven from a register and does not depend on code_valid of the same
+cycle. It is 0 while the core side is in reset and while the wait register holds a
+code, and 1 in every other cycle. A handshake reaches the scorer one cycle after its
+edge, so code_ready is still 1 at the edge after the handshake that fills the wait
+register. A code accepted at that edge waits in the input register until the wait
+register passes its code on, and at most three codes are therefore held behind the
+port. Any spacing of code_valid is taken at the port without loss of scoring
+cycles: a code offered no later than 4n core cycles after the previous handshake,
+for a previous layer of n clusters (4 for a layer with none), keeps the scorer at
+one cluster per 4 core cycles.
 
 4.2 Fetch
 ---------
@@ -367,7 +374,8 @@ the same predictor or map row          free. Software loads a layer's rows while
 APB write to a layer register while    The code in progress keeps the values sampled when it
 that layer is scored                   entered the code register. The next code for the layer
                                        uses the new ones, also when it was accepted before the
-                                       write and still waits in the input register.
+                                       write and still waits in the wait or input
+                                       register.
 APB write to ERRORS[c] in the cycle    The clear wins and that cycle's error is not counted.
 of an error count
 APB read of a counter in the cycle     Either value is returned: the order is free.

@@ -353,18 +353,46 @@ after the handshake, so the code input stage adds 1 core cycle from the pins to 
 first use of a code. The code-to-AR bound grows by that cycle from 16 to 17 core
 cycles, and the requirement's predictor-to-AR budget is unchanged.
 
-The input register and the code register form a two-entry slice with a registered
-code_ready. A code that arrives while the code register is full waits in the input
-register. It enters the code register at the edge at which the code before it moves
-to the active register, when the first row of that code's layer is loaded. The code
-of a layer with no cluster leaves at its end token, and the next code enters one
-cycle later. The layer registers of the new code are selected in the next cycle. A
-layer therefore starts as soon as the layer before it has issued its end token, and
-its first cluster enters the multiply 4 core cycles after the previous cluster, as
-every other cluster does. A layer of n clusters takes 4n core cycles, and a layer
-with none takes 4 (bench run short_layers measures 4.00, 4.00, 8.00 and 12.00 core
-cycles between markers at 0 to 3 clusters). A skid register of its own would add no
-rate, because the code register frees at most once every 4 core cycles.
+The input register, the wait register and the code register hold up to three
+codes behind a registered code_ready. A handshake is seen one cycle after its edge,
+so a code_ready that is 1 at two edges in a row must leave room for a code at each.
+code_ready is therefore 1 while the wait register is empty and 0 while it holds a
+code. A code that arrives while the code register is full moves into the wait
+register at the next edge. A second code that arrives at that edge waits in the
+input register. The wait register's code enters the code register at the edge at
+which the code before it moves to the active register, when the first row of that
+code's layer is loaded, and a code held in the input register moves into the wait
+register at the same edge. The code of a layer with no cluster leaves at its end
+token, and the next code enters one cycle later. The layer registers of the new code
+are selected in the next cycle. A layer therefore starts as soon as the layer before
+it has issued its end token, and its first cluster enters the multiply 4 core cycles
+after the previous cluster, as every other cluster does. A layer of n clusters takes
+4n core cycles, and a layer with none takes 4. This holds whether the engine holds
+code_valid or offers each code as late as 4n core cycles after the previous
+handshake, n being the clusters of the previous code's layer.
+
+With the input and code registers alone, code_ready could rise only every second
+cycle while the code register was full, and a code offered in the wrong one of
+those cycles waited one more. An engine that offered each code 4 core cycles after
+its previous handshake then got one layer every 5 core cycles on layers of 0 or 1
+cluster. The wait register adds 260 flops (the code, its layer and a full flag) and
+no latency, because a code that finds the code register free still goes there
+straight from the input register. The wait and code registers are clocked in every
+cycle in which they are empty or pass their code on, so their gate enables come from
+registers. The bench figures are given below (core cycles between layer-end markers,
+mean of 24 intervals, 32 in the mixed group).
+
+========================================  ============  ===========  ===============
+Codes at the port                         Test          Measured     Bound
+========================================  ============  ===========  ===============
+Held, layers of 0, 1, 2 and 3 clusters    short_layers  4.00, 4.00,  4n (4 at n = 0)
+                                                        8.00, 12.00
+4 cycles after the last handshake,        paced_codes   4.00, 4.00,  4n (4 at n = 0)
+layers of 0, 1 and 2 clusters                           8.00
+8 cycles after it, layers of 2 clusters   paced_codes   8.00         8
+4n cycles after it, n of the layer        paced_codes   5.12         5.12
+before, random mix of 0 to 2 clusters
+========================================  ============  ===========  ===============
 
 Each score and each layer-end token holds one of eight credits of the selector's
 pending queue from its issue until it is dropped at the compare or leaves the queue.
@@ -840,9 +868,9 @@ controllers are bench models whose read data is a function of channel and addres
 and every run compares tiles, rows, position words, markers and status counters
 with the model. Every run also checks the AXI address rules, axi_rready and
 code_ready during a core reset, the tile and marker order, and the path from the
-last beat to tile_first. It has twelve runs, listed below. Two of them go on with a
-second test after a core reset (+test=score,short_layers and +test=budgets,last_cluster),
-and each test can also run alone.
+last beat to tile_first. It has twelve runs, listed below. Two of them go on with further
+tests after a core reset (+test=score,short_layers,paced_codes and
++test=budgets,last_cluster), and each test can also run alone.
 
 =============  =====================================================================================
 Run            Content
@@ -853,7 +881,10 @@ score          nothing selected, 7 codes on layers of 512 and 200 clusters, STAT
                scoring, FIGURE score_cycles_per_cluster. Then short_layers offers 32 codes back
                to back on layers of 0, 1, 2 and 3 clusters with nothing selected, and fails when
                the mean interval of 24 layer-end markers after the fourth exceeds 4 core cycles
-               per cluster (4 for a layer of none)
+               per cluster (4 for a layer of none). Then paced_codes offers each code exactly 4
+               core cycles after the last handshake on layers of 0, 1 and 2 clusters, 8 cycles
+               after it on layers of 2, and 4n cycles after it in a random mix of layers of 0 to
+               2 clusters (n those of the layer before), under the same bound
 low_rate       every channel on mem_lo_clk with gaps in AR and R, then back to mem_hi_clk,
                FIGURE low_rate_tile_rate_pct
 mixed_rate     channels on both clocks, the controllers switch set points under traffic by the
