@@ -83,3 +83,84 @@ from 47,797 to 48,576 cells, and its sign-off missed four small items: the clock
 slew and port skew of two scorer registers, one broadcast buffer's slew and
 hold on one scan input. Two further repair rounds cleared them, and the top
 gave SIGNOFF PASS (runs top-eco-t to top-signoff-p).
+
+4 Codes offered 4 cycles apart
+==============================
+
+Design review row P2 found that an engine which offers each code exactly 4 core
+cycles after its previous handshake gets one layer every 5 cycles on layers of 0 or
+1 cluster. The bench test paced_codes (chained in run score,short_layers,paced_codes)
+drives the code port that way, and on the RTL of commit f33f112 it reported:
+
+.. code-block:: text
+
+   layers of 0 clusters, codes offered 4 cycles after the last handshake: layer-end markers every 5.00 core cycles (5 to 5 apart, 24 intervals), bound 4.00
+   BENCH FAIL 611000 ns layers of 0 clusters, codes offered 4 cycles after the last handshake: layer-end markers every 5.00 core cycles, bound 4.00
+
+The input register and the code register formed a two-entry slice. code_valid
+drives only the input register, so a handshake reaches the scorer one cycle after
+its edge, and code_ready, being registered, must be 0 at the edge after any edge
+at which it was 1 while the code register is full. It was therefore 1 only in
+every second cycle, and an offer in the other cycle waited one more. A code of a
+short layer then entered the code register one cycle after the code before it had
+left, and every layer lost that cycle.
+
+A wait register now stands between the input and code registers. A code that finds
+the code register full moves into it at the edge after its handshake, and enters
+the code register at the edge at which the code ahead leaves. code_ready is 1 while
+the wait register is empty, so any offer is taken at once. A code that arrives at
+the edge after the one that filled the wait register stays in the input register
+until the wait register passes its code on. code_ready stays registered, the code
+ports still drive only the input register, and the code register's gate enable is
+unchanged. The scorer gains 260 flops (256 code bits, 3 layer bits and the full
+flag) and one clock gate, counted by Yosys on the scorer alone (2,100 plain flops
+against 1,841, and 88 flops with reset against 87).
+
+The intervals between layer-end markers with nothing selected are given below, from
+test paced_codes (mean of 24 intervals, 32 in the mixed group).
+
+==========================================  =========  =========  ==========
+Codes offered                               Before     After      Bound
+                                            (core      (core
+                                            cycles)    cycles)
+==========================================  =========  =========  ==========
+4 cycles after the last handshake, 0        5.00       4.00       4
+clusters
+4 cycles after it, 1 cluster                5.00       4.00       4
+4 cycles after it, 2 clusters               8.00       8.00       8
+8 cycles after it, 2 clusters               8.00       8.00       8
+4n cycles after it, n of the layer before,  5.84       5.12       5.12
+random mix of 0 to 2 clusters
+==========================================  =========  =========  ==========
+
+A random mix outside the repository drove the top bench with programs from the
+project's model on 40 seeds: layers of 0 to 512 clusters, code_valid held, offered
+3, 4, 5 or 8 cycles or a random 1 to 12 cycles after the last handshake or with
+random gaps, and selected clusters behind random read latency and AR and R gaps.
+Every tile and marker was checked against the model (2,525 tiles and 7,895 markers)
+and each of 240 groups of one layer size against its marker interval. All passed
+on the mended RTL. The RTL of commit f33f112 failed 3 of the first 8 seeds,
+on groups of 0 and 1 cluster offered 4 cycles apart (5.00 against 4).
+
+The top's function checks were run with signoff on the mended RTL (--only
+bench,coverage,mutants, and --only design). They passed:
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 98 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 858 s
+   figures: bench_last_beat_to_tile_ns=13.37 bench_tile_rate_pct=99.25 bench_score_cycles_per_cluster=4 bench_low_rate_tile_rate_pct=49.77 bench_code_to_ar_ns=24.96
+
+The figures equal those recorded for the RTL before the change (section 3), and
+runs last_cluster and short_layers pass with the same results (4.00, 4.00, 8.00 and 12.00 core cycles in
+short_layers). The mutant draw gave 26 of 30 and 20 of 20, the four survivors being
+the partition's known ones. signoff --early passed sdc, constrained and exceptions
+on the top synthesized from the mended RTL against the placed partition's views.
+The four-state run of the top passes.
+
+The layout of the change has not been built. The top's gate-level simulation,
+equivalence and timing were not run, and the lock check had no lock to compare in
+the clone where these runs were made. The wait register's 259 data flops and their
+clock gate are new loads on core_clk that the top's clock tree and repair rounds
+have not yet seen.
