@@ -30,10 +30,17 @@ that release 1.0 has: the last cluster of a layer was scored with a corrupted
 sum when the next code followed at once, and layers of one and two clusters
 took 6 and 9 core cycles instead of 4 and 8 (record Scorer pacing at layer
 boundaries in runs/). The bench runs last_cluster and short_layers fail on
-release 1.0's RTL and pass on this one.
+release 1.0's RTL and pass on this one. The present RTL also puts a wait
+register between the scorer's input and code registers, so that an engine
+that offers each code exactly 4 cycles after its previous handshake gets one
+layer every 4.00 cycles on layers of 0 or 1 cluster (5.00 before; design
+review row P2, bench test paced_codes, which fails on the RTL before it).
 
-The top was laid out again on this RTL (commit 8d68e77, whose RTL is this
-commit's) in the work build, with the steps of `make signoff` run one by one:
+The layout and sign-off figures below are of the RTL before the wait
+register (commit 8d68e77): the top's layout of the present RTL is not yet
+built, and the sign-off of its RTL is only that of the function checks
+(bench, coverage and mutants at the top). The top was laid out on RTL
+8d68e77 in the work build, with the steps of `make signoff` run one by one:
 the partition rebuilt from its unchanged configuration (run fc-route-k, the
 figures of fc-route-j), `make route-cfe_top` (top-route-n), the four repair
 rounds of `make eco-cfe_top` (top-eco-r, top-eco-s, top-eco-t, top-eco-u),
@@ -55,8 +62,8 @@ more than the 10 ps allowed (`make model-compare`, run model-i). A channel
 keeps full rate up to a read latency of 511 channel cycles, one short of the
 target of 4 x TRACKER_ENTRIES. An engine that offers each code exactly 4
 cycles after its previous handshake gets one layer every 5 cycles on layers of
-0 or 1 cluster (design review row P2). Each of the others is in
-signoff/pending with its cause. The switching test, scan shift through all
+0 or 1 cluster on that RTL (design review row P2, mended in the present
+RTL). Each of the others is in signoff/pending with its cause. The switching test, scan shift through all
 20 chains, the four-state run and the floorplan check pass on this layout
 (run checks-o).
 
@@ -106,7 +113,7 @@ third round's leaf buffer clocks later.
 | Flat timing over the hierarchy, routed | >= 0 | setup -24.8 ps (high, slow, 158 endpoints, axi_rvalid into the partitions' trackers, miss), +8.7 ps (low), +353.7 ps (shift); hold +8.0 ps at fast in every mode | flat-p, `make flat-timing` |
 | Hand-off models against flat timing | within 10 ps | up to 42.1 ps setup and 88.5 ps hold in the functional modes, 89.7 ps setup and 90.2 ps hold in shift, 417.3 to 626.1 ps on mem_rst_n (misses): a model's arc holds one value, between the nominal and the late path, so hold read from it is optimistic, and the asynchronous bound is referred to the internal clock | model-i (the figures of model-h), `make model-compare` |
 | Tile rate, sustained workload | >= 95% | 99.25% | bench, top-signoff-p |
-| Score interval | <= 4.0 cycles | 4.0; across layers 4.00, 4.00, 8.00 and 12.00 cycles a layer of 0 to 3 clusters | bench runs score and short_layers |
+| Score interval | <= 4.0 cycles | 4.0; across layers 4.00, 4.00, 8.00 and 12.00 cycles a layer of 0 to 3 clusters; with codes offered 4 cycles after the last handshake, 4.00 cycles a layer of 0 or 1 cluster (5.00 on the RTL before the wait register) | bench runs score, short_layers and paced_codes (record Scorer pacing at layer boundaries, section 4) |
 | Full rate up to a read latency of 4 x TRACKER_ENTRIES channel cycles | 512 cycles at 128 entries | 511 cycles (miss): 100% at 511, 99.833% of cycles carry a beat at 512. ARVALID is registered and cannot be withdrawn, so an entry freed at a first beat reaches an AR handshake one cycle later | partition bench run full_rate |
 | Code to AR valid (17 core + 6 channel cycles) | <= 23 ns at high rate | 20.63 ns at the high rate; the bench's figure of 24.96 ns is its worst probe at the low rate (bound 29 ns), and every probe passed its own rate's bound | bench run latency, top-signoff-p |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | top-signoff-p, fc-route-k, runs/coverage.rst |
@@ -124,7 +131,7 @@ third round's leaf buffer clocks later.
 
 Closed: the specification and interface (doc/), the design review with its
 rounds on the plan, the later changes, the clock plan and the scorer's
-layer-boundary repair (K1 to K7, N1 to N8, P1), two Murphi models (`make
+layer-boundary repair (K1 to K7, N1 to N8, P1) and its wait register for paced codes (P2, in RTL and function checks), two Murphi models (`make
 model`), the Python reference model, full-size RTL of both levels, the
 function checks at both levels (bench, coverage, mutants, gatesim, rtl,
 equivalence), the four-state run, the switching test on RTL and on the routed
@@ -150,10 +157,9 @@ The top's hold at FF in shift passes by 1.4 ps only (scan_in[1] into channel
 0), with no margin for a change of extraction. Full rate holds up to a read latency of 511 channel cycles at 128
 tracker entries, one short of 4 x TRACKER_ENTRIES, because the registered
 ARVALID gives a release delay of one cycle (partition bench run full_rate).
-An engine that offers each code exactly 4 cycles after its previous
-handshake gets one layer every 5 cycles on layers of 0 or 1 cluster, because
-code_ready rises only every other cycle while the code register is full
-(design review row P2). The switch registers of the channel clocks are still
+The present RTL, with the scorer's wait register, has not yet been laid
+out, signed off as a layout or run through gate-level simulation and
+equivalence; every layout figure is of the RTL before it (8d68e77). The switch registers of the channel clocks are still
 placed at their partitions' AXI registers by delay stages, since no level of
 the spines lies that late (specification, section 9.3). The core_clk items
 have had three attempts at the tree stage after the designed distribution on
