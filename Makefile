@@ -130,32 +130,24 @@ TOP_ECO2_RESULTS := $(TOP_ECO2)/results/asap7/cfe_top/base
 ECO2_ARGS       := ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 ECO_SETUP_MARGIN=0 \
                    ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_MARGIN=10 ECO_HOLD_MODES= \
                    ECO_SECOND_DESIGN_REPAIR=0
-# The third round, on the second round's routed database, clears the four
-# items that sign-off of the second round's top missed (run top-signoff-n):
-# a slew at SS on place17547 (resized to BUFx4f), a clock pin 102 um from its
-# leaf buffer (slew 74.5 ps at TT; a buffer of its own at the same reach as
-# the first round's), the port skew of the input_code registers behind clock
-# gate gated4_95 (a further delay stage on their four leaf nets), and hold
-# in mode shift on scan_in[1] (-9.5 ps at FF; a hold session in shift whose
-# margin of 3 ps leaves the reset synchronizers' outputs, at +6.6 ps in that
-# mode, alone). The hold margin in high is 10 ps for the estimates of the
-# new clock nets, with no hold buffer where setup would fall below 10 ps.
+# The third round, on the second round's routed database, clears what the
+# timing sign-off of the first round's routed top missed (run
+# top-signoff-q) and the second round left: the clock slew of
+# u_scorer/code_q[15] (69.7 ps at TT, at most 60), 59.5 um from its leaf
+# driver, which joins the first round's leaf buffer eco_clock_leaf2 beside
+# it, and hold in mode shift on scan_in[1] (-13.5 ps at FF), in a hold
+# session in shift whose margin of 5 ps leaves the APB data inputs, at +6.1
+# ps in that mode, alone. It adds no leaf buffer and no delay stage. The hold
+# margin in high is 10 ps for the estimates of the changed clock nets, with
+# no hold buffer where setup would fall below 10 ps. Its session has not yet
+# completed: on the second round's routed database it ends with a
+# segmentation fault in the setup repair (run top-eco-x).
 TOP_ECO3        := build/cfe_top_eco3
 TOP_ECO3_RESULTS := $(TOP_ECO3)/results/asap7/cfe_top/base
-ECO3_ARGS       := ECO_NAME=eco3 ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=60 \
-                   ECO_CLOCK_DELAY_NETS="clknet_2_0_0_clknet_gated4_95 clknet_2_1_0_clknet_gated4_95 clknet_2_2_0_clknet_gated4_95 clknet_2_3_0_clknet_gated4_95" \
-                   ECO_RESIZE="place17547 BUFx4f_ASAP7_75t_L" ECO_SETUP_MARGIN=0 \
-                   ECO_HOLD_MARGIN=10 ECO_HOLD_SETUP_MARGIN=10 ECO_HOLD_MODES=shift \
-                   ECO_HOLD_MODE_MARGIN=3 ECO_SECOND_DESIGN_REPAIR=0
-# The fourth round, on the third round's routed database, is the second
-# round's again: the third round read the scan path into the one register
-# that its leaf buffer moved (u_scorer/gen_group[2].gen_lane[6].u_slice/
-# select_active, SI) on placement estimates of the new clock net at +7.6 ps
-# or more, and sign-off of its routed top found -7.9 ps at FF (run
-# top-signoff-o).
-TOP_ECO4        := build/cfe_top_eco4
-TOP_ECO4_RESULTS := $(TOP_ECO4)/results/asap7/cfe_top/base
-ECO4_ARGS       := $(ECO2_ARGS) ECO_NAME=eco4
+ECO3_ARGS       := ECO_NAME=eco3 ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 \
+                   ECO_CLOCK_JOIN="clknet_2_3__leaf_clknet_gated1_106 50 eco_clock_leaf2_net" \
+                   ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_HOLD_SETUP_MARGIN=10 \
+                   ECO_HOLD_MODES=shift ECO_HOLD_MODE_MARGIN=5 ECO_SECOND_DESIGN_REPAIR=0
 ECO_WORK        ?= $(TOP_ECO)
 ECO_FROM        ?= $(TOP_BE_RESULTS)
 ECO_ARGS        ?=
@@ -164,13 +156,10 @@ ECO_MAKE         = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(ECO_WORK)
                    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
                    DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views $(ECO_ARGS)
 # TOP_ROUND names the round that gives the top its final database: route
-# (the routed top), eco (the first repair round), eco2, eco3 or eco4 (the
-# second to fourth).
-TOP_ROUND      ?= eco4
-ifeq ($(TOP_ROUND),eco4)
-TOP_FINAL_DIR  := $(TOP_ECO4_RESULTS)
-TOP_FINAL_WORK := $(TOP_ECO4)
-else ifeq ($(TOP_ROUND),eco3)
+# (the routed top), eco (the first repair round), eco2 or eco3 (the
+# second and third).
+TOP_ROUND      ?= eco3
+ifeq ($(TOP_ROUND),eco3)
 TOP_FINAL_DIR  := $(TOP_ECO3_RESULTS)
 TOP_FINAL_WORK := $(TOP_ECO3)
 else ifeq ($(TOP_ROUND),eco2)
@@ -188,20 +177,15 @@ TOP_FINAL_MAKE  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_FINAL_
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 # The project's tests take the top's netlist from the same database.
 TOP_FINAL_ODB  := $(PROJECT_ROOT)/$(TOP_FINAL_DIR)/6_final.odb
-.PHONY: eco-cfe_top eco-round-cfe_top eco2-cfe_top eco3-cfe_top eco4-cfe_top
+.PHONY: eco-cfe_top eco-round-cfe_top eco2-cfe_top eco3-cfe_top
 eco-cfe_top:
 	$(MAKE) eco-round-cfe_top
 	$(MAKE) eco2-cfe_top
 	$(MAKE) eco3-cfe_top
-	$(MAKE) eco4-cfe_top
 
 # The third round alone, on the second round's routed database
 eco3-cfe_top:
 	$(MAKE) eco-round-cfe_top ECO_WORK=$(TOP_ECO3) ECO_FROM=$(TOP_ECO2_RESULTS) ECO_ARGS='$(ECO3_ARGS)'
-
-# The fourth round alone, on the third round's routed database
-eco4-cfe_top:
-	$(MAKE) eco-round-cfe_top ECO_WORK=$(TOP_ECO4) ECO_FROM=$(TOP_ECO3_RESULTS) ECO_ARGS='$(ECO4_ARGS)'
 
 # The second round alone, on the first round's routed database
 eco2-cfe_top:

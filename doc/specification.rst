@@ -1231,3 +1231,10 @@ figure. Over the hierarchy the insertion of core_clk (594.6 ps) and of every
 channel clock (at most 689.4 ps) and hold in every mode are met, while
 core_clk's skew (128.3 ps) and the setup class on axi_rvalid stay open (run
 flat-p).
+
+With the scorer's wait register (section 6.2) the top is being laid out
+again: it is routed (run top-route-o) and repaired twice (runs top-eco-v and
+top-eco-w), and a third round for the clock pin slew of one code register
+and the shift hold of scan_in[1] found by the timing sign-off of the first
+round (run top-signoff-q) has not yet completed (run top-eco-x). This layout
+is not signed off; the figures above are those of the layout before it.

@@ -123,3 +123,8 @@ top-signoff-p,2026-12-27 01:06,8d68e77,cfe_top,full sign-off of top-eco-u with -
 flat-p,2026-12-27 00:25,8d68e77,cfe_top,flat timing of top-eco-u (hold met in every mode: +8.0 ps at fast; setup -24.8 ps in high slow; core_clk skew 128.3 ps; insertion met),-24.8,-1472.7,+8.7,+8.0,,,,,cfe_top_closure.rst
 model-i,2026-12-27 00:35,8d68e77,cfe_top,hand-off models of top-eco-u against flat timing (up to 42.1 ps setup and 88.5 ps hold in the functional modes; the figures of model-h),,,,,,,,,cfe_top_closure.rst
 checks-o,2026-12-27 01:05,8d68e77,cfe_top,project checks on top-eco-u (four-state; switching on the netlists; scan shift 20 chains 46256 flops; floorplan at both levels; all pass with their faults caught),,,,,,,,,cfe_top_closure.rst
+top-route-o,2026-12-27 04:48,2a4a9ea,cfe_top,route of the scorer's wait register on fc-route-k's views (overflow 0; 2639 hold buffers at the buffer count; router violations 0),,,,,0,0,,,cfe_top_closure.rst
+top-eco-v,2026-12-27 05:36,2a4a9ea,cfe_top,first repair round on top-route-o (read -71.1 ps setup and -24.5 ps hold with its clock edits; left +19.1 ps and +15.0 ps; hold session in low +8.7 ps; router violations 0),+19.1,,,+8.7,,0,,,cfe_top_closure.rst
+top-signoff-q,2026-12-27 06:10,2a4a9ea,cfe_top,timing sign-off of top-eco-v (--only corners parasitics slack clocks electrical; SIGNOFF FAIL: setup -40.5 ps on the core reset fanout; hold -13.5 ps in shift at FF on scan_in[1]; two pins' slew 373.8 and 331.2 ps; one clock pin's slew 69.7 ps at TT; port skew met),-40.5,-1955.3,-40.5,-13.5 (shift),,,,,cfe_top_closure.rst
+top-eco-w,2026-12-27 06:56,2a4a9ea,cfe_top,second repair round on top-eco-v's routed database (read -40.5 ps setup and +11.7 ps hold on top-eco-v's extraction; left +11.8 ps on estimates; detailed route stopped on DRT-1231 and passed on its second attempt with 0 violations),+11.8,,,+11.7,,0,,,cfe_top_closure.rst
+top-eco-x,2026-12-27 06:51,2a4a9ea,cfe_top,third repair round on top-eco-w's routed database (read -15.4 ps setup on 57 endpoints; the session ended with a segmentation fault in the setup repair; nothing written),-15.4,-301.8,,+11.7,,,,,cfe_top_closure.rst

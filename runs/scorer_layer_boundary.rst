@@ -159,8 +159,11 @@ the partition's known ones. signoff --early passed sdc, constrained and exceptio
 on the top synthesized from the mended RTL against the placed partition's views.
 The four-state run of the top passes.
 
-The layout of the change has not been built. The top's gate-level simulation,
-equivalence and timing were not run, and the lock check had no lock to compare in
-the clone where these runs were made. The wait register's 259 data flops and their
-clock gate are new loads on core_clk that the top's clock tree and repair rounds
-have not yet seen.
+The layout of the change is in progress: the top was routed (run top-route-o)
+and repaired twice (top-eco-v, top-eco-w), and its third repair round faulted
+(top-eco-x; record cfe_top: closure on the designed clock). The timing
+sign-off of the first round (top-signoff-q) found one code register's clock
+pin, u_scorer/code_q[15], at 69.7 ps of slew at TT (at most 60). The top's
+gate-level simulation and equivalence were not run on the layout, nor its
+full sign-off, and the lock check had no lock to compare in the clone where
+the function checks above were made.

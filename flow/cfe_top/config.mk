@@ -243,6 +243,9 @@ export ECO_CLOCK_LEAF_UM      = 60
 # names them (Makefile, ECO3_ARGS). ECO_NAME prefixes the names of the
 # round's clock buffers, which differ from round to round.
 export ECO_CLOCK_DELAY_NETS  ?=
+# Clock net, reach in um and target clock net: the register loads of the
+# net beyond the reach move onto the target net (eco_clock_join)
+export ECO_CLOCK_JOIN        ?=
 export ECO_RESIZE            ?=
 export ECO_NAME              ?= eco
 # incremental: only the nets that the round changes are routed again, the

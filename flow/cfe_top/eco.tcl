@@ -43,7 +43,11 @@ set delays 0
 if {[llength $::env(ECO_CLOCK_DELAY_NETS)]} {
   set delays [eco_clock_delay $::env(ECO_CLOCK_DELAY_NETS) $::env(MACRO_CLOCK_BUFFER)]
 }
-utl::info FLW 967 "ECO: $stages switch delay stages, $leaves clock leaf buffers and $delays clock delay stages added."
+set joins 0
+if {[llength $::env(ECO_CLOCK_JOIN)]} {
+  set joins [eco_clock_join $::env(ECO_CLOCK_JOIN)]
+}
+utl::info FLW 967 "ECO: $stages switch delay stages, $leaves clock leaf buffers and $delays clock delay stages added, $joins clock loads moved."
 
 # Cells given another master by name (ECO_RESIZE: instance and master
 # pairs), for a pin that the repairs leave over a limit (run top-signoff-n:

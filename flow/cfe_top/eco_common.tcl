@@ -193,6 +193,59 @@ proc eco_clock_delay {names master} {
   return $count
 }
 
+# Register clock loads of clock net NET more than REACH um from its driver
+# move onto clock net TARGET, an existing buffer's output, given as triples
+# in ECO_CLOCK_JOIN (run top-signoff-q: u_scorer/code_q[15], 59.5 um from
+# the leaf driver of clknet_2_3__leaf_clknet_gated1_106, just within the
+# first round's reach of 60 um, took 69.7 ps of clock slew at TT, at most
+# 60, while the first round's leaf buffer eco_clock_leaf2 for that leaf's
+# farther loads stands 0.2 um from it).
+proc eco_clock_join {triples} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach {name reach target} $triples {
+    set net [$block findNet $name]
+    set into [$block findNet $target]
+    foreach {n handle} [list $name $net $target $into] {
+      if {$handle eq "NULL" || [$handle getSigType] ne "CLOCK"} {
+        utl::error FLW 973 "ECO: no clock net $n."
+      }
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+                [regexp {DFF|SDF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 974 "ECO: clock net $name has no driver."
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach * $dbu} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      utl::error FLW 975 "ECO: no register load of $name beyond $reach um from its driver."
+    }
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $into
+      utl::info FLW 976 "ECO: [[$iterm getInst] getName] moved from $name to $target."
+      incr count
+    }
+  }
+  return $count
+}
+
 # A copy of an extraction without the nets named: their *D_NET sections
 # are left out, so that those nets keep the estimates that eco_read_spef
 # makes first.

@@ -37,10 +37,17 @@ layer every 4.00 cycles on layers of 0 or 1 cluster (5.00 before; design
 review row P2, bench test paced_codes, which fails on the RTL before it).
 
 The layout and sign-off figures below are of the RTL before the wait
-register (commit 8d68e77): the top's layout of the present RTL is not yet
-built, and the sign-off of its RTL is only that of the function checks
-(bench, coverage and mutants at the top). The top was laid out on RTL
-8d68e77 in the work build, with the steps of `make signoff` run one by one:
+register (commit 8d68e77). The top's layout of the present RTL is in
+progress and not signed off: it is routed (top-route-o) and repaired twice
+(top-eco-v, top-eco-w), and the third round that the timing sign-off of the
+first (top-signoff-q) called for ended with a segmentation fault in its
+setup repair (top-eco-x), leaving -15.4 ps of setup, one clock pin's slew
+and one shift hold path open (record cfe_top: closure on the designed clock, section Runs top-route-o
+to top-eco-x). The sign-off of the present RTL is that of the function
+checks (bench, coverage and mutants at the top). The flow files now hold
+the three rounds for the present RTL's layout (`make eco-cfe_top`); the
+layout below was made by those of commit 408c85f, with four rounds. The top
+was laid out on RTL 8d68e77 in the work build, with the steps of `make signoff` run one by one:
 the partition rebuilt from its unchanged configuration (run fc-route-k, the
 figures of fc-route-j), `make route-cfe_top` (top-route-n), the four repair
 rounds of `make eco-cfe_top` (top-eco-r, top-eco-s, top-eco-t, top-eco-u),
@@ -73,8 +80,8 @@ with the previous scorer, and its flat timing and model comparison missed as
 recorded in runs/cfe_top_closure.rst. It contains the two scorer faults
 above.
 
-The final database comes from four repair rounds on the routed top
-(`make eco-cfe_top`). The first (top-eco-r) edits the clock (two further
+The final database of that layout comes from four repair rounds on the
+routed top (`make eco-cfe_top` as of commit 408c85f). The first (top-eco-r) edits the clock (two further
 delay stages in front of each switch's source-clock registers for
 mem_hi_clk's port skew, a clock buffer of their own for register loads far
 from their leaf driver for the clock slew) and repairs slew, setup and hold,
@@ -179,7 +186,7 @@ design review.
 | `make place-fetch_channel`, `make place-cfe_top` | each level through detailed placement |
 | `make route-fetch_channel`, `make views-fetch_channel` | the partition's back end to GDS, and its LEF and Liberty views (one session a corner) |
 | `make route-cfe_top` | the top's back end against the routed partition's views |
-| `make eco-cfe_top` | the four repair rounds on the routed top, each in a work folder of its own (build/cfe_top_eco, then build/cfe_top_eco2, build/cfe_top_eco3 and build/cfe_top_eco4, each from the round before's routed database; `make eco2-cfe_top`, `make eco3-cfe_top` and `make eco4-cfe_top` run one alone), to GDS: the fourth gives the top's final database, which the sign-off, the hand-off and the project's checks read (`TOP_ROUND=eco3`, `eco2`, `eco` or `route` gives them an earlier round's or the routed top instead) |
+| `make eco-cfe_top` | the three repair rounds on the routed top, each in a work folder of its own (build/cfe_top_eco, then build/cfe_top_eco2 and build/cfe_top_eco3, each from the round before's routed database; `make eco2-cfe_top` and `make eco3-cfe_top` run one alone), to GDS: the third gives the top's final database, which the sign-off, the hand-off and the project's checks read (`TOP_ROUND=eco2`, `eco` or `route` gives them an earlier round's or the routed top instead). The third round's settings are those for the present RTL's layout, and its session has not yet completed (run top-eco-x) |
 | `make handoff-cfe_top`, `make views-commit` | the top's hand-off views from its final database, in build/handoff/cfe_top, its three modes side by side; its LEF, Liberty, SDC and pin order copied into views/cfe_top |
 | `make signoff` | both levels from a clean checkout to GDS, each level's full sign-off, the project's checks and the model comparison, with independent steps side by side; flows run at JOBS=8 threads by default, the count the recorded runs used |
 | `signoff run signoff/fetch_channel.toml` | the partition's full sign-off |
