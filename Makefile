@@ -139,9 +139,7 @@ ECO2_ARGS       := ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 ECO_SETUP_MARG
 # session in shift whose margin of 5 ps leaves the APB data inputs, at +6.1
 # ps in that mode, alone. It adds no leaf buffer and no delay stage. The hold
 # margin in high is 10 ps for the estimates of the changed clock nets, with
-# no hold buffer where setup would fall below 10 ps. Its session has not yet
-# completed: on the second round's routed database it ends with a
-# segmentation fault in the setup repair (run top-eco-x).
+# no hold buffer where setup would fall below 10 ps.
 TOP_ECO3        := build/cfe_top_eco3
 TOP_ECO3_RESULTS := $(TOP_ECO3)/results/asap7/cfe_top/base
 ECO3_ARGS       := ECO_NAME=eco3 ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 \

@@ -128,3 +128,4 @@ top-eco-v,2026-12-27 05:36,2a4a9ea,cfe_top,first repair round on top-route-o (re
 top-signoff-q,2026-12-27 06:10,2a4a9ea,cfe_top,timing sign-off of top-eco-v (--only corners parasitics slack clocks electrical; SIGNOFF FAIL: setup -40.5 ps on the core reset fanout; hold -13.5 ps in shift at FF on scan_in[1]; two pins' slew 373.8 and 331.2 ps; one clock pin's slew 69.7 ps at TT; port skew met),-40.5,-1955.3,-40.5,-13.5 (shift),,,,,cfe_top_closure.rst
 top-eco-w,2026-12-27 06:56,2a4a9ea,cfe_top,second repair round on top-eco-v's routed database (read -40.5 ps setup and +11.7 ps hold on top-eco-v's extraction; left +11.8 ps on estimates; detailed route stopped on DRT-1231 and passed on its second attempt with 0 violations),+11.8,,,+11.7,,0,,,cfe_top_closure.rst
 top-eco-x,2026-12-27 06:51,2a4a9ea,cfe_top,third repair round on top-eco-w's routed database (read -15.4 ps setup on 57 endpoints; the session ended with a segmentation fault in the setup repair; nothing written),-15.4,-301.8,,+11.7,,,,,cfe_top_closure.rst
+top-eco-y,2026-12-27 10:12,2a4a9ea,cfe_top,third repair round on top-eco-w's routed database with the global routes loaded (read -15.4 ps setup and +11.7 ps hold; 10 cells resized; left +3.6 ps on estimates; hold session in shift -10.8 to +8.8 ps with 2 buffers; router violations 0 at the first attempt),+3.6,0,,+8.8 (shift),,0,,,cfe_top_closure.rst

@@ -21,6 +21,15 @@ proc eco_load {odb} {
   # repeaters (run top-eco-e: 33 slew and 9 capacitance misses).
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(PROJECT_ROOT)/flow/cfe_top/legalize_limits.tcl
+  # The global routes are loaded into the router, with the flow's layers and
+  # adjustments. A resized cell tells the router that its nets changed, and
+  # with no routes loaded the router knew none of them: the setup repair
+  # ended with a segmentation fault on its first resize (run top-eco-x; a
+  # session that loaded them first repaired the same path).
+  source $::env(FASTROUTE_TCL)
+  if {![grt::have_routes]} {
+    utl::error FLW 977 "ECO: $odb has no global routes."
+  }
 }
 
 # The routed wires, extracted with the kit's rules and the via resistances
