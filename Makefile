@@ -146,6 +146,18 @@ ECO3_ARGS       := ECO_NAME=eco3 ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 
                    ECO_CLOCK_JOIN="clknet_2_3__leaf_clknet_gated1_106 50 eco_clock_leaf2_net" \
                    ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_HOLD_SETUP_MARGIN=10 \
                    ECO_HOLD_MODES=shift ECO_HOLD_MODE_MARGIN=5 ECO_SECOND_DESIGN_REPAIR=0
+# The fourth round, on the third round's routed database, repairs setup
+# with a margin of 8 ps: the third round left +3.6 ps on placement
+# estimates of the nets that it changed, and the sign-off of its routed top
+# read -1.9 ps at SS on two endpoints (run top-signoff-r,
+# u_tile_buffer/table_upper to u_tile_buffer/u_table_read/q[92]). No hold
+# buffer goes where setup would fall below that margin, and it makes no
+# clock edit and no hold session in another mode.
+TOP_ECO4        := build/cfe_top_eco4
+TOP_ECO4_RESULTS := $(TOP_ECO4)/results/asap7/cfe_top/base
+ECO4_ARGS       := ECO_NAME=eco4 ECO_SWITCH_SOURCE_STAGES=0 ECO_CLOCK_LEAF_UM=0 \
+                   ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_MARGIN=8 \
+                   ECO_HOLD_MODES= ECO_SECOND_DESIGN_REPAIR=0
 ECO_WORK        ?= $(TOP_ECO)
 ECO_FROM        ?= $(TOP_BE_RESULTS)
 ECO_ARGS        ?=
@@ -154,10 +166,13 @@ ECO_MAKE         = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(ECO_WORK)
                    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cfe_top/config.mk NUM_CORES=$(JOBS) \
                    DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views $(ECO_ARGS)
 # TOP_ROUND names the round that gives the top its final database: route
-# (the routed top), eco (the first repair round), eco2 or eco3 (the
-# second and third).
-TOP_ROUND      ?= eco3
-ifeq ($(TOP_ROUND),eco3)
+# (the routed top), eco (the first repair round), eco2, eco3 or eco4 (the
+# second to fourth).
+TOP_ROUND      ?= eco4
+ifeq ($(TOP_ROUND),eco4)
+TOP_FINAL_DIR  := $(TOP_ECO4_RESULTS)
+TOP_FINAL_WORK := $(TOP_ECO4)
+else ifeq ($(TOP_ROUND),eco3)
 TOP_FINAL_DIR  := $(TOP_ECO3_RESULTS)
 TOP_FINAL_WORK := $(TOP_ECO3)
 else ifeq ($(TOP_ROUND),eco2)
@@ -175,11 +190,16 @@ TOP_FINAL_MAKE  = $(MAKE) -C $(FLOW_HOME) WORK_HOME=$(PROJECT_ROOT)/$(TOP_FINAL_
                   DONT_USE_CELLS="$(DONT_USE)" PARTITION_VIEWS=$(PROJECT_ROOT)/$(FC_BE)/views
 # The project's tests take the top's netlist from the same database.
 TOP_FINAL_ODB  := $(PROJECT_ROOT)/$(TOP_FINAL_DIR)/6_final.odb
-.PHONY: eco-cfe_top eco-round-cfe_top eco2-cfe_top eco3-cfe_top
+.PHONY: eco-cfe_top eco-round-cfe_top eco2-cfe_top eco3-cfe_top eco4-cfe_top
 eco-cfe_top:
 	$(MAKE) eco-round-cfe_top
 	$(MAKE) eco2-cfe_top
 	$(MAKE) eco3-cfe_top
+	$(MAKE) eco4-cfe_top
+
+# The fourth round alone, on the third round's routed database
+eco4-cfe_top:
+	$(MAKE) eco-round-cfe_top ECO_WORK=$(TOP_ECO4) ECO_FROM=$(TOP_ECO3_RESULTS) ECO_ARGS='$(ECO4_ARGS)'
 
 # The third round alone, on the second round's routed database
 eco3-cfe_top:

@@ -8,11 +8,11 @@ patience = 4
 
 [vars]
 partition = "build/fetch_channel_be/views"
-# The final database is the third repair round's (make eco-cfe_top); -D
-# final=build/cfe_top_eco2/results/asap7/cfe_top/base judges the second
-# round's (cfe_top_eco the first's), and
+# The final database is the fourth repair round's (make eco-cfe_top); -D
+# final=build/cfe_top_eco3/results/asap7/cfe_top/base judges the third
+# round's (cfe_top_eco2 and cfe_top_eco the second's and first's), and
 # build/cfe_top_be/results/asap7/cfe_top/base the routed top before them.
-final     = "build/cfe_top_eco3/results/asap7/cfe_top/base"
+final     = "build/cfe_top_eco4/results/asap7/cfe_top/base"
 
 [files]
 synth = "build/cfe_top_be/results/asap7/cfe_top/base/1_2_yosys.v"
