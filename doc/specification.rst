@@ -1232,9 +1232,16 @@ channel clock (at most 689.4 ps) and hold in every mode are met, while
 core_clk's skew (128.3 ps) and the setup class on axi_rvalid stay open (run
 flat-p).
 
-With the scorer's wait register (section 6.2) the top is being laid out
-again: it is routed (run top-route-o) and repaired twice (runs top-eco-v and
-top-eco-w), and a third round for the clock pin slew of one code register
-and the shift hold of scan_in[1] found by the timing sign-off of the first
-round (run top-signoff-q) has not yet completed (run top-eco-x). This layout
-is not signed off; the figures above are those of the layout before it.
+With the scorer's wait register (section 6.2) the top was laid out again
+(run top-route-o) with four repair rounds. The first two are those above
+(runs top-eco-v and top-eco-w; the second repairs setup on the core reset
+fanout, -40.5 ps in the timing sign-off of the first, run top-signoff-q). The
+third (run top-eco-y) moves one code register's clock pin, 59.5 um from its
+leaf driver, onto the leaf buffer beside it for the clock slew, and repairs
+hold in a session in mode shift. The fourth (run top-eco-z) repairs setup
+with a margin of 8 ps, after the sign-off of the third missed by 1.9 ps on
+two endpoints (run top-signoff-r). The top then signed off in high, low and
+shift (run top-signoff-s). Over the hierarchy core_clk's insertion (585.7 ps)
+and hold in every mode are met, while core_clk's skew (136.4 ps), the
+insertion of six channel clocks (up to 707.5 ps) and two setup classes stay
+open (run flat-q).

@@ -129,3 +129,9 @@ top-signoff-q,2026-12-27 06:10,2a4a9ea,cfe_top,timing sign-off of top-eco-v (--o
 top-eco-w,2026-12-27 06:56,2a4a9ea,cfe_top,second repair round on top-eco-v's routed database (read -40.5 ps setup and +11.7 ps hold on top-eco-v's extraction; left +11.8 ps on estimates; detailed route stopped on DRT-1231 and passed on its second attempt with 0 violations),+11.8,,,+11.7,,0,,,cfe_top_closure.rst
 top-eco-x,2026-12-27 06:51,2a4a9ea,cfe_top,third repair round on top-eco-w's routed database (read -15.4 ps setup on 57 endpoints; the session ended with a segmentation fault in the setup repair; nothing written),-15.4,-301.8,,+11.7,,,,,cfe_top_closure.rst
 top-eco-y,2026-12-27 10:12,2a4a9ea,cfe_top,third repair round on top-eco-w's routed database with the global routes loaded (read -15.4 ps setup and +11.7 ps hold; 10 cells resized; left +3.6 ps on estimates; hold session in shift -10.8 to +8.8 ps with 2 buffers; router violations 0 at the first attempt),+3.6,0,,+8.8 (shift),,0,,,cfe_top_closure.rst
+top-signoff-r,2026-12-27 11:09,2a4a9ea,cfe_top,full sign-off of top-eco-y with --record (SIGNOFF FAIL: 29 checks passed; setup -1.9 ps at SS in high and low on 2 endpoints u_tile_buffer/table_upper to u_tile_buffer/u_table_read/q[92]; hold +5.8 ps at FF in shift; clocks and port skew met; DRC 0 beyond the stock classes),-1.9,-3.8,-1.9,+5.8 (shift),,0,76211,10437.6,cfe_top_closure.rst
+top-eco-z,2026-12-27 11:24,2a4a9ea,cfe_top,fourth repair round on top-eco-y's routed database (setup margin 8 ps; read -1.9 ps as sign-off did; 6 cells resized; left +8.5 ps on estimates and hold +11.7 ps; router violations 0 at the first attempt),+8.5,0,,+11.7,,0,,,cfe_top_closure.rst
+top-signoff-s,2026-12-27 12:16,2a4a9ea,cfe_top,full sign-off of top-eco-z with --record: SIGNOFF PASS (30 checks; setup +3.0 ps at SS; hold +5.8 ps at FF in shift),+3.0,0.0,+3.0,+5.8 (shift),0,0,76211,10437.7,cfe_top_closure.rst
+flat-q,2026-12-27 11:45,2a4a9ea,cfe_top,flat timing of top-eco-z (hold met in every mode: +8.0 ps at fast; setup -34.7 ps in high slow and -25.3 ps in low slow; core_clk skew 136.4 ps; core_clk insertion met; channel clocks 2 to 7 over 700 ps up to 707.5 ps),-34.7,-2311.7,-25.2,+8.0,,,,,cfe_top_closure.rst
+model-j,2026-12-27 11:37,2a4a9ea,cfe_top,hand-off models of top-eco-z against flat timing (up to 43.0 ps setup and 87.8 ps hold in the functional modes; 100.2 ps setup and 89.1 ps hold in shift),,,,,,,,,cfe_top_closure.rst
+checks-p,2026-12-27 12:49,2a4a9ea,cfe_top,project checks on top-eco-z (four-state; switching on RTL and the netlists; scan shift 20 chains 46516 flops; floorplan at both levels; all pass with their faults caught),,,,,,,,,cfe_top_closure.rst

@@ -159,11 +159,13 @@ the partition's known ones. signoff --early passed sdc, constrained and exceptio
 on the top synthesized from the mended RTL against the placed partition's views.
 The four-state run of the top passes.
 
-The layout of the change is in progress: the top was routed (run top-route-o)
-and repaired twice (top-eco-v, top-eco-w), and its third repair round faulted
-(top-eco-x; record cfe_top: closure on the designed clock). The timing
-sign-off of the first round (top-signoff-q) found one code register's clock
-pin, u_scorer/code_q[15], at 69.7 ps of slew at TT (at most 60). The top's
-gate-level simulation and equivalence were not run on the layout, nor its
-full sign-off, and the lock check had no lock to compare in the clone where
-the function checks above were made.
+The change was laid out (record cfe_top: closure on the designed clock,
+section Runs top-route-o to top-signoff-s): the top was routed (run
+top-route-o) and repaired in four rounds (top-eco-v, top-eco-w, top-eco-y,
+top-eco-z). The timing sign-off of the first round (top-signoff-q) found one
+code register's clock pin, u_scorer/code_q[15], at 69.7 ps of slew at TT (at
+most 60); the third round moved it onto the leaf buffer beside it, and the
+full sign-off of the fourth round's top (top-signoff-s) passed every check,
+the gate-level simulation and equivalence on the routed netlist among them.
+The lock check had no lock to compare in the clone where the function checks
+above were made.
